@@ -99,7 +99,8 @@ proc loads {name} {
     } else {
         fail "annotation report names $name, which is neither a pin nor a port"
     }
-    if {$net eq ""} {
+    # An unconnected pin gives the null net, which OpenSTA writes as NULL.
+    if {$net eq "" || $net eq "NULL"} {
         return 0
     }
     set count [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
