@@ -9,4 +9,14 @@ proc dfflibmap {args} {
     yosys dfflibmap {*}$args
 }
 
+# FSM EXTRACTION
+# With VQM_SYNTH_NOFSM = 1 every synth call of the stock script runs without FSM extraction, so that
+# state registers keep the RTL's encoding and names (the top's AXI4-Lite state was recoded one-hot,
+# which the sign-off rtl check cannot match to the RTL's registers).
+if {[info exists ::env(VQM_SYNTH_NOFSM)] && $::env(VQM_SYNTH_NOFSM)} {
+    proc synth {args} {
+        yosys synth -nofsm {*}$args
+    }
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl

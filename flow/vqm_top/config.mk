@@ -34,6 +34,8 @@ export ADDER_MAP_FILE      =
 export SYNTH_SCRIPT        = $(VQM_ROOT)/flow/scripts/synth.tcl
 export CLOCK_GATE_MIN_FLOPS = 8
 export POST_SYNTH_TCL      = $(VQM_ROOT)/flow/scripts/gate_scan_enable.tcl
+# The AXI4-Lite subordinate's state keeps its RTL encoding (see flow/scripts/synth.tcl).
+export VQM_SYNTH_NOFSM     = 1
 
 # CORNERS
 # The memories have a typical view only, so it stands in both lists; the slice has a view per corner.
