@@ -2,6 +2,7 @@
 # Each macro clock pin taken off in pre_cts.tcl joins the leaf net of its own clock's tree that lies
 # nearest to the pin, so that the macro is clocked with the registers around it.
 set block [ord::get_db_block]
+set ::vqm_macro_buffers 0
 
 foreach entry $::vqm_macro_clocks {
     lassign $entry inst_name pin_name root_name
@@ -52,9 +53,52 @@ foreach entry $::vqm_macro_clocks {
     if {$best eq ""} {
         utl::error FLW 941 "No register leaf below $root_name for $inst_name/$pin_name ([llength $leaves] leaf nets)"
     }
-    $iterm connect $best
-    puts "Macro clock $inst_name/$pin_name on [$best getName], [expr {$best_distance / 1000.0}] um from its nearest sink"
+    if {[info exists ::env(VQM_MACRO_CLOCK_BUFFERS)] && $::env(VQM_MACRO_CLOCK_BUFFERS)} {
+        # The pin gets a buffer of its own beside it, a copy of the leaf's driver fed from the leaf's parent
+        # net, so that it sits at the registers' depth of the tree and its load stays off the leaf. Four
+        # staging-buffer clock pins of 25 fF each on one leaf gave its flops 91 ps of clock slew at
+        # typical (run 11 top).
+        set driver ""
+        foreach candidate [$best getITerms] {
+            if {[$candidate getIoType] eq "OUTPUT"} {
+                set driver [$candidate getInst]
+            }
+        }
+        set parent ""
+        if {$driver ne ""} {
+            foreach candidate [$driver getITerms] {
+                if {[$candidate getIoType] eq "INPUT" && [$candidate getNet] ne "NULL" && ![[$candidate getNet] isSpecial]} {
+                    set parent [$candidate getNet]
+                }
+            }
+        }
+        if {$parent eq ""} {
+            utl::error FLW 942 "No parent net above [$best getName] for the buffer of $inst_name/$pin_name"
+        }
+        set index [incr ::vqm_macro_buffers]
+        set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_macro_$index"]
+        set net [odb::dbNet_create $block "clknet_macro_$index"]
+        $net setSigType CLOCK
+        foreach candidate [$buffer getITerms] {
+            if {[$candidate isSpecial] || [[$candidate getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$candidate getIoType] eq "INPUT"} {
+                $candidate connect $parent
+            } elseif {[$candidate getIoType] eq "OUTPUT"} {
+                $candidate connect $net
+            }
+        }
+        $iterm connect $net
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        puts "Macro clock $inst_name/$pin_name on its own [[$driver getMaster] getName] from [$parent getName], beside leaf [$best getName]"
+    } else {
+        $iterm connect $best
+        puts "Macro clock $inst_name/$pin_name on [$best getName], [expr {$best_distance / 1000.0}] um from its nearest sink"
+    }
 }
+global_connect
 
 # CLOCK WIRES
 # The builder's leaf wires gave 80 to 94 ps of clock slew at typical on the slice against 60 (run 10, at

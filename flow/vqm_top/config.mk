@@ -82,6 +82,8 @@ export PRE_CTS_TCL            = $(VQM_ROOT)/flow/scripts/pre_cts.tcl
 export VQM_CLOCK_PORT         = core_clk
 export VQM_ROOT_GATES         = *u_ctl_gate.u_icg
 export VQM_MACRO_CLOCK_PINS   = clk wclk rclk
+# Each memory clock pin (25 fF) gets its own buffer at the registers' depth (post_cts.tcl).
+export VQM_MACRO_CLOCK_BUFFERS = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export VQM_CLOCK_WIRE_LENGTH  = 40
 export SKIP_CTS_REPAIR_TIMING = 1
