@@ -4,6 +4,8 @@
 # its pad on M9. A slice is fed at its M6 pins, in squares as wide as the top's M7 straps at their
 # pitch.
 #
+# The bumps stand on a grid centred on the die (bump_grid.tcl).
+#
 # The top's full load is an estimate of 199 mW at the typical corner, 284 mA on each rail at 0.70 V:
 #   slices          4 x 45 mW   placed power at 20% input activity with every clock gate open (30 mW)
 #                               plus the four banks at their specified 3.5 mW, rounded up from 44 mW
@@ -191,11 +193,18 @@ foreach net {VDD VSS} {
         }
         utl::info FLW 985 "$count $net feed points on the M6 pins"
     } else {
+        source $::env(VQM_ROOT)/flow/scripts/bump_grid.tcl
         set die [$block getDieArea]
-        for {set column 1} {$column * 50 < [ord::dbu_to_microns [$die dx]]} {incr column} {
-            for {set row 1} {$row * 50 < [ord::dbu_to_microns [$die dy]]} {incr row} {
+        set die_x [ord::dbu_to_microns [$die dx]]
+        set die_y [ord::dbu_to_microns [$die dy]]
+        set origin_x [vqm_bump_origin $die_x]
+        set origin_y [vqm_bump_origin $die_y]
+        set pitch $::vqm_bump_pitch
+        for {set column 0} {$origin_x + $column * $pitch + $::vqm_bump_half_pad <= $die_x} {incr column} {
+            for {set row 0} {$origin_y + $row * $pitch + $::vqm_bump_half_pad <= $die_y} {incr row} {
                 if {(($column + $row) % 2 == 0) == ($net eq "VDD")} {
-                    puts $out "[expr {$column * 50.0}], [expr {$row * 50.0}], 16, [expr {$net eq "VDD" ? $supply : 0.0}]"
+                    puts $out "[expr {$origin_x + $column * $pitch}], [expr {$origin_y + $row * $pitch}], 16,\
+                        [expr {$net eq "VDD" ? $supply : 0.0}]"
                     incr count
                 }
             }

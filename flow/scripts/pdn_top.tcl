@@ -15,11 +15,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# The bumps stand on a grid centred on the die (bump_grid.tcl), and the straps keep the same phase to it.
+source [file join $::env(VQM_ROOT) flow scripts bump_grid.tcl]
 set core [[ord::get_db_block] getCoreArea]
-set bump_pitch 50.0
+set die [[ord::get_db_block] getDieArea]
 set mesh_pitch 6.25
-foreach layer {M8 M9} edge [list [$core yMin] [$core xMin]] {
-    set offset [expr {fmod($bump_pitch + $mesh_pitch / 4 - [ord::dbu_to_microns $edge], $mesh_pitch)}]
+foreach layer {M8 M9} edge [list [$core yMin] [$core xMin]] \
+        origin [list [vqm_bump_origin [ord::dbu_to_microns [$die dy]]] [vqm_bump_origin [ord::dbu_to_microns [$die dx]]]] {
+    set offset [expr {fmod(10 * $mesh_pitch + $origin + $mesh_pitch / 4 - [ord::dbu_to_microns $edge], $mesh_pitch)}]
     add_pdn_stripe -grid top -layer $layer -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch \
         -offset $offset -starts_with GROUND
 }
