@@ -12,9 +12,20 @@ regexp {^(\d)_(\d)?} [file tail $::env(VQM_DB)] -> stage step
 set ::clock_tree_built [expr {$stage >= 4}]
 source $::env(VQM_ROOT)/flow/vqm_slice/flow.sdc
 if {$stage >= 6 || ($stage == 5 && $step ne "1")} {
+    # The extraction stays in the database until it is written and read back as SPEF; without that the
+    # timer saw no wires, and run 11's views from the routed slice read a clock tree path of 294-509 ps at
+    # SS where the extracted slice has 482-638 ps.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set spef $::env(VQM_VIEWS_DIR)/vqm_slice_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
+    # Before routing, clock wires are estimated on M5, as the tree was built (pre_cts.tcl); with the
+    # platform's clock estimate, views from the tree database read about 150 ps more insertion delay than
+    # the routed slice's (run 11).
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 
