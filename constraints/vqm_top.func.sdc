@@ -73,3 +73,10 @@ set_input_delay {*}$on_core -max 469 $control_inputs
 set_input_delay {*}$on_core -min 0 $control_inputs
 set_output_delay {*}$on_core -max 469 [get_ports scan_out[*]]
 set_output_delay {*}$on_core -min 0 [get_ports scan_out[*]]
+
+# In functional mode scan_en is held at 0 (above), so no flop takes its scan input at a functional edge and
+# nothing samples the scan outputs. At the top's own flops the case analysis removes those setup checks,
+# but a slice's timing model keeps its scan_in and scan_out arcs whatever the mode, so their setup is cut
+# here by name; the ports keep their hold checks. The shift SDC times both at scan_clk.
+set_false_path -setup -from [get_ports scan_in[*]]
+set_false_path -setup -to [get_ports scan_out[*]]
