@@ -58,7 +58,7 @@ $(addprefix gds-,$(VQM_LEVELS)): gds-%:
 
 # ECO ROUND
 # On the routed database of FLOW_VARIANT into VQM_ECO_VARIANT, then the stock final report and GDS there.
-# VQM_ECO_STEPS picks the repairs (design, hold, setup); VQM_ECO_SPEF_DIR may name signoff's parasitics.
+# VQM_ECO_STEPS picks the repairs (design, hold, holdpins, setup); VQM_ECO_SPEF_DIR may name signoff's parasitics.
 VQM_ECO_VARIANT ?= eco1
 VQM_ECO_STEPS   ?= design hold
 .PHONY: $(addprefix eco-,$(VQM_LEVELS))

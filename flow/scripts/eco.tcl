@@ -52,11 +52,49 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Hold repair can leave a few endpoints, such as a scan input whose driver also feeds setup-critical
+# logic (run 11: 2 to 4 of them in the slice). A delay cell on the endpoint's own pin, one at a time, up to
+# four a pin, mends them without touching the driver's other loads.
+proc vqm_hold_pins {} {
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set cell [lindex [get_lib_cells HB1xp67_ASAP7_75t_R] 0]
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 0} {$round < 4} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            dict set pins [get_full_name $pin] [get_property $path slack]
+        }
+        if {[dict size $pins] == 0} {
+            break
+        }
+        dict for {name slack} $pins {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} {
+                utl::warn FLW 972 "Hold endpoint $name is not an instance pin"
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set net [get_nets -of_objects [get_pins $name]]
+            insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $name] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_hold_${round}_$added
+            incr added
+        }
+    }
+    puts "ECO: $added delay cells on hold endpoints' own pins"
+}
+
 global_route -start_incremental
 foreach step $::env(VQM_ECO_STEPS) {
     switch $step {
         design { repair_design_helper }
         hold { repair_timing_helper -hold }
+        holdpins { vqm_hold_pins }
         setup { repair_timing_helper -setup }
         default { utl::error FLW 970 "Unknown ECO step $step" }
     }

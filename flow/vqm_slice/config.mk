@@ -37,7 +37,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export FLOORPLAN_UTILIZATION = 54
+# At 54% the final database stood at 61.5% and its detailed route did not converge (run 11: 38,285
+# markers after the first pass, mostly M2 and M3 end-of-line and short markers between cells' pins). At 48%
+# and one site of padding on each side of every cell the placed slice reads -24.5 ps setup and -4.9 ps
+# hold at global route against -40.5 and -64.2 (run 12).
+export FLOORPLAN_UTILIZATION = 48
 export FLOORPLAN_ASPECT      = 1.5
 export FLOORPLAN_MARGIN      = 1.08
 export PRE_FLOORPLAN_TCL     = $(VQM_ROOT)/flow/scripts/floorplan_size.tcl
@@ -50,7 +54,9 @@ export PDN_TCL               = $(VQM_ROOT)/flow/scripts/pdn_slice.tcl
 export MAX_ROUTING_LAYER     = M6
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.62
+export PLACE_DENSITY         = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL  = $(VQM_ROOT)/flow/scripts/pins_sides.tcl
@@ -85,7 +91,10 @@ export VQM_HOLD_BUFFER_PERCENT = 5
 # logic. Two passes bound it; what they leave goes to the routed ECO.
 export VQM_HOLD_PASSES        = 2
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL  = $(VQM_ROOT)/flow/scripts/post_grt.tcl
+# No repair at global route in the slice: with the route's layer adjustments (fastroute_slice.tcl) the
+# incremental global route after repair_design stopped with GRT-0183 (heap underflow in 3D maze routing,
+# run 12). Setup and hold left after the tree are repaired in the routed ECO (make eco-vqm_slice).
+export POST_GLOBAL_ROUTE_TCL  =
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 # The stock metrics report took 12 minutes a stage at 140,000 cells; report_timing.tcl reads the paths instead.
