@@ -1,6 +1,16 @@
 Run 11: full pass on the current RTL with reworked clock trees
 ==============================================================
 
+.. note::
+
+   Run 12 found that the view script ran the extraction on the routed slice
+   but never read it back, so the views written from run 11's final database
+   were timed without wires (clock tree path 294 to 509 ps at SS where the
+   extracted slice has 403 to 620 ps). The top's sign-off timing below was
+   judged against those views, and the explanation given for its slice
+   interface misses (a tree balanced to views with about 150 ps more
+   insertion delay) rests on them.
+
 Both levels were rebuilt from the current RTL (the spill/fill rework of run 9
 and the directed segment case) in ``FLOW_VARIANT=base``: synthesis,
 floorplan and placement with 4 threads, the trees with 4 to 6, the slice's

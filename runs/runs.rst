@@ -175,3 +175,25 @@ empty until one is run.
      - 0 markers
      - 516.7 x 257.6
      - :doc:`run11_full_pass`
+   * - 12
+     - vqm_slice
+     - global route (r12a, 48% floorplan, padded); first detailed-route pass stopped at 80%
+     - 42,857 synth
+     - -24.5 (flow, global route, old guides)
+     - -124.7
+     - -4.9
+     - 0
+     - 15,738 markers at 80% of the first pass (new guides)
+     - 116.6 x 174.4
+     - :doc:`run12_floorplan_views`
+   * - 12
+     - vqm_top
+     - global route on the slice's global-route views
+     - 20,895 own synth
+     - -170.3 (one-corner session, SS)
+     - -7,566
+     - -87.3 (SS), -65.5 (FF)
+     - 0
+     - 9,317 markers after the first pass
+     - 544.3 x 271.1
+     - :doc:`run12_floorplan_views`

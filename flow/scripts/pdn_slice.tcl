@@ -16,11 +16,8 @@ add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
 # BANK GRID
-# The banks' M4 supply bars meet the M5 straps that cross them. Over the banks M5 and M6 are twice as dense
-# as in the rows: with the rows' pitch the banks' pins dropped 2.76 mV against the logic's 1 to 2 mV
-# (run 11, sign-off ir at full load), and no cell's wiring needs the tracks there.
+# The banks' M4 supply bars meet the M5 straps that cross them. Straps of the bank grid's own (M5 and M6 at
+# half the pitch) were tried for the banks' drop in run 12 and left the banks' bars and the new straps
+# unconnected (PSM-0069 in the CI's grid check), so the banks stay on the rows' straps.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M6}

@@ -16,14 +16,16 @@ register port.
 commit 252c5e4 (design specification, RTL freeze), and passes its
 testbench, its mutant bar and its coverage target. Run 11 took the current
 RTL to GDS at both levels and ran a whole `signoff run` on each
-(`runs/signoff.csv`). The slice passes 19 checks, among them bench,
-mutants, coverage, equivalence, the RTL match and power; its detailed route
-was cut to its first pass for time (38,285 markers), so routing, DRC and
-LVS fail, and setup reads -117.4 ps at SS. The top routed with no marker
-and passes 17 checks; it is open on setup and hold at the slice interfaces
-(its tree was balanced to earlier slice views), on 91 ps of clock slew at 6
-pins, and on the RTL match where synthesis recodes a state machine one-hot.
-The misses are listed with their causes in `signoff/pending` and in run 11.
+(`runs/signoff.csv`): the slice passes 19 checks but its detailed route was
+cut to its first pass (38,285 markers), so routing, DRC and LVS fail; the
+top routed with no marker and passes 17 checks. Run 12 found that the
+slice's views had been timed without wires (so run 11's top timing rests on
+wrong views; the view script is fixed), and reworked the slice's floorplan
+(48% at the floorplan, cell padding) and its global-route guides, which cut
+the first detailed-route pass's markers by about 40% against run 11. It has
+no routed slice: a denser bank grid tried in the same run left the banks
+unconnected, and the slice was placed again. The misses are listed with
+their causes in `signoff/pending` and in runs 11 and 12.
 
 ## Targets
 
@@ -41,8 +43,8 @@ The misses are listed with their causes in `signoff/pending` and in run 11.
 | Top cells of its own | about 15,000 (ceiling 45,000 logic) | 21,072 synthesized | run 11 |
 | Placed WNS at SS, slice | better than about -47 ps | -21.7 (TNS -449.8) current RTL; -10.8 at ffc3454 | runs 9, 5 |
 | Placed WNS at SS, top | better than about -47 ps | +5.6 (run 6 floorplan); -32.2 on the upright-memory floorplan | runs 6, 10 |
-| Global-route WNS / hold at SS / FF | | slice -40.5 / -64.2 ps; top -153.9 / -458 ps in the flow's timer (scan inputs timed at the functional period, and `ctl_clk` given the slow latency at the fast corner) | run 11 |
-| Routed top, sign-off WNS / hold | at least 0 | setup -264.3 ps, hold -177.0 ps at SS on the final slice views (-122.8 / -120.6 ps on the tree-database views) | run 11, whole `signoff run` |
+| Global-route WNS / hold at SS / FF | | slice -24.5 / -4.9 ps at the 48% floorplan with the old guides (run 12, r12a; -40.5 / -64.2 in run 11); top -170.3 / -87.3 ps at SS and hold -65.5 ps at FF in one-corner sessions | runs 11, 12 |
+| Routed top, sign-off WNS / hold | at least 0 | setup -264.3 ps, hold -177.0 ps at SS, against slice views timed without wires (found in run 12), so not a measure of the top | run 11, whole `signoff run` |
 | Routed slice, sign-off WNS / hold | at least 0 | setup -117.4 ps, hold -55.0 ps at SS (detailed route cut to its first pass) | run 11, whole `signoff run` |
 | Static IR drop, slice | at most 0.3% | 0.394% VDD, 0.363% VSS (estimate, typical-only memory models) | run 11, signoff `ir` |
 | Clock slew at typical | at most 60 ps | slice met; top 91.0 ps at 6 of 4,275 pins | run 11, signoff `clocks` |
@@ -103,30 +105,38 @@ line `ci: N passed, N failed`.
 
 The misses with their figures stand in `signoff/pending`. The main ones:
 
-- Clock trees (run 11): the slice's clock wires are now buffered at 40 um,
-  the slice views carry the registers' real insertion delay, and every
-  clock gate's branch at the top is balanced against the median register.
-  The top still has 91 ps of clock slew at 6 pins, and the slice's tree
-  spreads its registers' arrivals over about 210 ps at SS.
-- Timing of the routed top: on the final slice views setup reads -264.3 ps
-  and hold -177.0 ps at SS on the slice interface paths, because the top's
-  tree was balanced to slice views from the tree database (about 150 ps
-  more insertion delay than the final slice). The top must build its tree
-  again on the final views. A fast-corner hold ECO (about 460 delay cells
-  on the `ctl_clk` crossings) was stopped in its detailed route for time.
-- The slice's detailed route was cut to its first pass (38,285 markers):
-  the slice at 54% utilization is congested (with larger layer adjustments
-  its global route overflowed), and its repair passes took an hour or more
-  each in run 10. On that route the slice signs off at setup -117.4 ps and
-  hold -55.0 ps. The wiring is densest in the column between the banks, so
-  a floorplan that widens it is the next step.
-- The RTL match at the top fails on 123 registers of the AXI4-Lite
-  subordinate: synthesis recodes its 2-bit state as 3 one-hot flops.
-  Synthesis without FSM recoding is the fix.
-- The top's IR and levels checks could not run in the whole run 11 (a
-  wrong report path, since corrected). Rerun with `--only`, its power and
-  gate-level checks pass, and its static drop reads 2.476% (VDD) and
-  2.826% (VSS) against 2.1%, worst at the fill staging buffer.
+- The slice's detailed route (runs 11, 12): at 54% utilization the first
+  pass left 38,285 markers and the repair passes took an hour or more each.
+  Run 12 sizes the core at 48% with one site of padding a side and gives the
+  global route 0.45 on M2 and 0.25 above (no overflow, demand moved to
+  M4-M6); at 80% of the first pass that route had 15,738 markers against
+  26,250 in run 11. Whether the repair passes converge is not known yet, and
+  the slice has to be placed and routed again on its corrected bank grid.
+- Slice views (run 12): the view script ran the extraction but never read
+  it back, so run 11's views were timed without wires (clock tree path
+  294-509 ps at SS where the extracted slice has 403-620). The top's run 11
+  timing (setup -264.3 ps, hold -177.0 ps at SS) rests on those views. The
+  script now reads the SPEF back, and estimates clock wires on M5 before
+  routing.
+- Top timing on run 12's global route (views from the slice's global route,
+  one-corner sessions): setup -170.3 ps at SS on the slices' `core_rst_n`
+  inputs and -136.1 ps on the AXI4 owed counters; hold -87.3 ps (SS) and
+  -65.5 ps (FF) on scan inputs of `ctl_clk` flops behind `core_clk` flops.
+  The scan ports' setup in the functional mode is now cut by name, since
+  the slice's timing model keeps its scan arcs in every mode.
+- Top clock slew (run 11: 91 ps at 6 pins): four staging-buffer clock pins
+  of 25 fF shared one leaf. Each memory clock pin now has a buffer of its
+  own (39.7 ps worst on run 11's placement, estimate; not yet signed off).
+- The RTL match at the top failed on 123 registers because synthesis
+  recoded the AXI4-Lite state one-hot. The top is now synthesized without
+  FSM extraction (the state keeps its two bits); the check has not been
+  rerun.
+- IR drop: the top read 2.476% / 2.826% against 2.1% at the fill staging
+  buffer (run 11), where the bump grid left no VSS bump within 60 um; the
+  bumps are now centred on the die (floorplan estimate 10.84 mV to 8.07 mV).
+  The slice reads 0.394% against 0.3% at its banks.
+- Flat timing (run 11 finals): setup -114.2 ps and hold -137.7 ps at SS in
+  the functional mode, shift hold -228.4 ps.
 - Throughput under spill and fill: slice 0 enqueues 0.665 words a cycle at
   full load (goal 1.0). With every enqueued word spilled in that run, spill
   and fill must each keep pace with the enqueues.
