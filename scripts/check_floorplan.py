@@ -222,8 +222,9 @@ def main():
         miss("MAX_ROUTING_LAYER is %s, the target is %s" % (config.get("MAX_ROUTING_LAYER"), target["routing_layer"]))
     if config.get("SCAN_CHAINS") != str(target["scan_chains"]):
         miss("SCAN_CHAINS is %s, the target is %d" % (config.get("SCAN_CHAINS"), target["scan_chains"]))
-    if target["utilization"] and config.get("FLOORPLAN_UTILIZATION") != "%g" % target["utilization"][0]:
-        miss("FLOORPLAN_UTILIZATION is %s, the target is %g" % (config.get("FLOORPLAN_UTILIZATION"), target["utilization"][0]))
+    # The floorplan is sized below the target, since the tree, the hold cells and repair add about 7.5 points
+    # between placement and the final database (run 11: 53.9% at the floorplan, 61.5% final); the target
+    # is held on the final database below.
     for side in ("north", "south"):
         key = "PINS_" + side.upper()
         given = config.get(key, "").split()
@@ -281,7 +282,10 @@ def main():
     print("core %.3f x %.3f um, utilization %.1f%%, aspect %.3f" % (width, height, utilization, height / width))
     if target["utilization"]:
         aim, below, above = target["utilization"]
-        if not aim + below <= utilization <= aim + above:
+        if args.global_placement:
+            print("NOTE: utilization %.1f%% at global placement; the target of %g%% %+g/%+g is judged on the final "
+                  "database" % (utilization, aim, below, above))
+        elif not aim + below <= utilization <= aim + above:
             miss("utilization %.1f%% is outside %g%% %+g/%+g" % (utilization, aim, below, above))
     if abs(height / width - target["aspect"]) > 0.05 * target["aspect"]:
         miss("core aspect (height over width) %.3f, the target is %.3f" % (height / width, target["aspect"]))
