@@ -77,6 +77,10 @@ set_output_delay {*}$on_core -min 0 [get_ports scan_out[*]]
 # In functional mode scan_en is held at 0 (above), so no flop takes its scan input at a functional edge and
 # nothing samples the scan outputs. At the top's own flops the case analysis removes those setup checks,
 # but a slice's timing model keeps its scan_in and scan_out arcs whatever the mode, so their setup is cut
-# here by name; the ports keep their hold checks. The shift SDC times both at scan_clk.
+# here by name; the ports keep their hold checks. The shift SDC times both at scan_clk. Why the cut is
+# safe: the scan stitching (flow/scripts/scan_stitch.tcl) joins each scan_in port, directly or through a
+# slice's scan_in, only to scan flops' SI pins and each scan_out port only to a chain's last flop, an SDFH
+# passes SI only with SE at 1, and the testbench runs every functional test with scan_en tied to 0
+# (tb/vqm_tb.sv).
 set_false_path -setup -from [get_ports scan_in[*]]
 set_false_path -setup -to [get_ports scan_out[*]]
