@@ -84,6 +84,9 @@ export POST_CTS_TCL           = $(VQM_ROOT)/flow/scripts/post_cts.tcl
 # Hold is repaired after the tree and again at global route, in its own hook.
 export TNS_END_PERCENT        = 0
 export VQM_SETUP_ITERATIONS   = 60
+# Setup repair's last-gasp step stopped OpenROAD with an assertion in its journal (odb::dbDatabase::commitEco
+# from RepairSetup::repairSetup_LastGasp, signal 6) after the tree on run 12's second slice placement.
+export SKIP_LAST_GASP         = 1
 export VQM_HOLD_BUFFER_PERCENT = 5
 # Hold repair ignores a bound on moves, and after the tree on the slice it took hold TNS from -64 ns to
 # -0.6 ns within its first pass over the 7,194 failing endpoints (about 4,500 of them), then kept adding
