@@ -197,14 +197,60 @@ The top's detailed route (5 threads) ended its first pass with::
 
     [INFO DRT-0199]   Number of violations = 9317.
 
-against 8,848 in run 11. The top stands on the r12a slice's pins, which the
-slice's new placement (r12c) may move, so it has to be placed again once
-the slice is routed.
+against 8,848 in run 11, and converged in 2 hours 0 minutes on 5 threads::
+
+    [INFO DRT-0199]   Number of violations = 951.
+    [INFO DRT-0199]   Number of violations = 665.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+(307,386 um of wire, 273,578 vias). It stands on slice views from the
+slice's global route, so it is to be given its tree again on the routed
+slice's views, and its one-corner ECO (setup on the reset and AXI4 paths,
+hold on the ``ctl_clk`` scan inputs) was not run. The flow's final report
+on the routed top (both corners loaded, extracted parasitics read per
+corner; at FF the ``ctl_clk`` figures carry the slow latency, see run 11)::
+
+    wns max -153.8                      u_slice_3/core_rst_n (SS)
+    tns max -6366.8
+    hold at SS                          -91.7  u_fill_steer.fill_req_ring[7]/SI
+                                        -79.0  u_axil.s_axil_rresp[0]/D (ctl_clk)
+    hold at FF, core_clk                -24.8  u_desc_ram/u_ram/we_in
+
+Its grid check passed on both supplies (PSM-0040), with a worst static
+drop of 1.08% in the flow's own analysis (fed over every M9 strap, not at
+the bumps as sign-off feeds it).
+
+.. image:: images/top-run12-route.png
+   :width: 600
+
+Slice placed again (r12c)
+-------------------------
+
+With the bank grid taken back, the slice was placed again from its
+floorplan with the r12a settings. Its pins came out where r12a's were (all
+442 pin shapes equal), so the top's layout still fits it. After the tree,
+setup repair's last-gasp step stopped OpenROAD::
+
+    odb::dbDatabase::commitEco(odb::dbBlock*) in /usr/local/bin/openroad.bin
+    rsz::RepairSetup::repairSetup_LastGasp(...)
+    Command terminated by signal 6
+
+so the slice skips that step (``SKIP_LAST_GASP = 1``). The tree step then
+ended setup repair at +0.8 ps (from -137.6 ps before repair) and went on
+to hold repair, which ended at -15.4 ps (TNS -52.9 ps, 6.0% more area).
+Its global route, with the same adjustments as the r12a comparison, still
+had about 330 overflowing cells after 25 extra rounds (1,368 report lines
+at round 25, against 8 for r12a at round 15) and was still running at the
+end of this record: the second placement crowds differently from the first,
+so the adjustments of 0.45 / 0.25 do not carry over safely.
 
 Not run in run 12
 -----------------
 
 A routed slice database, the slice's final views, the routed ECO, the GDS
-of either level, ``signoff run`` at either level, flat timing and the
+of either level (the top's merge needs the slice's), ``signoff run`` at either level, flat timing and the
 project target scripts. Run 11's whole sign-off runs remain the last at
 both levels.

@@ -188,12 +188,12 @@ empty until one is run.
      - :doc:`run12_floorplan_views`
    * - 12
      - vqm_top
-     - global route on the slice's global-route views
+     - routed and final report, on the slice's global-route views
      - 20,895 own synth
-     - -170.3 (one-corner session, SS)
-     - -7,566
-     - -87.3 (SS), -65.5 (FF)
+     - -153.8 (flow final report, SS)
+     - -6,367
+     - -91.7 (SS)
      - 0
-     - 9,317 markers after the first pass
+     - 0 markers (2 h 0 min, 5 threads)
      - 544.3 x 271.1
      - :doc:`run12_floorplan_views`
