@@ -22,9 +22,11 @@ top routed with no marker and passes 17 checks. Run 12 found that the
 slice's views had been timed without wires (so run 11's top timing rests on
 wrong views; the view script is fixed), and reworked the slice's floorplan
 (48% at the floorplan, cell padding) and its global-route guides, which cut
-the first detailed-route pass's markers by about 40% against run 11. It has
-no routed slice: a denser bank grid tried in the same run left the banks
-unconnected, and the slice was placed again. The misses are listed with
+the first detailed-route pass's markers by about 40% against run 11. The top
+routed again with no marker on the new slice outline (flow report: setup
+-153.8 ps at SS on the slices' reset inputs). There is no routed slice: a
+denser bank grid tried in the same run left the banks unconnected, and the
+slice's second placement still overflows its global route. The misses are listed with
 their causes in `signoff/pending` and in runs 11 and 12.
 
 ## Targets
@@ -45,6 +47,7 @@ their causes in `signoff/pending` and in runs 11 and 12.
 | Placed WNS at SS, top | better than about -47 ps | +5.6 (run 6 floorplan); -32.2 on the upright-memory floorplan | runs 6, 10 |
 | Global-route WNS / hold at SS / FF | | slice -24.5 / -4.9 ps at the 48% floorplan with the old guides (run 12, r12a; -40.5 / -64.2 in run 11); top -170.3 / -87.3 ps at SS and hold -65.5 ps at FF in one-corner sessions | runs 11, 12 |
 | Routed top, sign-off WNS / hold | at least 0 | setup -264.3 ps, hold -177.0 ps at SS, against slice views timed without wires (found in run 12), so not a measure of the top | run 11, whole `signoff run` |
+| Routed top, flow final report | | setup -153.8 ps at SS (slices' `core_rst_n`), hold -91.7 ps at SS (scan inputs), on slice views from the slice's global route | run 12 |
 | Routed slice, sign-off WNS / hold | at least 0 | setup -117.4 ps, hold -55.0 ps at SS (detailed route cut to its first pass) | run 11, whole `signoff run` |
 | Static IR drop, slice | at most 0.3% | 0.394% VDD, 0.363% VSS (estimate, typical-only memory models) | run 11, signoff `ir` |
 | Clock slew at typical | at most 60 ps | slice met; top 91.0 ps at 6 of 4,275 pins | run 11, signoff `clocks` |
@@ -110,8 +113,9 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   Run 12 sizes the core at 48% with one site of padding a side and gives the
   global route 0.45 on M2 and 0.25 above (no overflow, demand moved to
   M4-M6); at 80% of the first pass that route had 15,738 markers against
-  26,250 in run 11. Whether the repair passes converge is not known yet, and
-  the slice has to be placed and routed again on its corrected bank grid.
+  26,250 in run 11. Whether the repair passes converge is not known yet. On
+  its corrected bank grid the slice was placed again, and that placement's
+  global route still overflowed with the same adjustments.
 - Slice views (run 12): the view script ran the extraction but never read
   it back, so run 11's views were timed without wires (clock tree path
   294-509 ps at SS where the extracted slice has 403-620). The top's run 11
