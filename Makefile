@@ -47,7 +47,8 @@ formal:
 # FULL BUILD AND SIGN-OFF
 # Both levels from the RTL to GDS, the slice's views between them, then every sign-off check on each level.
 # Each level is globally routed in the base variant, repaired there (flow/flow.mk, grt-eco) into the eco
-# variant, and routed to GDS in eco; the top's repair runs at the slow corner alone. --record adds the
+# variant, and routed to GDS in eco; the top's repair runs at the slow corner alone (into ecoss), then
+# delay cells on the fast corner's hold endpoints within the slow corner's setup slack. --record adds the
 # figures to runs/signoff.csv; the top is judged even when the slice fails.
 VQM_GRT_STAGES := synth floorplan place cts grt
 VQM_ECO_STAGES := route final gds
@@ -63,10 +64,12 @@ build-slice:
 	$(MAKE) --no-print-directory views-vqm_slice FLOW_VARIANT=eco
 
 build-top:
-	rm -rf $(foreach v,base eco,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects)))
+	rm -rf $(foreach v,base ecoss eco,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects)))
 	$(foreach stage,$(VQM_GRT_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_top FLOW_VARIANT=base &&) true
-	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=base VQM_ECO_VARIANT=eco VQM_ECO_CORNERS=slow \
-	    VQM_ECO_STEPS="sliceskew design setup hold holdpins"
+	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=base VQM_ECO_VARIANT=ecoss VQM_ECO_CORNERS=slow \
+	    VQM_ECO_STEPS="sliceskew design setup hold holdpins setupdump"
+	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=ecoss VQM_ECO_VARIANT=eco VQM_ECO_CORNERS=fast \
+	    VQM_ECO_STEPS="holdpins" VQM_HOLD_PIN_SETUP_FILE=$(CURDIR)/build/vqm_top/results/asap7/vqm_top/ecoss/setup_slack.txt
 	$(foreach stage,$(VQM_ECO_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_top FLOW_VARIANT=eco &&) true
 
 signoff-slice:

@@ -95,9 +95,61 @@ foreach inst [$block getInsts] {
 # four a pin, mends them without touching the driver's other loads. Only endpoints that still miss hold
 # are taken (not those inside the repair's margin), and only where the pin's setup slack can carry the
 # cell's delay (VQM_HOLD_PIN_SETUP_ROOM, ps; an HB1 adds about 40 ps at SS).
+#
+# A session at one corner sees only that corner's setup slack. At the top, where the fast corner's hold
+# is repaired in a session of its own (VQM_ECO_CORNERS=fast), VQM_HOLD_PIN_SETUP_FILE names the setup
+# slacks that the slow corner's session wrote (step setupdump), and a pin takes a cell only while its
+# slow-corner slack less VQM_HOLD_PIN_SLOW_DELAY (ps, an HB1's delay at SS with some margin) for every cell
+# put on it here still leaves VQM_HOLD_PIN_SETUP_ROOM: a one-corner fast session without it put 12 cells
+# on pins that then missed setup at SS by 73.1 ps (run 13).
+proc vqm_read_setup_file {file} {
+    set slacks {}
+    set channel [open $file r]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {[regexp {^\s*(#.*)?$} $line]} {
+            continue
+        }
+        # by pattern, not as a list, since pin names may carry backslashes
+        if {![regexp {^(\S+) +(\S+)$} $line -> pin slack] || ![string is double -strict $slack]} {
+            close $channel
+            utl::error FLW 978 "$file line $number: expected a pin and a slack: $line"
+        }
+        dict set slacks $pin $slack
+    }
+    close $channel
+    if {[dict size $slacks] == 0} {
+        utl::error FLW 979 "$file holds no setup slack"
+    }
+    return $slacks
+}
+
+proc vqm_setup_dump {} {
+    set file $::env(RESULTS_DIR)/setup_slack.txt
+    set channel [open $file w]
+    puts $channel "# Setup slack (ps) of every timed endpoint pin, written by eco.tcl (step setupdump)"
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} {
+            puts $channel "[get_full_name $pin] [format %.1f [get_property $path slack]]"
+            incr count
+        }
+    }
+    close $channel
+    puts "ECO: setup slack of $count endpoints written to $file"
+}
+
 proc vqm_hold_pins {} {
     set room [expr {[info exists ::env(VQM_HOLD_PIN_SETUP_ROOM)] ? $::env(VQM_HOLD_PIN_SETUP_ROOM) : 60}]
     set cell [lindex [get_lib_cells HB1xp67_ASAP7_75t_R] 0]
+    set other {}
+    if {[env_var_exists_and_non_empty VQM_HOLD_PIN_SETUP_FILE]} {
+        set other [vqm_read_setup_file $::env(VQM_HOLD_PIN_SETUP_FILE)]
+        set other_delay [expr {[info exists ::env(VQM_HOLD_PIN_SLOW_DELAY)] ? $::env(VQM_HOLD_PIN_SLOW_DELAY) : 50}]
+    }
+    set on_pin {}
     set added 0
     set refused {}
     for {set round 0} {$round < 4} {incr round} {
@@ -112,10 +164,18 @@ proc vqm_hold_pins {} {
         set pins {}
         dict for {name slack} $ends {
             set setup [get_property [get_pins $name] slack_max]
+            if {[dict exists $other $name]} {
+                set cells [expr {[dict exists $on_pin $name] ? [dict get $on_pin $name] : 0}]
+                set slow [expr {[dict get $other $name] - ($cells + 1) * $other_delay}]
+                if {$setup eq "" || $slow < $setup} {
+                    set setup $slow
+                }
+            }
             if {$setup ne "" && $setup < $room} {
                 dict set refused $name $setup
             } else {
                 dict set pins $name $slack
+                dict incr on_pin $name
             }
         }
         if {[dict size $pins] == 0} {
@@ -211,6 +271,7 @@ foreach step $::env(VQM_ECO_STEPS) {
         design { repair_design_helper }
         hold { repair_timing_helper -hold }
         holdpins { vqm_hold_pins }
+        setupdump {}
         sliceskew { vqm_slice_skew }
         setup { repair_timing_helper -setup }
         default { utl::error FLW 970 "Unknown ECO step $step" }
@@ -243,6 +304,10 @@ if {$vqm_eco_stage eq "grt"} {
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
+    # after the legalization and the routes' update, for the next corner's session
+    if {"setupdump" in $::env(VQM_ECO_STEPS)} {
+        vqm_setup_dump
+    }
     write_db $::env(RESULTS_DIR)/5_1_grt.odb
     file copy -force $::env(RESULTS_DIR)/../$::env(VQM_ECO_FROM)/5_1_grt.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
     write_guides $::env(RESULTS_DIR)/route.guide
