@@ -102,6 +102,16 @@ from = ["u_slice_*.cfg_rsp_rdata[16]"]
 to = ["u_regs.result_rdata[16]"]
 reason = "constant 0 from a tie cell in the slice netlist"
 
+# The functional SDC cuts the scan inputs' paths into the slices for setup (the slice's timing view keeps
+# its scan arcs in every mode), so the search takes scan_in as asynchronous there. With scan_en at 0 no
+# slice captures its scan inputs; the shift mode times these paths (constraints/vqm_top.shift.sdc).
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "scan data, not captured while scan_en is 0; timed in the shift mode"
+
 [power]
 workload = "test=full_load"
 from_ns = "full_load_start_ns"
