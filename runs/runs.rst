@@ -230,3 +230,14 @@ empty until one is run.
      - not routed
      - 116.6 x 174.4
      - :doc:`run13_route_eco`
+   * - 14
+     - vqm_top
+     - laid out again on the slice's new views, repaired at global route (SS, then FF hold within SS's setup slack), routed
+     - 20,895 own synth
+     - -9.7 (signoff slack, slice global-route views; -12.7 at global route)
+     - -22.5
+     - -37.6 (SS), -33.7 (FF), AXI4 read data
+     - 0
+     - 0 markers after pass 6 (2 h 34 min, 4 threads)
+     - 544.3 x 271.1
+     - :doc:`run14_slice_route_top_views`

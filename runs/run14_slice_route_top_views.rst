@@ -1,0 +1,141 @@
+Run 14: the slice routed on its new floorplan, the top again on its views
+=========================================================================
+
+Run 13 left the slice placed again with its banks two rows apart and
+repaired at global route (variant ``eco``, -42.7 ps setup and -35.0 ps
+hold on the global-route estimate), but not routed, and the top routed on
+views from an older slice placement. This run routes that slice, writes
+the slice's views from its global route first so that the top can be laid
+out again on them at the same time, and adds a fast-corner hold session
+to the top's repair. The RTL is unchanged (frozen at 252c5e4). Threads
+were pinned per run: the slice's detailed route 11, the top's flow 4,
+check sessions 1 to 4.
+
+Slice views before the route
+----------------------------
+
+The slice's pins are placed by its own flow, so the views written from
+the new placement (``make views-vqm_slice FLOW_VARIANT=eco
+VQM_VIEWS_FROM=5_1_grt``, 2 min 45 s) differ from run 13's in their pin
+positions as well as their timing (413 of the 440 signal pins moved, by up
+to 15.0 um along their edge, ``deq_avail[11]`` the most). The top was therefore synthesized and
+laid out again from its floorplan on these views (``make build-top``). The
+clock tree path of the views, rise edge (ps)::
+
+    corner   this run (eco, global route)   run 13 (r12a, global route)
+    SS       472.8 - 640.6                  455 - 662
+    TT       353.0 - 478.1                  340 - 499
+    FF       285.1 - 386.9                  275 - 407
+
+The detailed route does not move the pins, so the views written from the
+routed slice keep this LEF's pins.
+
+Top: placement, tree and global route
+-------------------------------------
+
+Global placement 16 min 44 s, tree 6 min 39 s, global route 10 min 57 s
+(4 threads). The global route ends without overflow (352,856 um; M4 8.2%
+of its capacity, the most). The flow's repair at that stage runs with both
+corners loaded, so its hold repair chased the false ``ctl_clk`` misses of
+run 13 again (758 endpoints, -429.0 ps at ``u_axil.req_wdata[7]/SI``)
+before the ECO sessions below.
+
+Top: repair at global route, one corner a session
+-------------------------------------------------
+
+At SS alone (variant ``ecoss``): ``sliceskew``, ``repair_design``, setup
+repair over every failing endpoint, hold repair, ``holdpins``, and the new
+step ``setupdump``, which writes every endpoint's setup slack after the
+legalization (9,467 endpoints)::
+
+    u_slice_0: setup into -51.5, out of 128.3, hold into 184.0 ps; clock pin +104.1 ps with 4 buffers
+    u_slice_1: setup into -53.5, out of 217.9, hold into 186.2 ps; clock pin +98.9 ps with 4 buffers
+    u_slice_2: setup into -58.5, out of 122.1, hold into 203.5 ps; clock pin +102.2 ps with 4 buffers
+    u_slice_3: setup into -44.1, out of 47.2, hold into 175.5 ps; clock pin +53.8 ps with 2 buffers
+    worst slack max  -58.5 -> -12.7
+    worst slack min -117.7 ->  +4.2     (47 cells added, 155 resized, 147 of them to a faster VT)
+
+At FF alone (variant ``eco``), ``holdpins`` with ``VQM_HOLD_PIN_SETUP_FILE``
+naming the SS session's slacks: a pin takes a delay cell only while its SS
+slack, less 50 ps for each cell put on it, leaves 60 ps. Run 13's
+fast-corner session without that limit had put 12 cells on pins that then
+missed setup at SS by 73.1 ps. Here::
+
+    worst slack min -35.3 -> -35.3 (FF)
+    ECO: 18 delay cells on hold endpoints' own pins, 156 endpoints left for setup
+
+The 156 are the AXI4 manager's read-data registers (128 of them
+``u_axi_manager/r_data_q``), ``r_owed``, ``b_owed`` and a few more. Read
+from ``r_data_q[59]``, global-route estimate::
+
+    corner  port reference clock   capture clock   hold    SS setup of the same pin
+    SS      910.4 ps               1019.2 ps       +4.2    +79.1
+    FF      512.5 ps                601.1 ps       -35.3
+
+The port budget counts ``m_axi_rdata``'s minimum input delay of 0 from the
+mean register clock arrival (``at_mean_arrival``), and these registers,
+behind the ``u_axi_manager`` clock gate and two tree levels of fanout 16 and
+18, sit 89 to 109 ps after it at both corners. The SS hold repair put an
+``HB4xp67`` on each path (105 ps at SS, 42 ps at FF); the 35 ps that FF
+still needs would cost about 2.5 times as much at SS, more than the 79 ps
+of setup that the same pin has there. So these misses need the registers'
+clock earlier (the tree), not more delay cells.
+
+Top detailed route
+------------------
+
+On 4 threads beside the slice's route (2 h 34 min), no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 8935.     pass 0
+    [INFO DRT-0199]   Number of violations = 1018.     pass 1
+    [INFO DRT-0199]   Number of violations = 823.      pass 2
+    [INFO DRT-0199]   Number of violations = 9.        pass 3
+    [INFO DRT-0199]   Number of violations = 3.        passes 4 and 5
+    [INFO DRT-0199]   Number of violations = 0.        pass 6
+    Total wire length = 308102 um.
+
+Filler cells and the final report followed; the merged GDS waits for the
+slice's. The sign-off figures of the routed top: standard-cell area
+3,773.9 um2 in a 149,320 um2 die, 308,100 um of wire, 20,354 timed
+endpoints.
+
+.. image:: images/top-run14-final.png
+   :width: 600
+
+Top timing on its routed database
+---------------------------------
+
+One corner a session on ``6_final.odb`` with the flow's extracted
+``6_final.spef``, on the slice's global-route views above (ps)::
+
+    corner  worst setup  TNS     worst hold
+    SS      -9.7         -22.5   -27.5     u_regs/_2817_/ENA; u_axi_manager/r_data_q[59]/D
+    FF      +205.2       0.0     -36.6     u_axi_manager/r_data_q[59]/D
+
+Against the global-route estimate the extracted wires cost 3 ps of setup
+(``u_regs/_2817_/ENA``, a clock-gate enable behind ``u_slice_0/cfg_rsp_valid``,
+and two of the spill arbiter's ``masked_any`` bits) and 32 ps of hold at SS on
+the read-data registers, whose clock wires the global-route estimate
+undercounts. The flow's own two-corner final report reads ``ctl_clk``
+setup -156.9 ps and hold -381.4 ps at FF, which are the false two-corner
+figures of run 13; in a session at each corner alone ``ctl_clk`` has 135.0 ps
+(SS) and 516.4 ps (FF) of setup.
+
+Sign-off groups run ahead of the whole run (``signoff run
+signoff/vqm_top.toml --only ...``, each with its own ``--out``):
+
+- ``rtl`` passes: the top synthesized without FSM recoding matches its RTL
+  (7 of 15,119 compare points rest on random cycles), so the pending row goes.
+- ``crossings`` failed on 16 crossings from ``scan_in`` into the slices'
+  scan inputs: the functional SDC cuts those paths for setup, so the search
+  takes ``scan_in`` as asynchronous there. They are listed as a static
+  crossing in the functional mode (not captured while ``scan_en`` is 0; the
+  shift mode times them), and the group passes.
+- ``clocks`` passes (the top's 91.0 ps clock slew of run 11 is gone with a
+  buffer at each memory clock pin), so its pending rows go.
+- ``electrical``: 30 pins over the 320 ps slew limit at SS, worst
+  ``_1832_/Y`` at 386.6 ps, on wires that the global-route estimate
+  under-read; listed.
+- ``placement``, ``grid``, ``routing``, ``structure``, ``sdc``,
+  ``constrained``, ``exceptions`` pass; ``antenna`` is not applicable (the kit
+  has no antenna rules).
