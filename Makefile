@@ -51,7 +51,7 @@ formal:
 # delay cells on the fast corner's hold endpoints within the slow corner's setup slack. --record adds the
 # figures to runs/signoff.csv; the top is judged even when the slice fails.
 VQM_GRT_STAGES := synth floorplan place cts grt
-VQM_ECO_STAGES := route final gds
+VQM_ECO_STAGES := route final names gds
 
 .PHONY: signoff build-slice build-top signoff-slice signoff-top project-checks
 

@@ -21,7 +21,7 @@ VQM_LEVELS := vqm_slice vqm_top
 
 .PHONY: $(addprefix synth-,$(VQM_LEVELS)) $(addprefix floorplan-,$(VQM_LEVELS)) $(addprefix place-,$(VQM_LEVELS))
 .PHONY: $(addprefix cts-,$(VQM_LEVELS)) $(addprefix grt-,$(VQM_LEVELS)) $(addprefix route-,$(VQM_LEVELS))
-.PHONY: $(addprefix final-,$(VQM_LEVELS)) $(addprefix gds-,$(VQM_LEVELS)) $(addprefix image-,$(VQM_LEVELS)) views-vqm_slice grid-drop-vqm_top ci-place early floorplan-check
+.PHONY: $(addprefix final-,$(VQM_LEVELS)) $(addprefix names-,$(VQM_LEVELS)) $(addprefix gds-,$(VQM_LEVELS)) $(addprefix image-,$(VQM_LEVELS)) views-vqm_slice grid-drop-vqm_top ci-place early floorplan-check
 
 $(addprefix synth-,$(VQM_LEVELS)): synth-%:
 	$(call vqm_orfs,$*,$(FLOW_VARIANT)) synth
@@ -52,6 +52,10 @@ $(addprefix route-,$(VQM_LEVELS)): route-%:
 
 $(addprefix final-,$(VQM_LEVELS)): final-%:
 	$(call vqm_orfs,$*,$(FLOW_VARIANT)) do-final
+
+# Nets that share an instance's name (flow/scripts/rename_clashes.tcl), renamed on the final database
+$(addprefix names-,$(VQM_LEVELS)): names-%:
+	$(call vqm_orfs,$*,$(FLOW_VARIANT)) run RUN_SCRIPT=$(VQM_ROOT)/flow/scripts/rename_clashes.tcl RUN_LOG_NAME_STEM=6_2_names
 
 $(addprefix gds-,$(VQM_LEVELS)): gds-%:
 	$(call vqm_orfs,$*,$(FLOW_VARIANT)) do-gds
