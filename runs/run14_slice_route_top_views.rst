@@ -30,6 +30,51 @@ clock tree path of the views, rise edge (ps)::
 The detailed route does not move the pins, so the views written from the
 routed slice keep this LEF's pins.
 
+Slice detailed route
+--------------------
+
+The slice's ``eco`` variant (run 13's repair at global route of the
+placement with the banks apart) routed on 11 threads beside the top's
+route (5 h 46 min; run 13's passes had run on 12 threads)::
+
+    [INFO DRT-0199]   Number of violations = 26785.    pass 0
+    [INFO DRT-0199]   Number of violations = 5478.     pass 1
+    [INFO DRT-0199]   Number of violations = 4277.     pass 2
+    [INFO DRT-0199]   Number of violations = 380.      pass 3
+    [INFO DRT-0199]   Number of violations = 67.       pass 4
+    [INFO DRT-0199]   Number of violations = 4.        pass 5 (about 50 min)
+    [INFO DRT-0199]   Number of violations = 3.        passes 6 and 7
+    [INFO DRT-0199]   Number of violations = 0.        pass 8 (stubborn tiles, about 20 min)
+    Total wire length = 667981 um.    peak memory 24.6 GB
+
+The three markers that passes 6 and 7 kept were on M3 at about (63.6-66.3,
+79.6-80.8) um, one of them a short of a signal net to VDD and two at tree
+nets of ``u_state_b``; the stubborn-tiles pass cleared them. With the banks
+of a column two rows apart nothing was left at the banks' pins. No antenna
+violation. Filler cells (22 s), the final report (6 min 23 s) and the GDS
+followed. This is the first slice of the project routed to no marker.
+
+.. image:: images/slice-run14-final.png
+   :width: 300
+
+The flow's final report on the extracted wires (both corners in one session,
+which serves the slice, since it has no generated clock)::
+
+    tns max -7479.3
+    wns max -69.4        u_state_a/_9043_/ENA (a ring-state clock-gate enable)
+    worst slack min -30.9    g_bank[3].u_bank.u_sram/u_ram/wd_in[34]
+
+Setup lost 26.7 ps against the global-route estimate (-42.7 ps), the
+ring-state clock-gate enables, bank write data and addresses and the
+dequeue pipeline's bank requests being the worst; hold is the bank inputs
+that run 13's repair had left (-35.0 ps estimate). Pins over the 320 ps
+slew limit reach 379.6 ps (``u_compare/_3232_/A1``).
+
+The views from the routed slice (``make views-vqm_slice FLOW_VARIANT=eco``)
+have a clock tree path of 471.3-676.3 ps at SS, 353.2-510.6 ps at TT and
+286.6-418.3 ps at FF (rise), up to 36 ps longer at its late end than the
+global-route views that the top was laid out on.
+
 Top: placement, tree and global route
 -------------------------------------
 

@@ -241,3 +241,14 @@ empty until one is run.
      - 0 markers after pass 6 (2 h 34 min, 4 threads)
      - 544.3 x 271.1
      - :doc:`run14_slice_route_top_views`
+   * - 14
+     - vqm_slice
+     - detailed route of run 13's repaired placement (banks apart), final, GDS, whole signoff run
+     - 42,857 synth
+     - -69.3 (signoff slack; -42.7 at global route)
+     - -7,452
+     - -30.9 (FF), -11.8 (TT), bank write data; SS met
+     - 0
+     - 0 markers after pass 8 (5 h 46 min, 11 threads)
+     - 116.6 x 174.4
+     - :doc:`run14_slice_route_top_views`

@@ -10,29 +10,23 @@ four times, and `vqm_top`, which holds the spill/fill engine with its
 SEC-DED descriptor table, an AXI4 manager to the NoC and an AXI4-Lite
 register port.
 
-![Routed top level, with the four slices along the north edge and the descriptor table at the west edge (run 11)](runs/images/top-run11-final.png)
+![Routed top level, with the four slices along the north edge and the descriptor table at the west edge (run 14)](runs/images/top-run14-final.png)
 
 **Status: not signed off.** The RTL is complete at full size, frozen at
 commit 252c5e4 (design specification, RTL freeze), and passes its
-testbench, its mutant bar and its coverage target. Run 11 took the current
-RTL to GDS at both levels and ran a whole `signoff run` on each
-(`runs/signoff.csv`): the slice passes 19 checks but its detailed route was
-cut to its first pass (38,285 markers), so routing, DRC and LVS fail; the
-top routed with no marker and passes 17 checks. Run 12 found that the
-slice's views had been timed without wires and reworked the slice's
-floorplan (48% at the floorplan, cell padding). In run 13 the slice's
-detailed route converged for the first time, from 23,974 markers to 7 in
-seven passes, with new global-route layer adjustments; two of the 7 sat
-where the two banks of a column stood flush, the router kept working on
-them without writing a database, and the route was stopped. The banks now
-stand two rows apart and the route stops after pass 10, and the slice was
-placed again on that floorplan and repaired at global route (-42.7 ps
-setup, -35.0 ps hold on the global-route estimate). The top was repaired
-at global route with useful skew at the slices' clock pins and routed
-again; on its extracted wires it reads +4.6 ps setup and +4.2 ps hold at
-SS and -20.2 ps hold at FF (slice views from the slice's global route).
-There is no routed slice from run 13 and no new sign-off run; the misses
-are listed with their causes in `signoff/pending` and in runs 11 to 13.
+testbench, its mutant bar and its coverage target. In run 14 both levels
+were routed with no marker left and written to GDS: the slice, placed
+with the banks of each column two rows apart and repaired at global
+route, in 9 detailed-route passes (5 h 46 min on 11 threads); the top,
+laid out again on the views of that slice and repaired at global route
+(slow corner, then fast-corner hold within the slow corner's setup
+slack), in 7 passes. The slice's sign-off run there reads setup -69.4 ps
+at SS (456 of 19,144 endpoints) and hold -30.9 ps at FF on bank write
+data; LVS and routing pass. The top reads setup -9.7 ps at SS (3
+endpoints) and hold -37.6 ps at SS, -33.7 ps at FF on the AXI4 read-data
+registers, whose clock arrives about 100 ps after the ports' reference.
+The misses are listed with their causes in `signoff/pending` and in
+`runs/run14_slice_route_top_views.rst`.
 
 ## Targets
 
