@@ -184,3 +184,68 @@ signoff/vqm_top.toml --only ...``, each with its own ``--out``):
 - ``placement``, ``grid``, ``routing``, ``structure``, ``sdc``,
   ``constrained``, ``exceptions`` pass; ``antenna`` is not applicable (the kit
   has no antenna rules).
+
+Slice names and its whole sign-off run
+--------------------------------------
+
+The first whole slice run (``signoff run signoff/vqm_slice.toml -D
+variant=eco --record``) could not read the final netlist::
+
+    ERROR: Cannot add cell `\u_config/clkbal10420' because a signal with the same name was already created
+
+The clock-balance step (``flow/scripts/clock_balance.tcl``) gives its
+buffers and their nets one name stem, and in this slice 117 nets came out
+with their buffer's name, so ``rtl``, ``structure``, ``crossings``, ``equiv``,
+``power`` and ``ir`` stopped and ``parasitics`` found those 117 nets without
+wires. A new step after the final stage (``make names-LEVEL``,
+``flow/scripts/rename_clashes.tcl``) renames such nets on the final
+database and writes the netlist, DEF and extracted SPEF again; cells, wires
+and GDS stay as they are. Yosys refuses the old netlist and reads the
+renamed one. The first run was stopped after 25 minutes and the whole run
+made again on the renamed database (``build/signoff/slice``, 32 minutes)::
+
+    SIGNOFF FAIL vqm_slice (not signed off): 20 passed; failed: routing, drc, lvs; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``routing``, ``drc`` and ``lvs`` failed only on their pending rows, since
+nothing fails under them any more (run 11 had 38,285 markers, 11 DRC rules
+broken and 1,422 shorts); the rows are gone. The open items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -69.3 ps at SS (``u_state_a/g_ring[0].seg_n[8]`` to the
+       ring-state clock-gate enable ``u_state_a/_9043_/ENA``; 455 of 19,144
+       endpoints, TNS -7.45 ns); hold -30.9 ps at FF and -11.8 ps at TT on
+       bank write data (29 endpoints); SS hold met
+   * - electrical
+     - 104 pins over the 320 ps slew limit at SS, worst
+       ``u_compare/_3232_/A1`` at 379.6 ps
+   * - clocks
+     - 135 of 744 port registers more than 46.9 ps from the mean clock
+       arrival at SS (68.8 ps worst); clock slew 97.6 ps at TT at 11 of
+       9,270 clock pins
+   * - ir
+     - 0.397% on VDD (2.78 mV) and 0.363% on VSS at the banks, against 0.3%
+       (estimate, typical-only memory models; 43.3 mW at full load)
+
+``bench``, ``coverage``, ``mutants``, ``gatesim`` (24 of 24), ``rtl``, ``equiv``,
+``power``, ``grid``, ``macros``, ``placement``, ``parasitics``, ``corners``,
+``sdc``, ``constrained``, ``exceptions`` and ``crossings`` pass.
+
+Flat timing
+-----------
+
+``make flat-timing`` on both levels' final netlists, the top's SPEF and the
+slice's SPEF on each of the four copies (ps)::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS
+    func   slow      -69.269   -29805.848    -27.101    -1680.858
+    func   fast      187.844        0.000    -30.904    -3802.019
+    shift  slow     4402.710        0.000   -122.895    -6110.584
+    shift  fast     4618.072        0.000    -77.542    -7158.239
+
+The functional figures are the slice's own paths (four copies) and the
+top's AXI4 read-data registers; it fails, and stands in the pending list.

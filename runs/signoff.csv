@@ -11,18 +11,18 @@ vqm_slice,bench_lockstep_deq_per_cycle,1
 vqm_slice,bench_lockstep_enq_per_cycle,1
 vqm_slice,bench_one_slice_end_ns,4543.16
 vqm_slice,bench_one_slice_start_ns,2669.16
-vqm_slice,cell_area_um2,8247.15
-vqm_slice,core_area_um2,18072.2
-vqm_slice,die_area_um2,18669.6
+vqm_slice,cell_area_um2,8447.74
+vqm_slice,core_area_um2,20344.3
+vqm_slice,die_area_um2,20977.7
 vqm_slice,excepted_endpoints,0
 vqm_slice,exceptions,2
-vqm_slice,hold_slack_ns,-0.055005
+vqm_slice,hold_slack_ns,-0.030904
 vqm_slice,period_ns,0.937
-vqm_slice,power_mw,41.5739
-vqm_slice,setup_slack_ns,-0.11735
+vqm_slice,power_mw,43.2556
+vqm_slice,setup_slack_ns,-0.069269
 vqm_slice,synth_cells,42853
 vqm_slice,timed_endpoints,38760
-vqm_slice,wire_length_um,596285
+vqm_slice,wire_length_um,667982
 vqm_top,bench_bank_accesses_per_cycle,2.672
 vqm_top,bench_deq_latency_cycles,5
 vqm_top,bench_deq_per_cycle,0.965
