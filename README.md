@@ -45,12 +45,11 @@ The misses are listed with their causes in `signoff/pending` and in
 | Placed WNS at SS, slice | better than about -47 ps | -21.7 (TNS -449.8) current RTL; -10.8 at ffc3454 | runs 9, 5 |
 | Placed WNS at SS, top | better than about -47 ps | +5.6 (run 6 floorplan); -32.2 on the upright-memory floorplan | runs 6, 10 |
 | Global-route WNS / hold at SS / FF | | slice -24.5 / -4.9 ps at the 48% floorplan with the old guides (run 12, r12a; -40.5 / -64.2 in run 11); top after its repair at global route -0.2 / +0.6 ps at SS and hold -10.2 ps at FF (global-route estimate, one-corner sessions; -187.4 / -86.0 before) | runs 11, 12, 13 |
-| Routed top, sign-off WNS / hold | at least 0 | setup -264.3 ps, hold -177.0 ps at SS, against slice views timed without wires (found in run 12), so not a measure of the top | run 11, whole `signoff run` |
-| Routed top, flow final report | | setup -153.8 ps at SS (slices' `core_rst_n`), hold -91.7 ps at SS (scan inputs), on slice views from the slice's global route | run 12 |
-| Routed top after its repair at global route, extracted wires, one corner a session | at least 0 | setup +4.6 / hold +4.2 ps at SS, setup +170.1 / hold -20.2 ps at FF (memory inputs), on slice views from the slice's global route (estimate; 4 overlapping resized cells, since fixed in the ECO) | run 13 |
-| Routed slice, sign-off WNS / hold | at least 0 | setup -117.4 ps, hold -55.0 ps at SS (detailed route cut to its first pass) | run 11, whole `signoff run` |
-| Static IR drop, slice | at most 0.3% | 0.394% VDD, 0.363% VSS (estimate, typical-only memory models) | run 11, signoff `ir` |
-| Clock slew at typical | at most 60 ps | slice met; top 91.0 ps at 6 of 4,275 pins | run 11, signoff `clocks` |
+| Routed top, sign-off WNS / hold | at least 0 | setup -9.7 ps at SS (3 endpoints); hold -37.6 ps at SS, -33.7 ps at FF (AXI4 read data), shift hold -134.1 ps at SS, on the slice views of the slice's global route | run 14, `signoff run --only slack` |
+| Routed slice, sign-off WNS / hold | at least 0 | setup -69.3 ps at SS (455 endpoints); hold -30.9 ps at FF, -11.8 ps at TT on bank write data, SS hold met; 0 route markers, DRC and LVS clean | run 14, whole `signoff run` |
+| Flat timing, both levels | at least 0 | func setup -69.3 ps, hold -27.1 ps (SS) and -30.9 ps (FF); shift hold -122.9 ps (SS) | run 14, `make flat-timing` |
+| Static IR drop, slice | at most 0.3% | 0.397% VDD, 0.363% VSS at the banks (estimate, typical-only memory models) | run 14, signoff `ir` |
+| Clock slew at typical | at most 60 ps | top met (signoff `clocks`, run 14); slice 97.6 ps at 11 of 9,270 pins | run 14 |
 | Static IR drop, top | at most 2.1% | 2.476% VDD, 2.826% VSS at the fill staging buffer (estimate) | run 11, signoff `ir` rerun with `--only` |
 | Idle and one-slice power | 15% and 40% of full load | 8.2% and 28.0% of 90.6 mW standard-cell power (memories left out, estimate) | run 11 final netlists with extracted parasitics (top before its ECO), `make check-power` |
 | SRAM enables in the idle run | none | none of 21 | run 11, `make check-idle-srams` |
@@ -85,8 +84,8 @@ line `ci: N passed, N failed`.
 |---|---|
 | `make signoff` | Both levels from the RTL to GDS (each through its repair at global route), the slice's views between them, `signoff run` on each level with `--record`, then `make project-checks` |
 | `make project-checks` | Power ratios, clock gating, SLVT, idle memories and outline (`check-targets`), scan shift through every chain, four-state runs and flat timing, on the final views |
-| `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before |
-| `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, design, setup, hold) on the global-routed database into its own variant, one corner a session if asked; `make signoff` repairs both levels this way before their detailed routes |
+| `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `names-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before |
+| `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, design, setup, hold) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps); `make signoff` repairs both levels this way before their detailed routes |
 | `make eco-vqm_slice` | The same round on the routed database; its detailed route takes the whole level again (run 13) |
 | `make views-vqm_slice` | Abstract and one Liberty view per corner of the slice, each corner in its own session |
 | `make bump-sources` | The top's sign-off feed points at its bumps, written into `signoff/vqm_top.toml` |
@@ -109,17 +108,22 @@ line `ci: N passed, N failed`.
 
 The misses with their figures stand in `signoff/pending`. The main ones:
 
-- The slice's detailed route (runs 11 to 13): with 0.45 on M2, 0.30 on M3,
-  0.25 on M4 and 0.10 on M5/M6 the global route has no overflow and the
-  detailed route came down from 23,974 markers to 7 in seven passes (about
-  4 hours on 12 threads). Two of the 7 were where the banks of a column
-  stood flush; the banks now stand two rows apart, the route stops after
-  pass 10, and the slice is to be routed again on that floorplan.
+- Slice timing after its route (run 14): setup -69.3 ps at SS, 26.7 ps
+  worse than at global route, at the ring-state clock-gate enables, bank
+  write data and addresses; hold -30.9 ps at FF on bank write data that a
+  delay cell would push past setup; 104 pins over the slew limit. The
+  routed ECO routes the whole level again, so these wait for a repair at
+  global route with more margin.
+- Top hold on the AXI4 read-data registers (run 14): their clock arrives
+  89-109 ps after the ports' reference at both corners, and the delay that
+  FF hold needs costs 2.5 times as much at SS, more than their setup slack.
+  The registers' clock must come earlier in the tree.
 - The routed ECO's detailed route sweeps the whole level again (run 13), so
   the top is repaired at global route, in a session at the slow corner
   alone: a fast-corner hold pass put its cells on paths that are
   setup-critical at SS, and with both corners loaded the timer gives
-  `ctl_clk` the slow latency at FF. About 10 ps of hold at FF is left.
+  `ctl_clk` the slow latency at FF. A second session at FF alone now puts
+  delay cells only where the slow session's setup slack allows (run 14).
 - Slice views (run 12): the view script ran the extraction but never read
   it back, so run 11's views were timed without wires (clock tree path
   294-509 ps at SS where the extracted slice has 403-620). The top's run 11
@@ -135,19 +139,10 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   memory inputs (extracted wires, slice views from its global route). The scan ports' setup in the functional
   mode is cut by name, since the slice's timing model keeps its scan arcs in
   every mode.
-- Top clock slew (run 11: 91 ps at 6 pins): four staging-buffer clock pins
-  of 25 fF shared one leaf. Each memory clock pin now has a buffer of its
-  own (39.7 ps worst on run 11's placement, estimate; not yet signed off).
-- The RTL match at the top failed on 123 registers because synthesis
-  recoded the AXI4-Lite state one-hot. The top is now synthesized without
-  FSM extraction (the state keeps its two bits); the check has not been
-  rerun.
 - IR drop: the top read 2.476% / 2.826% against 2.1% at the fill staging
   buffer (run 11), where the bump grid left no VSS bump within 60 um; the
   bumps are now centred on the die (floorplan estimate 10.84 mV to 8.07 mV).
   The slice reads 0.394% against 0.3% at its banks.
-- Flat timing (run 11 finals): setup -114.2 ps and hold -137.7 ps at SS in
-  the functional mode, shift hold -228.4 ps.
 - Throughput under spill and fill: slice 0 enqueues 0.665 words a cycle at
   full load (goal 1.0). With every enqueued word spilled in that run, spill
   and fill must each keep pace with the enqueues.
