@@ -249,3 +249,51 @@ slice's SPEF on each of the four copies (ps)::
 
 The functional figures are the slice's own paths (four copies) and the
 top's AXI4 read-data registers; it fails, and stands in the pending list.
+
+Top sign-off
+------------
+
+The top's whole run (``signoff run signoff/vqm_top.toml -D variant=eco -D
+slice_variant=eco --record``, ``build/signoff/top``) was started beside the
+slice's, on the routed slice's views, so its ``power`` and ``ir`` found no
+slice report yet and stopped; they and ``levels`` were run again with
+``--only`` once the slice's run had ended (``build/signoff/top-fix``).
+Results of the whole run read so far, and of the rerun:
+
+- pass: ``rtl`` (the RTL match of run 11's open row), ``equiv``,
+  ``structure``, ``crossings`` (with the scan-input entry above),
+  ``gatesim`` (24 of 24), ``mutants``, ``coverage``, ``clocks``, ``lvs``
+  (run 11 had 5 shorts in the merged GDS), ``routing``, ``placement``,
+  ``grid``, ``corners``, ``sdc``, ``constrained``, ``exceptions``,
+  ``power`` (3 of 3 in the rerun, 210.4 mW).
+- open: ``slack`` (setup -9.7 ps at SS, 3 endpoints; hold -37.6 / -35.3 /
+  -33.7 ps at SS / TT / FF on the AXI4 read-data registers; shift hold
+  -134.1 ps at SS on scan flops' D pins), ``electrical`` (30 pins over the
+  slew limit), ``macros`` (the routed slice's LEF differs from the one the
+  top was laid out with in 12 items, the implant-layer obstructions among
+  them), ``ir`` (VDD 2.369%, 16.6 mV at the spill staging buffer
+  ``u_spill_buf/u_regfile`` against 2.1%; VSS meets; estimate),
+  ``levels`` (the slice's run says FAIL).
+
+Project checks
+--------------
+
+``make check-targets`` on both final databases, netlists and extracted
+SPEF (standard cells; memories left out of the ratios, typical-only models,
+so estimates)::
+
+    run        window ns              cells mW       seq      comb     clock
+    idle        2470.517-4344.517       7.9444    1.7448    1.5919    4.6086
+    one_slice   2669.161-4543.161      27.3997    6.0408   10.5016   10.8583
+    full_load  10418.151-12292.151     97.1403   22.8076   40.5313   33.8080
+    idle / full_load = 8.2% (target at most 15%)
+    one_slice / full_load = 28.2% (target at most 40%)
+    flops behind a clock gate: 40189 of 41354, 97.2% (target at least 90%)
+    SLVT over the top and 4 slice copies: 52372 of 247666 cells, 21.1% (target at most 25%)
+    PASS: none of 21 memory enables asserted in the idle run
+    core 116.640 x 174.420 um, utilization 55.7%, aspect 1.495      (slice)
+    core 544.320 x 271.080 um, utilization 62.2%, aspect 0.498      (top)
+
+All pass. The slice's utilization on its final database is 55.7% against
+54% -2/+6 (61.5% in run 11), so its pending row goes. ``scan-shift``,
+``sim4`` and ``sim-random-starts`` were not run on run 14's netlists.

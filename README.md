@@ -50,13 +50,13 @@ The misses are listed with their causes in `signoff/pending` and in
 | Flat timing, both levels | at least 0 | func setup -69.3 ps, hold -27.1 ps (SS) and -30.9 ps (FF); shift hold -122.9 ps (SS) | run 14, `make flat-timing` |
 | Static IR drop, slice | at most 0.3% | 0.397% VDD, 0.363% VSS at the banks (estimate, typical-only memory models) | run 14, signoff `ir` |
 | Clock slew at typical | at most 60 ps | top met (signoff `clocks`, run 14); slice 97.6 ps at 11 of 9,270 pins | run 14 |
-| Static IR drop, top | at most 2.1% | 2.476% VDD, 2.826% VSS at the fill staging buffer (estimate) | run 11, signoff `ir` rerun with `--only` |
-| Idle and one-slice power | 15% and 40% of full load | 8.2% and 28.0% of 90.6 mW standard-cell power (memories left out, estimate) | run 11 final netlists with extracted parasitics (top before its ECO), `make check-power` |
-| SRAM enables in the idle run | none | none of 21 | run 11, `make check-idle-srams` |
-| Flops behind clock gates | at least 90% | 97.2% (slice 97.1%, top 97.8%) | run 11 final databases, `make check-clock-gating` |
-| SLVT cells | at most 25% | 22.1% over the top and four slices | run 11 final databases, `make check-slvt` |
+| Static IR drop, top | at most 2.1% | 2.369% VDD at the spill staging buffer, VSS met (estimate) | run 14, signoff `ir` rerun with `--only` |
+| Idle and one-slice power | 15% and 40% of full load | 8.2% and 28.2% of 97.1 mW standard-cell power (memories left out, estimate) | run 14 final netlists with extracted parasitics, `make check-power` |
+| SRAM enables in the idle run | none | none of 21 | run 14, `make check-idle-srams` |
+| Flops behind clock gates | at least 90% | 97.2% (slice 97.1%, top 97.8%) | run 14 final databases, `make check-clock-gating` |
+| SLVT cells | at most 25% | 21.1% over the top and four slices | run 14 final databases, `make check-slvt` |
 | Outline | slice 2:3, top 2:1 | slice 111.9 x 166.9 um, top 518.8 x 259.7 um (dies); top channels met | run 11, `make check-floorplan-final` |
-| Slice utilization | 54% (-2/+6) | 61.5% on the final database (53.9% at the floorplan) | run 11, `make check-floorplan-final` |
+| Slice utilization | 54% (-2/+6) | 55.7% on the final database | run 14, `make check-floorplan-final` |
 | Rings per slice | 16 to 48, nearest the 24,000-cell plan | 16 (64 rings in all) | run 2 |
 
 Run records are in `runs/`. Figures that rest on the typical-only SRAM models
