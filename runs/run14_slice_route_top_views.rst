@@ -258,7 +258,14 @@ slice_variant=eco --record``, ``build/signoff/top``) was started beside the
 slice's, on the routed slice's views, so its ``power`` and ``ir`` found no
 slice report yet and stopped; they and ``levels`` were run again with
 ``--only`` once the slice's run had ended (``build/signoff/top-fix``).
-Results of the whole run read so far, and of the rerun:
+The whole run ended (77 minutes)::
+
+    SIGNOFF FAIL vqm_top (not signed off): 20 passed; failed: power, drc, lvs; open: macros, ir, slack, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+``drc`` (308 of 1,540 windows drawn; run 11 had 15 rules broken) and ``lvs``
+failed only on pending rows with nothing left under them, which are gone,
+and ``power`` passes in the rerun. ``goals`` are the three throughput goals
+of the current RTL (0.665, 0.965, 2.672). In detail:
 
 - pass: ``rtl`` (the RTL match of run 11's open row), ``equiv``,
   ``structure``, ``crossings`` (with the scan-input entry above),
