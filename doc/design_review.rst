@@ -105,7 +105,7 @@ repository and what it showed.
        the bump current; each bump fed across its pad; drop checked on the
        floorplan.
      - Grid drop run on the top floorplan; sign-off ``ir`` at both levels
-     - grid drop run exists (run 3: 1.23% and 1.30% at the floorplan); the top's sign-off configuration feeds the grid at its bumps (``make bump-sources``); sign-off ir run (run 11): slice 0.394%/0.363% against 0.3%, top 2.476%/2.826% against 2.1%, both missed and listed; the bump array is now centred on the die (run 12: floorplan estimate on run 11's netlist 10.84 mV to 8.07 mV worst), not yet judged by sign-off
+     - grid drop run exists (run 3: 1.23% and 1.30% at the floorplan); the top's sign-off configuration feeds the grid at its bumps (``make bump-sources``); sign-off ir run (run 14): slice 0.397%/0.363% against 0.3% at the banks, top 2.369% on VDD at the spill staging buffer against 2.1% with VSS met, on the bump array centred on the die (run 11: top 2.476%/2.826%); both missed and listed
    * - B2
      - The locked cell count read as a planned size.
      - low

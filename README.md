@@ -20,10 +20,10 @@ with the banks of each column two rows apart and repaired at global
 route, in 9 detailed-route passes (5 h 46 min on 11 threads); the top,
 laid out again on the views of that slice and repaired at global route
 (slow corner, then fast-corner hold within the slow corner's setup
-slack), in 7 passes. The slice's sign-off run there reads setup -69.4 ps
-at SS (456 of 19,144 endpoints) and hold -30.9 ps at FF on bank write
-data; LVS and routing pass. The top reads setup -9.7 ps at SS (3
-endpoints) and hold -37.6 ps at SS, -33.7 ps at FF on the AXI4 read-data
+slack), in 7 passes. The slice's sign-off run there reads setup -69.3 ps
+at SS (455 of 19,144 endpoints) and hold -30.9 ps at FF on bank write
+data; routing, DRC and LVS pass at both levels. The top reads setup
+-9.7 ps at SS (3 endpoints) and hold -37.6 ps at SS, -33.7 ps at FF on the AXI4 read-data
 registers, whose clock arrives about 100 ps after the ports' reference.
 The misses are listed with their causes in `signoff/pending` and in
 `runs/run14_slice_route_top_views.rst`.
