@@ -273,7 +273,7 @@ of the current RTL (0.665, 0.965, 2.672). In detail:
   (run 11 had 5 shorts in the merged GDS), ``routing``, ``placement``,
   ``grid``, ``corners``, ``sdc``, ``constrained``, ``exceptions``,
   ``power`` (3 of 3 in the rerun, 210.4 mW).
-- open: ``slack`` (setup -9.7 ps at SS, 3 endpoints; hold -37.6 / -35.3 /
+- open: ``slack`` (setup -10.4 ps at SS, 3 endpoints, on the routed slice's views; hold -37.6 / -35.3 /
   -33.7 ps at SS / TT / FF on the AXI4 read-data registers; shift hold
   -134.1 ps at SS on scan flops' D pins), ``electrical`` (30 pins over the
   slew limit), ``macros`` (the routed slice's LEF differs from the one the

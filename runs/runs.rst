@@ -234,8 +234,8 @@ empty until one is run.
      - vqm_top
      - laid out again on the slice's new views, repaired at global route (SS, then FF hold within SS's setup slack), routed
      - 20,895 own synth
-     - -9.7 (signoff slack, slice global-route views; -12.7 at global route)
-     - -22.5
+     - -10.4 (whole signoff run; -9.7 on the slice's global-route views, -12.7 at global route)
+     - -23.2
      - -37.6 (SS), -33.7 (FF), AXI4 read data
      - 0
      - 0 markers after pass 6 (2 h 34 min, 4 threads)

@@ -23,7 +23,7 @@ laid out again on the views of that slice and repaired at global route
 slack), in 7 passes. The slice's sign-off run there reads setup -69.3 ps
 at SS (455 of 19,144 endpoints) and hold -30.9 ps at FF on bank write
 data; routing, DRC and LVS pass at both levels. The top reads setup
--9.7 ps at SS (3 endpoints) and hold -37.6 ps at SS, -33.7 ps at FF on the AXI4 read-data
+-10.4 ps at SS (3 endpoints) and hold -37.6 ps at SS, -33.7 ps at FF on the AXI4 read-data
 registers, whose clock arrives about 100 ps after the ports' reference.
 The misses are listed with their causes in `signoff/pending` and in
 `runs/run14_slice_route_top_views.rst`.
@@ -45,7 +45,7 @@ The misses are listed with their causes in `signoff/pending` and in
 | Placed WNS at SS, slice | better than about -47 ps | -21.7 (TNS -449.8) current RTL; -10.8 at ffc3454 | runs 9, 5 |
 | Placed WNS at SS, top | better than about -47 ps | +5.6 (run 6 floorplan); -32.2 on the upright-memory floorplan | runs 6, 10 |
 | Global-route WNS / hold at SS / FF | | slice -24.5 / -4.9 ps at the 48% floorplan with the old guides (run 12, r12a; -40.5 / -64.2 in run 11); top after its repair at global route -0.2 / +0.6 ps at SS and hold -10.2 ps at FF (global-route estimate, one-corner sessions; -187.4 / -86.0 before) | runs 11, 12, 13 |
-| Routed top, sign-off WNS / hold | at least 0 | setup -9.7 ps at SS (3 endpoints); hold -37.6 ps at SS, -33.7 ps at FF (AXI4 read data), shift hold -134.1 ps at SS, on the slice views of the slice's global route | run 14, `signoff run --only slack` |
+| Routed top, sign-off WNS / hold | at least 0 | setup -10.4 ps at SS (3 endpoints; -9.7 on the slice's global-route views); hold -37.6 ps at SS, -33.7 ps at FF (AXI4 read data), shift hold -134.1 ps at SS | run 14, whole `signoff run` on the routed slice's views |
 | Routed slice, sign-off WNS / hold | at least 0 | setup -69.3 ps at SS (455 endpoints); hold -30.9 ps at FF, -11.8 ps at TT on bank write data, SS hold met; 0 route markers, DRC and LVS clean | run 14, whole `signoff run` |
 | Flat timing, both levels | at least 0 | func setup -69.3 ps, hold -27.1 ps (SS) and -30.9 ps (FF); shift hold -122.9 ps (SS) | run 14, `make flat-timing` |
 | Static IR drop, slice | at most 0.3% | 0.397% VDD, 0.363% VSS at the banks (estimate, typical-only memory models) | run 14, signoff `ir` |
