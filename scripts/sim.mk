@@ -143,24 +143,17 @@ flat-timing-selftest:
 
 sim-selftest: scan-shift-selftest sim4-selftest sim-random-starts-selftest flat-timing-selftest
 
-# EARLY NETLIST AND SPEF
-# Before routing, a placed database gives a netlist and a placement-estimated SPEF of the same form, for example
-# 'make sim-estimate-vqm_slice VQM_EST_DB=.../3_place.odb', then VQM_SLICE_FINAL_V and _SPEF set to the results.
-VQM_EST_DIR ?= $(VQM_SIM_DIR)/estimate
-VQM_EST_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-VQM_EST_SLICE_VIEW ?= $(VQM_SIM_ROOT)/build/vqm_slice/views/vqm_slice_slow.lib
-VQM_EST_LIBS_vqm_slice = $(VQM_EST_LIB_DIR)/fakeram_256x64.lib
-VQM_EST_LIBS_vqm_top = $(VQM_EST_LIB_DIR)/fakeram7_2048x39.lib $(VQM_EST_LIB_DIR)/fakeregfile_128x64.lib \
-    $(wildcard $(VQM_EST_SLICE_VIEW))
-
-.PHONY: sim-estimate-vqm_slice sim-estimate-vqm_top
-
-sim-estimate-vqm_slice sim-estimate-vqm_top: sim-estimate-%:
-	test -f "$(VQM_EST_DB)" || { echo "sim-estimate: no database VQM_EST_DB=$(VQM_EST_DB)"; exit 1; }
-	mkdir -p $(VQM_EST_DIR)/$*
-	VQM_DB=$(VQM_EST_DB) VQM_NETLIST=$(VQM_EST_DIR)/$*/$(basename $(notdir $(VQM_EST_DB))).v \
-	VQM_SPEF=$(VQM_EST_DIR)/$*/$(basename $(notdir $(VQM_EST_DB))).spef VQM_MACRO_LIBS="$(VQM_EST_LIBS_$*)" \
-	timeout 1800 openroad -threads $(VQM_SIM_THREADS) -exit -no_init \
-	    $(VQM_SIM_ROOT)/flow/scripts/flat_timing_estimate.tcl > $(VQM_EST_DIR)/$*/estimate.log 2>&1 \
-	    || { tail -20 $(VQM_EST_DIR)/$*/estimate.log; exit 1; }
-	tail -1 $(VQM_EST_DIR)/$*/estimate.log
+# SHIFT-MODE CUTS
+# The shift SDC cuts hold to the D pins of scan flops and the ENA pins of clock gates whose SE the timer
+# holds at 1: this proves, from the library's own ff functions and statetables, that neither pin then
+# matters; a flop whose next state or a gate whose latch still follows it must fail.
+.PHONY: check-shift-cuts
+VQM_SEQ_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*.lib*)
+vqm_shift_cuts = $(PYTHON3) $(VQM_SIM_ROOT)/scripts/check_shift_cuts.py --flops 'SDF*' --gates 'ICG*'
+check-shift-cuts:
+	$(vqm_shift_cuts) $(VQM_SEQ_LIBS)
+	mkdir -p $(VQM_SELFTEST)
+	$(call vqm_must_fail,shift_cuts_flop_leaks,$(VQM_SELFTEST)/shift_cuts_flop.log,with SE at 1 the next state follows D,\
+	    $(vqm_shift_cuts) $(VQM_SCAN_CASES)/shift_cuts_flop_leaks.lib)
+	$(call vqm_must_fail,shift_cuts_gate_leaks,$(VQM_SELFTEST)/shift_cuts_gate.log,with SE at 1 the latch follows ENA,\
+	    $(vqm_shift_cuts) $(VQM_SCAN_CASES)/shift_cuts_gate_leaks.lib)
