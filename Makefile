@@ -51,6 +51,17 @@ formal:
 # delay cells on the fast corner's hold endpoints within the slow corner's setup slack. --record adds the
 # figures to runs/signoff.csv; the top is judged even when the slice fails.
 VQM_GRT_STAGES := synth floorplan place cts grt
+# The top's routed wires read longer than the global route's estimate: 30 pins over the 320 ps slew limit
+# and 3 endpoints 10.4 ps short of setup at SS after routing, where the repair had met both (run 14). Its
+# repair at global route keeps 20% of the slew limit and 20 ps of setup in hand.
+VQM_TOP_ECO_MARGINS := SLEW_MARGIN=20 SETUP_SLACK_MARGIN=20
+VQM_TOP_SETUP_FILE = $(CURDIR)/build/vqm_top/results/asap7/vqm_top/ecoss/setup_slack.txt
+# In the shift mode the AXI4-Lite registers' D pins missed hold by up to 134 ps at SS and 88 ps at FF
+# (run 14): their inputs count from the mean of all registers there, not of ctl_clk's, and the functional
+# repair never saw them. A third session in the shift mode at the fast corner puts HB4 cells (about 40 ps
+# at FF, held at 120 ps at SS) on them, within the functional slow corner's setup slack.
+VQM_TOP_SHIFT_HOLD := VQM_ECO_MODE_SDC=$(CURDIR)/constraints/vqm_top.shift.sdc VQM_HOLD_PIN_CELL=HB4xp67_ASAP7_75t_R \
+    VQM_HOLD_PIN_SLOW_DELAY=120 VQM_HOLD_PIN_ROUNDS=4
 VQM_ECO_STAGES := route final names gds
 
 .PHONY: signoff build-slice build-top signoff-slice signoff-top project-checks
@@ -64,12 +75,14 @@ build-slice:
 	$(MAKE) --no-print-directory views-vqm_slice FLOW_VARIANT=eco
 
 build-top:
-	rm -rf $(foreach v,base ecoss eco,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects)))
+	rm -rf $(foreach v,base ecoss ecoff eco,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects)))
 	$(foreach stage,$(VQM_GRT_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_top FLOW_VARIANT=base &&) true
 	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=base VQM_ECO_VARIANT=ecoss VQM_ECO_CORNERS=slow \
-	    VQM_ECO_STEPS="sliceskew design setup hold holdpins setupdump"
-	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=ecoss VQM_ECO_VARIANT=eco VQM_ECO_CORNERS=fast \
-	    VQM_ECO_STEPS="holdpins" VQM_HOLD_PIN_SETUP_FILE=$(CURDIR)/build/vqm_top/results/asap7/vqm_top/ecoss/setup_slack.txt
+	    VQM_ECO_STEPS="sliceskew design setup hold holdpins setupdump" $(VQM_TOP_ECO_MARGINS)
+	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=ecoss VQM_ECO_VARIANT=ecoff VQM_ECO_CORNERS=fast \
+	    VQM_ECO_STEPS="holdpins" VQM_HOLD_PIN_SETUP_FILE=$(VQM_TOP_SETUP_FILE)
+	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=ecoff VQM_ECO_VARIANT=eco VQM_ECO_CORNERS=fast \
+	    VQM_ECO_STEPS="holdpins" VQM_HOLD_PIN_SETUP_FILE=$(VQM_TOP_SETUP_FILE) $(VQM_TOP_SHIFT_HOLD)
 	$(foreach stage,$(VQM_ECO_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_top FLOW_VARIANT=eco &&) true
 
 signoff-slice:
@@ -90,7 +103,7 @@ signoff:
 # The project's own checks on the final views: power ratios, clock gating, SLVT, idle memories, outline,
 # scan shift through every chain, four-state runs and flat timing across the hierarchy
 project-checks:
-	$(MAKE) --no-print-directory -k check-targets scan-shift sim4 sim-random-starts flat-timing
+	$(MAKE) --no-print-directory -k check-targets scan-shift sim4 sim-random-starts flat-timing check-shift-cuts
 
 -include flow/flow.mk
 -include scripts/targets.mk

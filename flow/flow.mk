@@ -88,12 +88,18 @@ $(addprefix eco-,$(VQM_LEVELS)): eco-%:
 # Step setupdump writes the session's setup slacks to the variant's setup_slack.txt; a later session at
 # another corner names that file in VQM_HOLD_PIN_SETUP_FILE, and its holdpins step keeps within them.
 VQM_HOLD_PIN_SETUP_FILE ?=
+VQM_ECO_MODE_SDC ?=
+VQM_HOLD_PIN_CELL ?=
+VQM_HOLD_PIN_ROUNDS ?=
+VQM_HOLD_PIN_SLOW_DELAY ?=
 $(addprefix grt-eco-,$(VQM_LEVELS)): grt-eco-%:
 	mkdir -p $(call vqm_results,$*,$(VQM_ECO_VARIANT))
 	cd $(call vqm_results,$*,$(FLOW_VARIANT)) && cp 1_2_yosys.v clock_period.txt $(call vqm_results,$*,$(VQM_ECO_VARIANT))/
 	VQM_ECO_STAGE=grt VQM_ECO_FROM=$(FLOW_VARIANT) VQM_ECO_STEPS='$(VQM_ECO_STEPS)' \
 	VQM_ECO_HOLD_SKIP='$(VQM_ECO_HOLD_SKIP)' VQM_ECO_HOLD_SKIP_TO='$(VQM_ECO_HOLD_SKIP_TO)' \
-	VQM_HOLD_PIN_SETUP_FILE='$(VQM_HOLD_PIN_SETUP_FILE)' \
+	VQM_HOLD_PIN_SETUP_FILE='$(VQM_HOLD_PIN_SETUP_FILE)' VQM_ECO_MODE_SDC='$(VQM_ECO_MODE_SDC)' \
+	VQM_HOLD_PIN_CELL='$(VQM_HOLD_PIN_CELL)' VQM_HOLD_PIN_ROUNDS='$(VQM_HOLD_PIN_ROUNDS)' \
+	VQM_HOLD_PIN_SLOW_DELAY='$(VQM_HOLD_PIN_SLOW_DELAY)' \
 	$(call vqm_orfs,$*,$(VQM_ECO_VARIANT)) run RUN_SCRIPT=$(VQM_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_1_eco \
 	    TNS_END_PERCENT=$(VQM_ECO_TNS_END_PERCENT) $(if $(VQM_ECO_CORNERS),CORNERS='$(VQM_ECO_CORNERS)')
 

@@ -112,6 +112,14 @@ to = ["u_slice_*.scan_in"]
 modes = ["func"]
 reason = "scan data, not captured while scan_en is 0; timed in the shift mode"
 
+# The AXI4 read channel's data registers are clocked ahead of the other registers (flow/vqm_top/config.mk,
+# VQM_EARLY_PS; flow/scripts/clock_balance.tcl): their hold budget at the m_axi_rdata pins counts from the
+# mean clock arrival, and the fast corner's hold there could not be met within the slow corner's setup
+# with delay cells alone (run 14: -33.7 ps at FF with 79 ps of setup left at SS).
+[[timing.offset]]
+name = ["u_axi_manager/r_data_q*"]
+reason = "registers clocked ahead of the mean for the AXI4 read-data input pins' hold budget"
+
 [power]
 workload = "test=full_load"
 from_ns = "full_load_start_ns"

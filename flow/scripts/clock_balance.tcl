@@ -42,6 +42,91 @@ proc ::gate_depth {gate} {
     }
 }
 
+# PORT REGISTERS CLOCKED EARLY
+# The registers that take an input port named in VQM_EARLY_PORTS through at most a few gates are clocked
+# VQM_EARLY_PS ahead of the median. Their hold budget counts from the mean arrival, early against late, so
+# with about 500 ps of latency the derates alone cost them some 50 ps at the fast corner, and a delay cell
+# that mends it there costs about 2.5 times as much at the slow corner; a tree buffer costs about 1.6 times.
+# A gate whose registers are mostly such registers is given the earlier target.
+proc ::port_registers {patterns depth} {
+    set found [dict create]
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend nets [get_nets [[$bterm getNet] getName]]
+                break
+            }
+        }
+    }
+    for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {[regexp {^(DFF|SDF|ASYNC)} $master]} {
+                    dict set found [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]] 1
+                } elseif {![regexp {^ICG} $master]} {
+                    foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+                        lappend next [get_nets -of_objects $output]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# A clock pin moved up its own branch, past non-inverting tree buffers, to the net whose arrival is
+# nearest to 'want' ps earlier. Returns the gain in ps.
+proc ::clock_pin_upstream {clock_pin want} {
+    set here [get_property $clock_pin arrival_min_rise]
+    set best ""
+    set best_gain 0
+    set net [get_nets -of_objects $clock_pin]
+    while {1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^BUF} [get_property $cell ref_name]]} {
+            break
+        }
+        set input [get_pins -of_objects $cell -filter "direction==input"]
+        set gain [expr {$here - [get_property $input arrival_min_rise]}]
+        set net [get_nets -of_objects $input]
+        if {abs($gain - $want) < abs($best_gain - $want)} {
+            set best $net
+            set best_gain $gain
+        }
+        if {$gain >= $want} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set iterm [$block findITerm [get_full_name $clock_pin]]
+    $iterm disconnect
+    $iterm connect [$block findNet [get_full_name $best]]
+    return $best_gain
+}
+
+set early_ps 0
+set early_registers [dict create]
+if {[info exists ::env(VQM_EARLY_PORTS)] && $::env(VQM_EARLY_PORTS) ne ""} {
+    set early_ps $::env(VQM_EARLY_PS)
+    set early_registers [::port_registers $::env(VQM_EARLY_PORTS) 4]
+    utl::info FLW 964 "[dict size $early_registers] registers on $::env(VQM_EARLY_PORTS) to be clocked $early_ps ps early"
+}
+
 set gates_by_depth [dict create]
 foreach gate [get_cells -quiet -hierarchical -filter "ref_name=~ICG*"] {
     dict lappend gates_by_depth [::gate_depth $gate] $gate
@@ -71,6 +156,12 @@ foreach depth [lsort -integer [dict keys $gates_by_depth]] {
         set others [lsort -real [dict values $rest]]
         set reference [lindex $others [expr {[llength $others] / 2}]]
         set lag [expr {[tcl::mathop::+ {*}$own_arrivals] / [llength $own_arrivals] - $reference}]
+        set early 0
+        foreach pin $own {
+            incr early [dict exists $early_registers [get_full_name $pin]]
+        }
+        set early [expr {2 * $early > [llength $own] ? $early_ps : 0}]
+        set lag [expr {$lag + $early}]
         set count [expr {int(round($lag / $balance_step))}]
         set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
         set changed 0
@@ -89,6 +180,14 @@ foreach depth [lsort -integer [dict keys $gates_by_depth]] {
                 incr removed
                 incr changed -1
             }
+            # What the delay chain could not give, a clock pin moved up its branch gives.
+            set left [expr {$count + $changed}]
+            if {$left > 0} {
+                set gain [::clock_pin_upstream $clock_pin [expr {$left * $balance_step}]]
+                estimate_parasitics -placement
+                utl::info FLW 965 [format "%s: clock pin moved up its branch, %.1f ps earlier of %.1f wanted" \
+                    [get_full_name $gate] $gain [expr {$left * $balance_step}]]
+            }
         } elseif {$count < 0} {
             for {set i 0} {$i < -$count} {incr i} {
                 insert_buffer -buffer_cell $balance_buffer -load_pins $clock_pin -buffer_name clkbal -net_name clkbal
@@ -96,9 +195,9 @@ foreach depth [lsort -integer [dict keys $gates_by_depth]] {
                 incr changed
             }
         }
-        if {$changed != 0} {
-            utl::info FLW 962 [format "%s: %d registers %.1f ps from the median of the others, %+d buffers" \
-                [get_full_name $gate] [llength $own] $lag $changed]
+        if {$changed != 0 || $early > 0} {
+            utl::info FLW 962 [format "%s: %d registers %.1f ps from the median of the others (%.0f ps early wanted), %+d buffers" \
+                [get_full_name $gate] [llength $own] $lag $early $changed]
         }
     }
     estimate_parasitics -placement

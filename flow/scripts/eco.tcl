@@ -9,8 +9,20 @@
 #                        20% (run 13), so a routed ECO is a full detailed route again.
 source $::env(SCRIPTS_DIR)/load.tcl
 set vqm_eco_stage [expr {[info exists ::env(VQM_ECO_STAGE)] ? $::env(VQM_ECO_STAGE) : "route"}]
+# VQM_ECO_MODE_SDC names another mode's SDC (absolute path) for a session in that mode, as for the scan shift
+# mode's hold; the variant keeps the functional SDC that it came with.
+set vqm_eco_sdc $::env(VQM_SDC)
+set vqm_eco_load_sdc ../$::env(VQM_ECO_FROM)/5_1_grt.sdc
+if {[env_var_exists_and_non_empty VQM_ECO_MODE_SDC]} {
+    set vqm_eco_sdc $::env(VQM_ECO_MODE_SDC)
+    if {![file exists $vqm_eco_sdc]} {
+        utl::error FLW 993 "No SDC at $vqm_eco_sdc"
+    }
+    # load_design reads the SDC below the results folder
+    set vqm_eco_load_sdc [string repeat ../ [llength [file split $::env(RESULTS_DIR)]]][string trimleft $vqm_eco_sdc /]
+}
 if {$vqm_eco_stage eq "grt"} {
-    load_design ../$::env(VQM_ECO_FROM)/5_1_grt.odb ../$::env(VQM_ECO_FROM)/5_1_grt.sdc
+    load_design ../$::env(VQM_ECO_FROM)/5_1_grt.odb $vqm_eco_load_sdc
     if {![grt::have_routes]} {
         utl::error FLW 976 "No global route in ../$::env(VQM_ECO_FROM)/5_1_grt.odb"
     }
@@ -22,7 +34,7 @@ if {$vqm_eco_stage eq "grt"} {
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-source $::env(VQM_SDC)
+source $vqm_eco_sdc
 # Hold checks left out of this session only, by capturing clock (VQM_ECO_HOLD_SKIP_TO) or by either clock
 # (VQM_ECO_HOLD_SKIP): with both corners loaded at the top, the timer gives the generated ctl_clk the slow
 # latency at the fast corner, so a two-corner session repairs hold on core_clk paths and leaves ctl_clk
@@ -143,16 +155,22 @@ proc vqm_setup_dump {} {
 
 proc vqm_hold_pins {} {
     set room [expr {[info exists ::env(VQM_HOLD_PIN_SETUP_ROOM)] ? $::env(VQM_HOLD_PIN_SETUP_ROOM) : 60}]
-    set cell [lindex [get_lib_cells HB1xp67_ASAP7_75t_R] 0]
+    # VQM_HOLD_PIN_CELL and VQM_HOLD_PIN_ROUNDS (cells a pin) for misses larger than four HB1s mend
+    set cell_name [expr {[env_var_exists_and_non_empty VQM_HOLD_PIN_CELL] ? $::env(VQM_HOLD_PIN_CELL) : "HB1xp67_ASAP7_75t_R"}]
+    set cell [lindex [get_lib_cells $cell_name] 0]
+    if {$cell eq ""} {
+        utl::error FLW 994 "No delay cell $cell_name"
+    }
+    set rounds [expr {[env_var_exists_and_non_empty VQM_HOLD_PIN_ROUNDS] ? $::env(VQM_HOLD_PIN_ROUNDS) : 4}]
     set other {}
     if {[env_var_exists_and_non_empty VQM_HOLD_PIN_SETUP_FILE]} {
         set other [vqm_read_setup_file $::env(VQM_HOLD_PIN_SETUP_FILE)]
-        set other_delay [expr {[info exists ::env(VQM_HOLD_PIN_SLOW_DELAY)] ? $::env(VQM_HOLD_PIN_SLOW_DELAY) : 50}]
+        set other_delay [expr {[env_var_exists_and_non_empty VQM_HOLD_PIN_SLOW_DELAY] ? $::env(VQM_HOLD_PIN_SLOW_DELAY) : 50}]
     }
     set on_pin {}
     set added 0
     set refused {}
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < $rounds} {incr round} {
         # Endpoints first: a timing query in between would free the path ends still to be read.
         set ends {}
         foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {

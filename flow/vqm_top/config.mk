@@ -86,6 +86,13 @@ export VQM_ROOT_GATES         = *u_ctl_gate.u_icg
 export VQM_MACRO_CLOCK_PINS   = clk wclk rclk
 # Each memory clock pin (25 fF) gets its own buffer at the registers' depth (post_cts.tcl).
 export VQM_MACRO_CLOCK_BUFFERS = 1
+# The AXI4 read channel's registers are clocked about 48 ps (FF) ahead of the median (clock_balance.tcl):
+# their hold budget counts from the mean arrival, and with the slow corner's setup there, delay cells
+# could not mend their fast-corner hold (-33.7 ps, run 14). Their clock gate's enable also comes from a
+# port (m_axi_rvalid) and loses setup as the gate moves earlier: on run 14's placement, 68 ps left the
+# enable 22 ps short at SS and the data 31 ps short behind a hold cell; 48 ps splits the difference.
+export VQM_EARLY_PORTS        = m_axi_r*
+export VQM_EARLY_PS           = 48
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export VQM_CLOCK_WIRE_LENGTH  = 40
 export SKIP_CTS_REPAIR_TIMING = 1
