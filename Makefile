@@ -103,7 +103,7 @@ signoff:
 # The project's own checks on the final views: power ratios, clock gating, SLVT, idle memories, outline,
 # scan shift through every chain, four-state runs and flat timing across the hierarchy
 project-checks:
-	$(MAKE) --no-print-directory -k check-targets scan-shift sim4 sim-random-starts flat-timing check-shift-cuts
+	$(MAKE) --no-print-directory -k check-targets scan-shift sim4 sim-random-starts flat-timing
 
 -include flow/flow.mk
 -include scripts/targets.mk

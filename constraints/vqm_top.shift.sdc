@@ -32,25 +32,3 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# SCAN FLOPS' DATA PINS AND CLOCK GATES' ENABLES
-# With scan_en and test_mode at 1 every scan flop's and clock gate's SE pin is at 1 (the timer's own
-# constant, read pin by pin below). A scan flop then loads SI whatever D holds, and a clock gate passes
-# the clock whatever ENA holds: 'make check-shift-cuts' proves both from the ff functions and statetables
-# of every SDF and ICG cell in the platform's libraries, and fails on a cell that still follows D or ENA
-# with SE at 1. So in this mode alone the hold checks at those D and ENA pins are cut; the SI pins, which
-# carry the chains, keep theirs. Without the cut, the AXI4-Lite registers' D pins, fed straight from their
-# ports, missed hold by up to 134 ps at SS (run 14) on paths that carry nothing the flops take in this mode.
-set shift_cut_pins {}
-foreach test_enable [get_pins -hierarchical */SE] {
-    set cell [get_cells -of_objects $test_enable]
-    if {[sta::pin_sim_logic_value $test_enable] ne "1"} {
-        continue
-    }
-    set master [get_property $cell ref_name]
-    if {[string match SDF* $master]} {
-        lappend shift_cut_pins [get_pins -of_objects $cell -filter "lib_pin_name==D"]
-    } elseif {[string match ICG* $master]} {
-        lappend shift_cut_pins [get_pins -of_objects $cell -filter "lib_pin_name==ENA"]
-    }
-}
-set_false_path -hold -to $shift_cut_pins

@@ -16,6 +16,22 @@ Shift mode holds ``scan_en`` and ``test_mode`` at 1. ``scan_en`` selects
 ``test_mode`` opens the ``ctl_clk`` gate, so the whole block shifts on
 ``core_clk``. The slice has no ``test_mode`` pin.
 
+Shift-mode timing
+-----------------
+
+In the shift mode every scan flop and clock gate has its ``SE`` pin at 1, so a
+scan flop loads ``SI`` whatever ``D`` holds and a clock gate passes the clock
+whatever ``ENA`` holds. The library's hold checks at ``D`` keep one arc
+without a condition, so sign-off times them in the shift mode too, and the
+top's AXI4-Lite registers, whose ``D`` pins their ports feed straight, miss
+hold there (run 14: -134.1 ps at SS). A cut of those checks, chosen by the
+timer's constant at each ``SE`` pin, was tried in run 15: it took every
+functional input port's last hold check in the shift mode, and sign-off
+requires a clocked port to keep one (``constrained``: 214 ports timed for
+setup with hold cut), so it was taken back. These misses stay listed. The
+flow's own shift-mode repair session (``make build-top``, third session) found
+no timed path to those pins (run 15), so it cannot mend them.
+
 Sign-off does not trace the chains, so we flush them by simulation. A
 four-state run checks what the outputs show after reset.
 

@@ -432,6 +432,19 @@ The drain state (addresses presented, write beats owed, responses owed, read
 beats owed per ID) is reset only when both resets are low together, so a
 core reset alone drains the port.
 
+The read-data registers take ``m_axi_rdata`` through one input buffer. Their
+hold budget counts from the mean clock arrival of all the top's registers,
+early against late, and with about 500 ps of insertion delay (the top's
+registers are balanced to the slices' internal trees) the 5% derates alone
+cost them about 50 ps at FF. A delay cell that mends that at FF costs about
+2.5 times as much at SS, more than their setup slack there (run 14: -33.7 ps
+of hold at FF with 79 ps of setup at SS). So the clock gate of these
+registers is clocked about 48 ps (FF) ahead of the other registers: the flow
+moves the gate's clock pin up its own branch of the tree
+(``flow/scripts/clock_balance.tcl``, ``VQM_EARLY_PORTS``), where a tree buffer
+costs about 1.6 times its FF delay at SS. The gate's enable also comes from a
+port (``m_axi_rvalid``), and its setup bounds how far the gate can move.
+
 AXI4-Lite subordinate and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -532,7 +545,7 @@ the slices, where the density is 1.37 W/mm2.
      - 1.6 um, VDD and VSS alternating every 3.125 um (6.25 um a pair)
      - 0.25 ohm/um a strap
    * - M7
-     - 0.544 um, a pair every 10.8 um (5.4 um over the memories)
+     - 0.544 um, a pair every 10.8 um (2.7 um over the memories)
      - 0.74 ohm/um
    * - M6
      - 0.288 um, a pair every 5.4 um (2.7 um over the memories)
@@ -548,7 +561,10 @@ would give about 25 mV. Eight pairs to the bump pitch put at least 4 um of each
 pad's own net under it. M7 is the top's highest signal layer, and the straps
 take 10% of it over the slices and 12% in the south strip. The memory grid's
 halo is 0.5 um, inside the rows' 1 um, so that the first rail above a memory
-still meets the M5 straps.
+still meets the M5 straps. Over the memories M7 is four times as dense as in
+the rows: a staging buffer is 8.4 um wide and drew 9 mW in the full-load run,
+and at 5.4 um one VDD strap crossed it, which made it the worst drop of the
+top (2.369% against 2.1%, run 14).
 
 Memories
 --------

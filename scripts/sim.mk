@@ -143,17 +143,3 @@ flat-timing-selftest:
 
 sim-selftest: scan-shift-selftest sim4-selftest sim-random-starts-selftest flat-timing-selftest
 
-# SHIFT-MODE CUTS
-# The shift SDC cuts hold to the D pins of scan flops and the ENA pins of clock gates whose SE the timer
-# holds at 1: this proves, from the library's own ff functions and statetables, that neither pin then
-# matters; a flop whose next state or a gate whose latch still follows it must fail.
-.PHONY: check-shift-cuts
-VQM_SEQ_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*.lib*)
-vqm_shift_cuts = $(PYTHON3) $(VQM_SIM_ROOT)/scripts/check_shift_cuts.py --flops 'SDF*' --gates 'ICG*'
-check-shift-cuts:
-	$(vqm_shift_cuts) $(VQM_SEQ_LIBS)
-	mkdir -p $(VQM_SELFTEST)
-	$(call vqm_must_fail,shift_cuts_flop_leaks,$(VQM_SELFTEST)/shift_cuts_flop.log,with SE at 1 the next state follows D,\
-	    $(vqm_shift_cuts) $(VQM_SCAN_CASES)/shift_cuts_flop_leaks.lib)
-	$(call vqm_must_fail,shift_cuts_gate_leaks,$(VQM_SELFTEST)/shift_cuts_gate.log,with SE at 1 the latch follows ENA,\
-	    $(vqm_shift_cuts) $(VQM_SCAN_CASES)/shift_cuts_gate_leaks.lib)

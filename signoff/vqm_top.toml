@@ -112,13 +112,13 @@ to = ["u_slice_*.scan_in"]
 modes = ["func"]
 reason = "scan data, not captured while scan_en is 0; timed in the shift mode"
 
-# The AXI4 read channel's data registers are clocked ahead of the other registers (flow/vqm_top/config.mk,
+# The AXI4 read channel's registers are clocked ahead of the other registers (flow/vqm_top/config.mk,
 # VQM_EARLY_PS; flow/scripts/clock_balance.tcl): their hold budget at the m_axi_rdata pins counts from the
 # mean clock arrival, and the fast corner's hold there could not be met within the slow corner's setup
 # with delay cells alone (run 14: -33.7 ps at FF with 79 ps of setup left at SS).
 [[timing.offset]]
-name = ["u_axi_manager/r_data_q*"]
-reason = "registers clocked ahead of the mean for the AXI4 read-data input pins' hold budget"
+name = ["u_axi_manager/r_data_q*", "u_axi_manager/r_last_q*", "u_axi_manager/r_resp_q*", "u_axi_manager/read_done_id*"]
+reason = "the AXI4 read channel's registers, behind one clock gate, clocked ahead of the mean for the read pins' hold budget"
 
 [power]
 workload = "test=full_load"

@@ -85,7 +85,7 @@ line `ci: N passed, N failed`.
 | `make signoff` | Both levels from the RTL to GDS (each through its repair at global route), the slice's views between them, `signoff run` on each level with `--record`, then `make project-checks` |
 | `make project-checks` | Power ratios, clock gating, SLVT, idle memories and outline (`check-targets`), scan shift through every chain, four-state runs and flat timing, on the final views |
 | `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `names-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before |
-| `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, design, setup, hold) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps); `make signoff` repairs both levels this way before their detailed routes |
+| `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, design, setup, hold) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps), in another mode's SDC if asked (`VQM_ECO_MODE_SDC`); `make signoff` repairs both levels this way before their detailed routes, the top in three sessions (functional SS, functional FF, shift FF) |
 | `make eco-vqm_slice` | The same round on the routed database; its detailed route takes the whole level again (run 13) |
 | `make views-vqm_slice` | Abstract and one Liberty view per corner of the slice, each corner in its own session |
 | `make bump-sources` | The top's sign-off feed points at its bumps, written into `signoff/vqm_top.toml` |
