@@ -35,14 +35,15 @@ vqm_top,bench_lockstep_deq_per_cycle,1
 vqm_top,bench_lockstep_enq_per_cycle,1
 vqm_top,bench_one_slice_end_ns,4543.16
 vqm_top,bench_one_slice_start_ns,2669.16
-vqm_top,cell_area_um2,3773.95
+vqm_top,cell_area_um2,3763.81
 vqm_top,core_area_um2,147554
 vqm_top,die_area_um2,149320
-vqm_top,excepted_endpoints,40
-vqm_top,exceptions,6
-vqm_top,hold_slack_ns,-0.134096
+vqm_top,excepted_endpoints,4299
+vqm_top,exceptions,7
+vqm_top,hold_slack_ns,-0.02492
 vqm_top,period_ns,0.937
-vqm_top,setup_slack_ns,-0.010423
+vqm_top,power_mw,210.655
+vqm_top,setup_slack_ns,0.018466
 vqm_top,synth_cells,20888
 vqm_top,timed_endpoints,20354
-vqm_top,wire_length_um,308103
+vqm_top,wire_length_um,309584
