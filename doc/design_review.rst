@@ -105,7 +105,7 @@ repository and what it showed.
        the bump current; each bump fed across its pad; drop checked on the
        floorplan.
      - Grid drop run on the top floorplan; sign-off ``ir`` at both levels
-     - grid drop run exists (run 3: 1.23% and 1.30% at the floorplan); the top's sign-off configuration feeds the grid at its bumps (``make bump-sources``); sign-off ir run (run 14): slice 0.397%/0.363% against 0.3% at the banks, top 2.369% on VDD at the spill staging buffer against 2.1% with VSS met, on the bump array centred on the die (run 11: top 2.476%/2.826%); both missed and listed
+     - grid drop run exists (run 3: 1.23% and 1.30% at the floorplan); the top's sign-off configuration feeds the grid at its bumps (``make bump-sources``); sign-off ir run: slice 0.397%/0.363% against 0.3% at the banks (run 14), missed and listed; top within 2.1% on both rails since M7 is four times as dense over the memories (run 15; run 14: 2.369% on VDD at the spill staging buffer, run 11: 2.476%/2.826%)
    * - B2
      - The locked cell count read as a planned size.
      - low

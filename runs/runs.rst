@@ -252,3 +252,14 @@ empty until one is run.
      - 0 markers after pass 8 (5 h 46 min, 11 threads)
      - 116.6 x 174.4
      - :doc:`run14_slice_route_top_views`
+   * - 15
+     - vqm_top
+     - laid out again on the routed slice's views; read channel clocked 48 ps early, M7 denser over the memories; repaired at global route (SS, FF, shift FF), routed
+     - 20,888 own synth
+     - +18.5 (whole signoff run; +0.4 at global route)
+     - 0
+     - -17.7 (SS), -24.9 (FF) AXI4 response counters; shift -74.4 (SS)
+     - 0
+     - 0 markers after pass 6 (1 h 2 min, 12 threads)
+     - 544.3 x 271.1
+     - :doc:`run15_top_final_views`

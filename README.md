@@ -10,23 +10,26 @@ four times, and `vqm_top`, which holds the spill/fill engine with its
 SEC-DED descriptor table, an AXI4 manager to the NoC and an AXI4-Lite
 register port.
 
-![Routed top level, with the four slices along the north edge and the descriptor table at the west edge (run 14)](runs/images/top-run14-final.png)
+![Routed top level, with the four slices along the north edge and the descriptor table at the west edge (run 15)](runs/images/top-run15-final.png)
 
 **Status: not signed off.** The RTL is complete at full size, frozen at
 commit 252c5e4 (design specification, RTL freeze), and passes its
-testbench, its mutant bar and its coverage target. In run 14 both levels
-were routed with no marker left and written to GDS: the slice, placed
-with the banks of each column two rows apart and repaired at global
-route, in 9 detailed-route passes (5 h 46 min on 11 threads); the top,
-laid out again on the views of that slice and repaired at global route
-(slow corner, then fast-corner hold within the slow corner's setup
-slack), in 7 passes. The slice's sign-off run there reads setup -69.3 ps
-at SS (455 of 19,144 endpoints) and hold -30.9 ps at FF on bank write
-data; routing, DRC and LVS pass at both levels. The top reads setup
--10.4 ps at SS (3 endpoints) and hold -37.6 ps at SS, -33.7 ps at FF on the AXI4 read-data
-registers, whose clock arrives about 100 ps after the ports' reference.
-The misses are listed with their causes in `signoff/pending` and in
-`runs/run14_slice_route_top_views.rst`.
+testbench, its mutant bar and its coverage target. Both levels are routed
+with no marker left and written to GDS: the slice in run 14 (9
+detailed-route passes, 5 h 46 min on 11 threads), the top in run 15 on
+the routed slice's views (7 passes, 1 h 2 min on 12 threads). The slice's
+whole sign-off run says OPEN: setup -69.3 ps at SS (455 of 19,144
+endpoints), hold -30.9 ps at FF on bank write data, slew, port-register
+skew, clock slew and the banks' static drop. The top's run reads setup met
+in both modes at every corner, static drop and the slice's LEF passing
+(run 14: -10.4 ps, 2.369%, 12 LEF differences), its AXI4 read channel
+clocked about 48 ps early so that its port hold holds; open there are
+hold on the AXI4 response counters (-24.9 ps at FF), shift-mode hold at
+the AXI4-Lite registers' D pins (-74.4 ps at SS), 5 pins over the slew
+limit, the slice's verdict and the throughput goals. Routing, DRC and LVS
+pass at both levels. The misses are listed with their causes in
+`signoff/pending`, `runs/run14_slice_route_top_views.rst` and
+`runs/run15_top_final_views.rst`.
 
 ## Targets
 
@@ -45,17 +48,17 @@ The misses are listed with their causes in `signoff/pending` and in
 | Placed WNS at SS, slice | better than about -47 ps | -21.7 (TNS -449.8) current RTL; -10.8 at ffc3454 | runs 9, 5 |
 | Placed WNS at SS, top | better than about -47 ps | +5.6 (run 6 floorplan); -32.2 on the upright-memory floorplan | runs 6, 10 |
 | Global-route WNS / hold at SS / FF | | slice -24.5 / -4.9 ps at the 48% floorplan with the old guides (run 12, r12a; -40.5 / -64.2 in run 11); top after its repair at global route -0.2 / +0.6 ps at SS and hold -10.2 ps at FF (global-route estimate, one-corner sessions; -187.4 / -86.0 before) | runs 11, 12, 13 |
-| Routed top, sign-off WNS / hold | at least 0 | setup -10.4 ps at SS (3 endpoints; -9.7 on the slice's global-route views); hold -37.6 ps at SS, -33.7 ps at FF (AXI4 read data), shift hold -134.1 ps at SS | run 14, whole `signoff run` on the routed slice's views |
+| Routed top, sign-off WNS / hold | at least 0 | setup met in both modes (+18.5 ps); hold -17.7 / -24.9 ps at SS / FF on the AXI4 response counters; shift hold -74.4 ps at SS on the AXI4-Lite registers' D pins | run 15, whole `signoff run` and `--only slack` |
 | Routed slice, sign-off WNS / hold | at least 0 | setup -69.3 ps at SS (455 endpoints); hold -30.9 ps at FF, -11.8 ps at TT on bank write data, SS hold met; 0 route markers, DRC and LVS clean | run 14, whole `signoff run` |
-| Flat timing, both levels | at least 0 | func setup -69.3 ps, hold -27.1 ps (SS) and -30.9 ps (FF); shift hold -122.9 ps (SS) | run 14, `make flat-timing` |
+| Flat timing, both levels | at least 0 | func setup -69.3 ps, hold -27.7 ps (SS) and -30.9 ps (FF); shift hold -86.1 ps (SS) | runs 14 (slice) and 15 (top), `make flat-timing` |
 | Static IR drop, slice | at most 0.3% | 0.397% VDD, 0.363% VSS at the banks (estimate, typical-only memory models) | run 14, signoff `ir` |
-| Clock slew at typical | at most 60 ps | top met (signoff `clocks`, run 14); slice 97.6 ps at 11 of 9,270 pins | run 14 |
-| Static IR drop, top | at most 2.1% | 2.369% VDD at the spill staging buffer, VSS met (estimate) | run 14, signoff `ir` rerun with `--only` |
-| Idle and one-slice power | 15% and 40% of full load | 8.2% and 28.2% of 97.1 mW standard-cell power (memories left out, estimate) | run 14 final netlists with extracted parasitics, `make check-power` |
-| SRAM enables in the idle run | none | none of 21 | run 14, `make check-idle-srams` |
-| Flops behind clock gates | at least 90% | 97.2% (slice 97.1%, top 97.8%) | run 14 final databases, `make check-clock-gating` |
-| SLVT cells | at most 25% | 21.1% over the top and four slices | run 14 final databases, `make check-slvt` |
-| Outline | slice 2:3, top 2:1 | slice 111.9 x 166.9 um, top 518.8 x 259.7 um (dies); top channels met | run 11, `make check-floorplan-final` |
+| Clock slew at typical | at most 60 ps | top met (signoff `clocks`, run 15); slice 97.6 ps at 11 of 9,270 pins | runs 14, 15 |
+| Static IR drop, top | at most 2.1% | met on both rails (estimate, typical-only memory models) | run 15, signoff `ir` |
+| Idle and one-slice power | 15% and 40% of full load | 8.1% and 28.1% of 97.4 mW standard-cell power (memories left out, estimate) | run 15 final netlists with extracted parasitics, `make check-power` |
+| SRAM enables in the idle run | none | none of 21 | run 15, `make check-idle-srams` |
+| Flops behind clock gates | at least 90% | 97.2% (slice 97.1%, top 97.8%) | run 15 final databases, `make check-clock-gating` |
+| SLVT cells | at most 25% | 21.1% over the top and four slices | run 15 final databases, `make check-slvt` |
+| Outline | slice 2:3, top 2:1 | slice 118.8 x 176.6 um (1.486), top 546.5 x 273.2 um (0.500), dies; top channels met | run 15, `make check-floorplan-final` |
 | Slice utilization | 54% (-2/+6) | 55.7% on the final database | run 14, `make check-floorplan-final` |
 | Rings per slice | 16 to 48, nearest the 24,000-cell plan | 16 (64 rings in all) | run 2 |
 
@@ -114,10 +117,14 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   delay cell would push past setup; 104 pins over the slew limit. The
   routed ECO routes the whole level again, so these wait for a repair at
   global route with more margin.
-- Top hold on the AXI4 read-data registers (run 14): their clock arrives
-  89-109 ps after the ports' reference at both corners, and the delay that
-  FF hold needs costs 2.5 times as much at SS, more than their setup slack.
-  The registers' clock must come earlier in the tree.
+- Top hold (run 15): the AXI4 read channel's clock gate is clocked about
+  48 ps ahead of the other registers, which fixed the read data's port hold
+  (run 14: -33.7 ps at FF); the response counters (`b_owed`, `r_owed`,
+  `w_owed`) still miss by up to 24.9 ps at FF with too little setup at SS
+  for a delay cell. In the shift mode sign-off times the scan flops' D pins,
+  and the AXI4-Lite registers fed straight from their ports miss by up to
+  74.4 ps at SS; a cut of those checks took the ports' last hold checks and
+  was taken back, and the flow's shift-mode session finds no path to them.
 - The routed ECO's detailed route sweeps the whole level again (run 13), so
   the top is repaired at global route, in a session at the slow corner
   alone: a fast-corner hold pass put its cells on paths that are
@@ -139,10 +146,9 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   memory inputs (extracted wires, slice views from its global route). The scan ports' setup in the functional
   mode is cut by name, since the slice's timing model keeps its scan arcs in
   every mode.
-- IR drop: the top read 2.476% / 2.826% against 2.1% at the fill staging
-  buffer (run 11), where the bump grid left no VSS bump within 60 um; the
-  bumps are now centred on the die (floorplan estimate 10.84 mV to 8.07 mV).
-  The slice reads 0.394% against 0.3% at its banks.
+- IR drop: the top meets 2.1% since M7 is four times as dense over the
+  memories (run 15; 2.369% at the spill staging buffer in run 14). The slice
+  reads 0.397% against 0.3% at its banks (run 14).
 - Throughput under spill and fill: slice 0 enqueues 0.665 words a cycle at
   full load (goal 1.0). With every enqueued word spilled in that run, spill
   and fill must each keep pace with the enqueues.
