@@ -562,7 +562,8 @@ pad's own net under it. M7 is the top's highest signal layer, and the straps
 take 10% of it over the slices and 12% in the south strip. The memory grid's
 halo is 0.5 um, inside the rows' 1 um, so that the first rail above a memory
 still meets the M5 straps. Over the memories M7 is four times as dense as in
-the rows: a staging buffer is 8.4 um wide and drew 9 mW in the full-load run,
+the rows: a staging buffer is 8.4 um wide and drew 9 mW in the full-load run (an
+estimate on its typical-only model),
 and at 5.4 um one VDD strap crossed it, which made it the worst drop of the
 top (2.369% against 2.1%, run 14).
 

@@ -142,7 +142,8 @@ Project checks on the final netlists
 memories left out), 97.2% of flops gated, SLVT 21.1% over the top and four
 slice copies, no memory enable in the idle run, outlines and utilization met
 (top die 546.5 x 273.2 um, core utilization 62.2%), scan shift through all
-20 chains (10,126 bits), the four-state runs and 16 random starts pass.
+20 chains (10,126 bits), the four-state runs and 16 random starts pass
+(the same three were also run on run 14's top netlist, and pass).
 Flat timing across both levels (``make flat-timing``) fails as the slice's
 own timing does::
 

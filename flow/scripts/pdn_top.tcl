@@ -43,7 +43,7 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 # MEMORIES
 # Upright, the memories' M4 supply bars run east-west, so M5 straps cross them over the macros and carry
 # the current up to M6 and M7. M5 and M6 are twice as dense over them as in the rows, and M7 four times,
-# because the staging buffers draw 3 mW each (9 mW in the full-load run, run 14) from a macro 8.4 um wide:
+# because the staging buffers draw 3 mW each (9 mW in run 14's full-load run, an estimate) from a macro 8.4 um wide:
 # at M7's 5.4 um pitch one VDD strap crossed each of them, and they were the worst drop at the top
 # (2.369% against 2.1%, run 14). At 2.7 um the pre-route estimate's drop at the staging buffers fell from
 # 8.24 to 6.13 mV (make grid-drop-vqm_top). The halo stays below the rows' 1 um, so that the first rail
