@@ -134,6 +134,12 @@ Whole sign-off run
 - ``levels``: the slice's run says OPEN. ``goals``: the throughput figures
   of the frozen RTL, unchanged.
 
+The whole run made again after the cut was taken back and the offset entry
+widened (``--record``; its changed figures, the shift-mode hold and the
+exception counts, follow in ``runs/signoff.csv``)::
+
+    SIGNOFF OPEN vqm_top (not signed off): 25 passed; open: slack, electrical, levels, goals
+
 Project checks on the final netlists
 ------------------------------------
 

@@ -38,9 +38,9 @@ vqm_top,bench_one_slice_start_ns,2669.16
 vqm_top,cell_area_um2,3763.81
 vqm_top,core_area_um2,147554
 vqm_top,die_area_um2,149320
-vqm_top,excepted_endpoints,4299
-vqm_top,exceptions,7
-vqm_top,hold_slack_ns,-0.02492
+vqm_top,excepted_endpoints,40
+vqm_top,exceptions,6
+vqm_top,hold_slack_ns,-0.074446
 vqm_top,period_ns,0.937
 vqm_top,power_mw,210.655
 vqm_top,setup_slack_ns,0.018466

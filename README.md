@@ -20,8 +20,8 @@ detailed-route passes, 5 h 46 min on 11 threads), the top in run 15 on
 the routed slice's views (7 passes, 1 h 2 min on 12 threads). The slice's
 whole sign-off run says OPEN: setup -69.3 ps at SS (455 of 19,144
 endpoints), hold -30.9 ps at FF on bank write data, slew, port-register
-skew, clock slew and the banks' static drop. The top's run reads setup met
-in both modes at every corner, static drop and the slice's LEF passing
+skew, clock slew and the banks' static drop. The top's whole run says OPEN (25 passed):
+setup met in both modes at every corner, static drop and the slice's LEF passing
 (run 14: -10.4 ps, 2.369%, 12 LEF differences), its AXI4 read channel
 clocked about 48 ps early so that its port hold holds; open there are
 hold on the AXI4 response counters (-24.9 ps at FF), shift-mode hold at
