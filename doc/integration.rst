@@ -44,6 +44,14 @@ should treat the ``core_clk`` pin as a sink with that insertion delay, so
 that the flops on the far side of each port are clocked at the block's mean
 arrival. Any difference moves the port budgets by the same amount.
 
+The figure to balance to is the mean at SS, 862.9 ps from the ``core_clk``
+pin, because setup is signed off at SS. The chip's clock tree tool should
+take it as the insertion delay of the ``core_clk`` pin. The clock tree path
+in the Liberty models is not this figure (Hand-off views), and a tool that
+balances to it moves the budgets. At TT and FF the mean is 642.2 and
+518.2 ps. Where the chip's tree lands away from these at a corner, the
+budgets at that corner move by the difference.
+
 The means below are sign-off's own figures from run 15's whole run (its
 ``clocks`` check). The ranges were read in an OpenROAD session on run 15's
 final database and SPEF with ``constraints/vqm_top.func.sdc``, one corner a
@@ -257,8 +265,13 @@ whole shift mode at half a period.
   still counts from the mean (``[[timing.offset]]`` in
   ``signoff/vqm_top.toml``). In run 15 the earliest of them arrives 42.1 ps
   ahead of the mean at FF without derates.
-* Run 15 met setup on every port in both modes. Its hold misses at ports
-  are listed under Known limits.
+* Run 15's sign-off met setup on every port in both modes. On the fabric ports
+  and the scan ports of chains 0 to 15 the path starts or ends inside a slice,
+  where sign-off timed the slice's Liberty model. That model is optimistic by
+  up to 46.3 ps in setup, 41.2 ps in hold and 117.7 ps in clock to output at
+  SS (Model check), so those ports are not shown to meet. ``make flat-timing``
+  reports only the worst path of each check, which lies inside the slice, not
+  each port. The hold misses at ports are listed under Known limits.
 
 AXI4 port
 ---------
@@ -297,6 +310,11 @@ Software sequence
 #. On an alarm, read ``ALARM_STATUS``, ``ECC_COUNT`` and ``FILL_STOPPED``,
    then clear the status by writing ones. A ring with stopped fills is
    recovered by a geometry write, which discards its contents.
+
+The register map is the interface specification's, for the frozen RTL. The
+delivered netlists hold the map of the first freeze, which differs in
+``PARAMS`` and ``STATUS`` (Known limits). Both read the same ``VERSION``, so
+software can tell them apart only by ``PARAMS`` [15:8].
 
 Test mode and scan chains
 -------------------------
@@ -377,6 +395,46 @@ the same lengths.
   so at-speed capture is not timed.
 * No test patterns have been generated, so the fault coverage is not known.
 
+Outlines
+--------
+
+.. list-table:: Outlines (die)
+   :header-rows: 1
+
+   * - Level
+     - Delivered views
+     - Frozen RTL, as planned
+   * - Slice
+     - 118.8 x 176.6 um at 48% starting utilization, routed (run 14)
+     - 114.912 x 170.1 um (19,546 um2) at 54% in 2:3, placed, not routed
+   * - Top
+     - 546.48 x 273.24 um (149,320 um2), routed (run 15)
+     - 530.928 x 265.68 um (141,057 um2) at 2:1, from the sizing script's
+       arithmetic, not laid out
+
+The slice is sized at 54% starting utilization in 2:3, every flop counted at
+its scan twin's area (``FLOORPLAN_UTILIZATION``, ``FLOORPLAN_ASPECT`` and
+``FLOORPLAN_MARGIN`` in ``flow/vqm_slice/config.mk``). On the frozen RTL the
+floorplan of the CI dry run at 9d86d8e gives a core of 112.752 x 167.94 um
+and the die above, and that run stops after global placement. The late
+RTL's slice before the review fixes was laid out at 54% through its first
+detailed-route pass (run 17). No slice at 54% is routed.
+
+The top is held at 2:1 (``TOP_ASPECT`` in ``flow/vqm_top/config.mk``). Its
+width is the descriptor table's column with its 16.2 um channel, four slices
+and three 10.8 um channels, and its height follows from the width
+(``flow/scripts/floorplan_top_size.tcl``). On slices 114.912 um wide that
+gives the die in the table. Run 17 placed a top of 525.7 x 263.0 um on
+slices of the same width with the table's channel at 10.8 um, and its tree
+step stopped.
+
+The pin sides are those of the views. The fabric pins are on the north edge,
+and the AXI4, AXI4-Lite, alarm, reset, clock, test and scan pins on the
+south edge with ``core_clk`` at its middle. Pin positions and the bump map
+follow the die, so both stay open until a top of the frozen RTL is laid out.
+By the rule below the planned top would have its bump centres at
+x = 15.464 + 50i um and y = 32.84 + 50j um.
+
 Supplies, bumps and layers
 --------------------------
 
@@ -395,34 +453,39 @@ own straps and rails.
    * - ``VDD``
      - POWER
      - M9
-     - 87 straps, 1.6 um wide, from y = 1.071 to 272.169 um
+     - 86 straps, 1.6 um wide, centres from x = 9.178 to 540.428 um, from
+       y = 1.071 to 272.169 um
    * - ``VSS``
      - GROUND
      - M9
-     - 88 straps, 1.6 um wide, from y = 1.071 to 272.169 um
+     - 87 straps, 1.6 um wide, centres from x = 6.053 to 543.553 um, from
+       y = 1.071 to 272.169 um
 
 The M9 straps run north to south, ``VDD`` and ``VSS`` alternating every
 3.125 um (6.25 um a pair), and the M8 straps run east to west at the same
 pitch (``flow/scripts/pdn_top.tcl``). The abstract is the one that
-``make handoff`` wrote from run 15's final database.
+``make handoff`` wrote from run 15's final database. Its die is
+546.48 x 273.24 um (149,320 um2).
 
 Bumps stand on a 50 um checkerboard centred on the die, each on a 16 um pad
-(``flow/scripts/bump_grid.tcl``). On run 15's die of 546.48 x 273.24 um the
-bump centres are at x = 23.24 + 50i um (i = 0 to 10) and y = 36.62 + 50j um
-(j = 0 to 4). A bump is ``VDD`` where i + j is even, so the south-west bump
-is ``VDD``, and there are 28 ``VDD`` and 27 ``VSS`` bumps. Each pad covers
-three M9 straps of its own net, and sign-off feeds each bump at four points
-on each of them (336 ``VDD`` and 324 ``VSS`` points under ``[power]`` in
-``signoff/vqm_top.toml``, written by ``make bump-sources``). The map follows
-the die, so a die of another size moves every bump, and ``make
-bump-sources`` must be run again on it.
+(``flow/scripts/bump_grid.tcl``). On run 15's die the bump centres are at
+x = 23.24 + 50i um (i = 0 to 10) and y = 36.62 + 50j um (j = 0 to 4),
+counted from the die's south-west corner. A bump is ``VDD`` where i + j is
+even, so the south-west bump is ``VDD``, and there are 28 ``VDD`` and 27
+``VSS`` bumps. Each pad spans three M9 straps of its own net, two of them
+fully and the third in part. Sign-off feeds each bump at four points on the
+centre line of each of the three (336 ``VDD`` and 324 ``VSS`` points under
+``[power]`` in ``signoff/vqm_top.toml``, written by ``make bump-sources``).
+The map follows the die, so a die of another size moves every bump, and
+``make bump-sources`` must be run again on it.
 
-In run 15's whole sign-off run the static drop at full load was 2.004% on
-``VDD`` and 1.795% on ``VSS`` (14.0 and 12.6 mV at the staging buffers)
-against the top's share of 2.1%, at the 210.7 mW that sign-off's power
-check gives for the full-load run at TT. Both figures are estimates, because
-the memories have typical-only models and count at their specified power. The slice's own drop (run 14: 0.397% on
-``VDD``, 0.363% on ``VSS``, against 0.3%) is still open.
+The bumps and their pads belong to the chip. The block's views contain no
+bump, pad or redistribution layer, and its supply pins are the M9 straps
+alone. The block's mesh and its sign-off drop assume a feed at every bump
+position above, so the block must be placed with that map on the chip's
+50 um bump grid (for run 15's die, its south-west corner 23.24 um west and
+36.62 um south of a ``VDD`` bump). A feed at other points needs the drop
+to be analysed again.
 
 .. list-table:: Layers of the top
    :header-rows: 1
@@ -463,6 +526,55 @@ height, so the block leaves no routing layer free above it. Chip-level
 signals must go around it, and the chip reaches it only through its 1,439
 signal pins on the north and south edges and its bumps.
 
+Static drop
+~~~~~~~~~~~
+
+In run 15's whole sign-off run the static drop at full load was 2.004% on
+``VDD`` and 1.795% on ``VSS`` (14.0 and 12.6 mV at the staging buffers)
+against the top's share of 2.1%, at the 210.7 mW that sign-off's power
+check gives for the full-load run at TT. The slice's own drop (run 14:
+0.397% on ``VDD``, 0.363% on ``VSS``, against 0.3%) is still open. All of
+these figures are estimates, because the memories have typical-only models
+and count at their specified power.
+
+Two full-load figures stand for the same window of run 15's ``full_load``
+run (10,418.2 to 12,292.2 ns, the old workload, which sent every word of
+slice 0 through DRAM), both at TT:
+
+.. list-table:: Full-load power of run 15's top on run 14's slice, TT
+   :header-rows: 1
+
+   * - Figure
+     - Slices
+     - Memories
+     - Block
+   * - Sign-off's ``power`` check
+     - every copy at the slice's own sign-off figure, 43.3 mW, which is
+       ``u_slice_0``'s power with 3.5 mW added to each bank
+     - the model's power plus the specified 3.5, 5 and 3 mW
+     - 210.7 mW
+   * - Power notes, Results
+     - every copy at the activity of its own instance, 33.2 to 33.8 mW with
+       its banks
+     - the model's power only
+     - 160.6 mW (97.4 standard cells, 63.1 memories)
+
+Sign-off thus counts slices 1 to 3, which stay on chip in the run, at the
+power of the slice that spill and fill stream to, so 173.0 mW of its
+210.7 mW are the four slices. We give 210.7 mW for the chip's supply
+budget, because it is the larger and the drop was checked at it. Both
+figures rest on the first freeze and its old workload. The full-load run of
+the frozen RTL (bench ``full_load`` at 9d86d8e, 60% of slice 0's words
+through DRAM) has not been measured for power.
+
+The requirement limits the drop to 3% per rail at 1.25 times full-load
+power. Static drop is proportional to the current, so sign-off checks it at
+full-load power against 2.4% (3% / 1.25), shared as 2.1% for the top and
+0.3% for the slice, and no run was made at 1.25 times the power. Added as
+the shares are, the two levels drop 2.401% on ``VDD`` and 2.158% on ``VSS``
+at full load, which is 3.001% and 2.698% at 1.25 times. ``VDD`` is just
+over the limit because the slice misses its share.
+
 Hand-off views
 --------------
 
@@ -482,7 +594,7 @@ folder is committed.
      - abstract of the slice, occupied layers bloated
      - the slice's views (``make views-vqm_slice``), copied
    * - ``vqm_slice/vqm_slice_{slow,typical,fast}.lib``
-     - timing model at SS, TT and FF
+     - timing model at SS, TT and FF, functional mode
      - the slice's views, copied
    * - ``vqm_slice/vqm_slice.gds``, ``.spef``
      - layout and extracted parasitics
@@ -494,7 +606,8 @@ folder is committed.
      - abstract of the top
      - ``write_abstract_lef -bloat_occupied_layers``
    * - ``vqm_top/vqm_top_{slow,typical,fast}.lib``
-     - timing model of the top at SS, TT and FF
+     - timing model of the top at SS, TT and FF, functional mode, not fit
+       for sign-off (Model check)
      - ``write_timing_model`` on the slices' models
    * - ``<level>/<level>.v``
      - logical netlist, without filler, tap and decap cells
@@ -514,33 +627,88 @@ folder is committed.
      - ``scripts/handoff_manifest.py``
 
 Each timing model is written in an OpenROAD session of its own corner, from
-the level's flow SDC with ``scan_en`` and ``test_mode`` free and without
-input drivers, so that every arc exists and no driver is folded into it.
-The slice's views made by ``make views-vqm_slice`` already meet this and are
-copied; ``make handoff`` stops if one of their SDCs sets a driving cell. The
-clock tree path of each model is the least and greatest clock arrival at a
-register of the level, a slice's register counted through its own model.
-The memories have typical views only, so every model rests on them and is
-an estimate in its memory paths.
+the level's flow SDC (``flow/vqm_top/flow.sdc``, ``flow/vqm_slice/flow.sdc``)
+and without input drivers, so that no driver is folded into an arc. That SDC
+frees ``scan_en`` and ``test_mode`` but cuts the setup from ``scan_en``, and
+at the top the functional SDC also cuts the setup from ``scan_in`` and to
+``scan_out``. ``scan_en`` therefore has hold arcs only in both models, and
+so has ``scan_in`` in the top's model. Every model is of the functional
+mode, and no model of the shift mode exists. The slice's views made by
+``make views-vqm_slice`` are copied, and ``make handoff`` stops if one of
+their SDCs sets a driving cell. The memories have typical views only, so
+every model rests on them and is an estimate in its memory paths.
+
+The clock tree path of each model spans the least and the greatest clock
+arrival at a sink of the level, with the session's derates. At the top the
+least is a slice register counted through the slice's own model (709.4 ps
+at SS, 238.2 ps to ``u_slice_3``'s clock pin and 471.3 ps inside it). The
+greatest is the clock pin of the descriptor table ``u_desc_ram/u_ram``
+(1,058.0 ps at SS), a memory and not a register. The span is 529.8 to
+791.7 ps at TT and 428.5 to 641.3 ps at FF. Neither end is the figure to
+balance to (Insertion delay and skew).
 
 The top's GDS is checked with KLayout before it is copied: the slice cell
-must hold its own layout and be placed four times. The three memory macros
-are empty cells, because the kit has no layout for them, and are replaced by
-the memory vendor's cells at integration.
+must hold its own layout and be placed four times. The memories
+(``fakeram_256x64`` in the slice, ``fakeram7_2048x39`` and
+``fakeregfile_128x64`` in the top, 19 instances) are empty cells, because
+the kit has no layout for them. The memory vendor's cells replace them at
+integration. Each must match the abstract it replaces in footprint, pin
+names, pin shapes and layers, and obstructions. Its timing must be no worse
+than the kit's model with the 10% derate, and its power no higher than the
+specified 3.5, 5 and 3 mW, or the timing and drop figures here do not hold.
+DRC and LVS took the memories as black boxes (Known limits).
 
 The SDC copies are ``constraints/vqm_top.func.sdc`` and ``vqm_top.shift.sdc``
 with these changes:
 
 * the sourcing of the sign-off helper is removed, and each port budget names
-  its reference register directly (``-clock core_clk -reference_pin ...``).
-  The register is the one the helper picks on the final database at SS, TT
-  and FF, so every budget still counts from the mean clock arrival of the
-  block's registers,
+  a reference register directly (``-clock core_clk -reference_pin ...``),
 * the ``VQM_VIEWS`` condition around ``set_driving_cell`` is removed, and the
   BUFx4 driver that the block was signed off with stays,
-* every ``set_timing_derate`` is removed. The block's derates, the 10% on
-  the typical-only memories included, are inside the timing models. An
-  integration that times the netlists flat must apply them again.
+* every ``set_timing_derate`` is removed.
+
+The helper picked each reference register once, in a session that read all
+three corners together (``flow/scripts/handoff_sdc.tcl``), and the copies
+name it for every corner.
+
+.. list-table:: Reference registers of the SDC copies
+   :header-rows: 1
+
+   * - Copy
+     - Clock
+     - Reference register
+   * - ``vqm_top.func.sdc``
+     - ``core_clk``
+     - ``u_axi_manager/m_axi_wdata[114]``
+   * - ``vqm_top.func.sdc``
+     - ``ctl_clk``
+     - ``u_axil.req_addr[7]``
+   * - ``vqm_top.shift.sdc``
+     - ``scan_clk``
+     - ``u_engine_wake.enable``
+
+How far each of them lies from the corner's mean was not measured. The model
+sessions, one corner each, picked other registers
+(``u_engine_fill/lookup_segment[1]`` and ``u_axil.ar_have`` at SS and TT,
+``u_axi_manager/low_held`` and ``u_axil.ar_addr[0]`` at FF), so the pick
+moves with the corner. An integration that times the netlists with the
+copies must add:
+
+* ``set_propagated_clock [all_clocks]`` once the netlist and SPEF are read.
+  The copies have none, and every figure here was made with propagated
+  clocks. Without it the clocks are ideal.
+* the block's derates, 0.95 early and 1.05 late on cell and net delays, and
+  0.90 and 1.10 on the cell delays of ``fakeram7_2048x39``,
+  ``fakeregfile_128x64`` and ``fakeram_256x64``. The top's SDC derates only
+  the first two memories, and the slices' banks take theirs from
+  ``constraints/vqm_slice.func.sdc``.
+* at each corner, a correction for the difference between each reference
+  register's clock arrival and the mean in the clock arrival table, so that
+  the budgets count from the mean as sign-off's do.
+
+The top's timing models were written with the top's derates set, and the
+slice's models with the slice's. The slice's models still leave out the
+derates on the slice's own clock tree (Model check).
 
 ctl_clk stays a generated clock on the block's internal gate output, so the
 copies need the netlist. With the timing models there is no ctl_clk pin and
@@ -622,6 +790,11 @@ relates checks only to a clock defined on a port and ctl_clk is defined on
 the divider gate. The top's check sessions were stopped before they gave
 figures, so the top's model is unchecked.
 
+The top's models are therefore not fit for sign-off. They rest on the
+slice's optimistic models, they have no arc on any of the 114 AXI4-Lite pins
+or on ``ctl_rst_n``, and they cover the functional mode only. Chip-level
+timing of the block must use the netlists and SPEF with the SDC copies.
+
 Known limits
 ------------
 
@@ -634,7 +807,9 @@ Known limits
   (clock arrivals, chain lengths, die size and bump map, pins, views)
   describes that earlier RTL. The late RTL's slice was laid out at 54%
   through its first detailed-route pass (run 17), and a top at 2:1 on those
-  slices stopped in its tree step, so no view of the frozen RTL exists.
+  slices stopped in its tree step, so no view of the frozen RTL exists. The
+  delivered views differ from the interface specification as listed in the
+  table below.
 * In run 15 the paths from ``m_axi_awready`` to the AXI4 response counters
   missed hold by 17.7, 21.0 and 24.9 ps at SS, TT and FF, and in the shift
   mode ``s_axil_wdata`` to the AXI4-Lite registers' ``D`` pins missed by
@@ -644,18 +819,63 @@ Known limits
   spill and fill stream to it, against 1.0 (bench ``full_load`` at
   9d86d8e), because its dequeue port is held not ready in 322 of 3,222
   cycles. Slices 1 to 3 reach 1.000.
+* Sign-off's DRC and LVS found no error in run 14's slice or run 15's top,
+  within these bounds. DRC ran its deck on a sample of windows (308 of 1,540
+  at the top, 44 of 216 in the slice), so the rest of the die was not checked.
+  The kit has no LVS deck, so LVS traced metal and vias to the cells' pins
+  without extracting devices, and at the top it traced the slice to its pins
+  only. Both took the memories as black boxes.
 * The memories are abstracts. Their cells in both GDS files are empty,
-  because the kit has no layout for them, and the memory vendor's cells
-  replace them at integration. Sign-off's DRC and LVS took them as black
-  boxes. DRC ran its deck on a sample of windows (308 of 1,540 at the top,
-  44 of 216 in the slice). The kit has no LVS deck, so LVS traced metal and
-  vias to the cells' pins without extracting devices, and at the top it
-  traced the slice to its pins only.
+  because the kit has no layout for them. The memory vendor's cells replace
+  them at integration and must match the abstracts in footprint, pins and
+  obstructions, and the models in timing (Hand-off views).
+* Slew misses, from the whole sign-off runs. At the top 5 pins are
+  over the 320 ps limit, the worst ``_1869_/Y`` at 332.5 ps (run 15). In
+  the slice 104 pins are over it at SS, 55 at TT and 54 at FF, the worst
+  ``u_compare/_3232_/A1`` at 379.6 ps (run 14). The slice's clock slew
+  reaches 97.6 ps at TT at 11 of its 9,270 clock pins, against 60 ps.
+  Delays read from the Liberty tables beyond these slews are extrapolated.
 * The memories have typical Liberty views only and carry a 10% derate in
   every corner. Every timing, power and IR figure that rests on them is an
   estimate, the hand-off timing models included.
 * The slice's timing models fail their check against flat timing at every
-  corner (Model check, above), and the top's models were not checked.
+  corner, and they are optimistic (Model check, above). The top's models
+  were not checked, have no AXI4-Lite arc and cover the functional mode
+  only. They are not fit for sign-off.
 * Sign-off's equivalence check compared the netlists with ``scan_en`` and
   ``test_mode`` at 0 only. The chains are covered by the project's scan shift
   simulation, and capture is not timed (Test mode and scan chains).
+
+.. list-table:: Delivered views against the interface specification
+   :header-rows: 1
+
+   * - Item
+     - Views (RTL of 252c5e4)
+     - Interface specification (RTL of 5007ca0)
+   * - Descriptor slots a ring (``SLOTS_PER_RING``)
+     - 16
+     - 32, the ring's even share of the 2048-entry table
+   * - Segment number of a slot in the spill window
+     - ``16*g + slot`` with ``g = 32*s + r``, so 1,024 of the window's
+       2,048 segments are used
+     - ``32*c + slot`` with ``c = 16*s + r``, every segment used
+   * - ``PARAMS`` [15:8]
+     - 16
+     - 32
+   * - Ring ``STATUS``
+     - [15:11] segments, [16] fills stopped, [17] busy
+     - [16:11] segments, [17] fills stopped, [18] busy
+   * - AXI4 and AXI4-Lite inputs
+     - reach counters and handshake logic before a flop
+     - registered at the pin
+   * - AXI4-Lite access behind the one in progress
+     - not accepted until the first is answered
+     - can be accepted and held, then served after the first is answered
+   * - Spill and fill requests out per slice
+     - one of each
+     - two of each, with staging segments and read IDs reserved at pick time
+
+The ports and their names are the same. A testbench or driver written for
+the interface specification will therefore read wrong ``PARAMS`` and
+``STATUS`` fields from the delivered netlists and expect a different spill
+window layout.
