@@ -348,3 +348,110 @@ without the RTL. The review reported cases V1 to V10.
        assertion.
      - Engine assertion
      - text and assertion; ``make engine-check`` (three outstanding fails)
+
+Hand-off review
+---------------
+
+The hand-off documents and views were reviewed as chip integration would
+read them, with no flow run. The review read the README, the integration
+notes, the power results, the interface specification where the notes refer
+to it, the requirements, the constraints, the pending list, and the hand-off
+views with their manifest (LEF, Liberty, SDC and netlists, not the GDS). It
+reported findings H1 to H16 against the views of run 14's slice and run
+15's top. The status column says what the documents now state and what is
+still needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 42
+
+   * - Row
+     - Finding
+     - Severity
+     - Status
+   * - H1
+     - The views hold the first freeze's RTL, which differs from the
+       interface specification, and the notes did not say how.
+     - high
+     - fixed in the documents: the differences are tabled under the
+       integration notes' known limits; views of the frozen RTL are open
+   * - H2
+     - The notes contradicted themselves on derates and scan arcs in the
+       models, and did not say that the top's models are unfit for
+       sign-off.
+     - high
+     - fixed in the documents; open: top models with AXI4-Lite arcs
+       (``ctl_clk`` from a port clock), slice models with the tree's derate,
+       and the README and manifest marking the top's models unfit
+   * - H3
+     - "Setup met on every port" rests on the slice's optimistic models.
+     - medium
+     - fixed in the integration notes; open: the README's sign-off row
+   * - H4
+     - No clock figure and corner to balance to, and the models' clock tree
+       path was described wrongly.
+     - medium
+     - fixed in the documents
+   * - H5
+     - The SDC copies' reference registers were misdescribed, and the copies
+       lack propagated clocks and the memories' derates.
+     - medium
+     - fixed in the documents, which say what integration must add; the
+       copies are unchanged
+   * - H6
+     - The manifest gives a modified checkout's commit for every file, and
+       the hand-off folder holds unlisted files.
+     - medium
+     - open: the manifest script must record each file's run and RTL commit
+       from a clean checkout, and ``make handoff`` must deliver only the
+       listed files
+   * - H7
+     - "DRC and LVS clean" without their bounds, and no rule for the
+       replacement memories.
+     - medium
+     - fixed in the integration notes; open: the README's slice row
+   * - H8
+     - Slew misses missing from the known limits and open items.
+     - medium
+     - fixed in the integration notes; open: the README's open items
+   * - H9
+     - Two full-load powers (210.7 and 160.6 mW) not reconciled, and the
+       1.25 times factor of the drop limit not explained.
+     - medium
+     - fixed in the documents
+   * - H10
+     - The power results did not say they rest on the first freeze and the
+       old workload, and gave half instead of 60% for the new run.
+     - medium
+     - text fixed; open: the figures, until ``make power-report`` runs on the
+       new full-load run and views of the frozen RTL, and the README's
+       power row
+   * - H11
+     - No outline for the frozen RTL.
+     - medium
+     - fixed in the documents as planned; open until a top of the frozen RTL
+       is laid out
+   * - H12
+     - Who provides the bumps, and where the block must sit on the bump
+       grid, was not stated.
+     - medium
+     - fixed in the documents
+   * - H13
+     - Strap counts and die area did not match the LEF.
+     - low
+     - fixed in the integration notes; open: the die area in the README and
+       the pending list
+   * - H14
+     - The Liberty models have no supply pin declarations, and the LEF marks
+       ``core_clk`` as a signal pin.
+     - low
+     - open: the model and abstract scripts must write ``pg_pin`` and
+       ``voltage_map`` entries and ``USE CLOCK`` on ``core_clk``
+   * - H15
+     - The pending list's hold row quotes run 11 for the slice.
+     - low
+     - open: the pending row must give run 14
+   * - H16
+     - Nine inputs without parasitics where eight are listed.
+     - low
+     - fixed in the power results
