@@ -667,9 +667,9 @@ with these changes:
   BUFx4 driver that the block was signed off with stays,
 * every ``set_timing_derate`` is removed.
 
-The helper picked each reference register once, in a session that read all
-three corners together (``flow/scripts/handoff_sdc.tcl``), and the copies
-name it for every corner.
+Each reference register was picked once by ``at_mean_arrival``, in an
+OpenROAD session that read all three corners together
+(``flow/scripts/handoff_sdc.tcl``), and the copies name it for every corner.
 
 .. list-table:: Reference registers of the SDC copies
    :header-rows: 1
