@@ -40,6 +40,36 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     puts "Root gate [$inst getName] at [expr {$x / double($dbu)}] [expr {$root_y / double($dbu)}]"
     set offset [expr {$offset > 0 ? -$offset : -$offset + $width + 2 * 54}]
 }
+# INPUT BUFFERS AT THEIR PINS
+# The placer pulls each port's input buffer to its loads, which left the port itself driving the long wire:
+# enq_ring[1] into 30.8 fF with 228 ps of slew at its buffer, 95 ps before any logic; beside the pin the
+# enq_ring paths gained 28 ps at global route (run 18). The buffer
+# goes beside its pin, so that the long wire is driven by the buffer and the repair that follows can split it.
+if {[info exists ::env(VQM_INPUT_BUFFERS_AT_PINS)] && $::env(VQM_INPUT_BUFFERS_AT_PINS)} {
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set buffer [[lindex $loads 0] getInst]
+        if {![string match input* [$buffer getName]] || [$buffer isFixed]} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set master [$buffer getMaster]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation [expr {$x - $x % 54}] [expr {$y - ($y - [$core yMin]) % $row_height}]
+        $buffer setPlacementStatus PLACED
+        incr moved
+    }
+    utl::info FLW 966 "$moved input buffers moved beside their pins"
+}
 detailed_placement
 check_placement
 

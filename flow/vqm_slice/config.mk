@@ -70,6 +70,7 @@ export SCAN_CHAINS           = 4
 # CLOCK TREE AND REPAIR
 # The slice gate and both ring-group gates sit at the clock root; the banks join the register tree.
 export PRE_CTS_TCL            = $(VQM_ROOT)/flow/scripts/pre_cts.tcl
+export VQM_INPUT_BUFFERS_AT_PINS = 1
 export VQM_CLOCK_PORT         = core_clk
 export VQM_ROOT_GATES         = *u_slice_gate.u_icg *u_group_gate.u_icg
 export VQM_MACRO_CLOCK_PINS   = clk
