@@ -42,9 +42,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 # INPUT BUFFERS AT THEIR PINS
 # The placer pulls each port's input buffer to its loads, which left the port itself driving the long wire:
-# enq_ring[1] into 30.8 fF with 228 ps of slew at its buffer, 95 ps before any logic; beside the pin the
-# enq_ring paths gained 28 ps at global route (run 18). The buffer
-# goes beside its pin, so that the long wire is driven by the buffer and the repair that follows can split it.
+# enq_ring[1] into 30.8 fF with 228 ps of slew at its buffer, 95 ps before any logic (run 18). The buffer
+# goes beside its pin, so that the long wire is driven by the buffer and the repair that follows can split
+# it. The enq_ring paths gained 28 ps at global route.
 if {[info exists ::env(VQM_INPUT_BUFFERS_AT_PINS)] && $::env(VQM_INPUT_BUFFERS_AT_PINS)} {
     set moved 0
     foreach bterm [$block getBTerms] {
