@@ -25,12 +25,19 @@ testbench passes its runs at both levels, but the full-load goals are still
 missed (enqueues and dequeues 0.900 a cycle on slice 0, 2.888 bank accesses a cycle, at 9d86d8e): slice 0's dequeue port is held not ready in some
 cycles of the window while spill and fill stream. The last routed
 databases are still run 14's slice (48%, 20,978 um2) and run 15's top
-(149,304 um2), both OPEN in their whole sign-off runs and both above the
-die-area goals. On the late RTL the slice was laid out at 54% starting
-utilization (114.9 x 171.2 um, 3.5% above its goal) to global route with no
-overflow and through its first detailed-route pass (29,651 markers, run
-17), and a top at 2:1 on those slices (138,260 um2) stopped in its tree
-step. The misses are listed with their causes in `signoff/pending` and the
+(149,320 um2), both of the first freeze's RTL, both OPEN in their whole
+sign-off runs and both above the die-area goals. The frozen RTL was laid out
+at both levels to global route in run 18: the slice at 54% starting
+utilization (114.912 x 170.1 um, 19,546 um2) and the top at 2:1 on those
+slices (530.928 x 265.68 um, 141,057 um2), both with no overflow. Their
+detailed routes were not started, because setup after the repair at global
+route was -107.8 ps in the slice and -75.6 ps at the top. The slice's
+`enq_ring` pins reach its ring state through the slow pipeline's next-enqueue
+compare before any register, hold cells from the tree step sit on setup
+paths, and 590 ps of clock insertion costs about 57 ps a path in derates.
+The hand-off views are those of runs 14 and 15, of the first freeze's RTL,
+and differ from the interface specification (`doc/integration.rst`, Known
+limits). The misses are listed with their causes in `signoff/pending` and the
 run records.
 
 ## Targets
@@ -48,18 +55,19 @@ run records.
 | Line and branch coverage | at least 90% | top 99.4% / 99.5%, slice 99.6% / 99.8% | `make bench-coverage`, CI dry run at 9d86d8e |
 | Slice cells | about 42,900 (corrected estimate; the limits plan 48,000, ceiling 72,000 logic) | 46,714 synthesized with the late changes (42,857 at the first freeze) | run 17 (`fixl`), run 11 |
 | Top cells of its own | about 21,100 (corrected estimate; the limits plan 30,000, ceiling 45,000 logic) | 23,758 synthesized with the late changes (21,072 at the first freeze) | run 17 (`t16`), run 11 |
-| Slice die area | at most 19,000 um2 | 19,671 um2 at 54% on the late RTL (114.9 x 171.2 um, not routed); run 14's routed slice is 20,978 um2 at 48% | run 17 (`m1`), run 14 |
-| Top die area | at most 137,000 um2 | 138,260 um2 at 2:1 on run 17's slices (placed, tree step stopped); run 15's routed top is 149,304 um2 | run 17 (`t16`), run 15 |
+| Slice die area | at most 19,000 um2 | 19,546 um2 at 54% on the frozen RTL (114.912 x 170.1 um, global route); run 14's routed slice is 20,978 um2 at 48% | run 18, run 14 |
+| Top die area | at most 137,000 um2 | 141,057 um2 at 2:1 on run 18's slices with 16.2 um table channels (global route; 138,260 um2 with 10.8 um channels stopped in run 17's tree step); run 15's routed top is 149,320 um2 | run 18, runs 17 and 15 |
 | Placed WNS at SS, slice | better than about -47 ps | -21.7 (TNS -449.8) current RTL; -10.8 at ffc3454 | runs 9, 5 |
 | Placed WNS at SS, top | better than about -47 ps | +5.6 (run 6 floorplan); -32.2 on the upright-memory floorplan | runs 6, 10 |
-| Global-route WNS / hold at SS / FF | | slice -24.5 / -4.9 ps at the 48% floorplan with the old guides (run 12, r12a; -40.5 / -64.2 in run 11); top after its repair at global route -0.2 / +0.6 ps at SS and hold -10.2 ps at FF (global-route estimate, one-corner sessions; -187.4 / -86.0 before) | runs 11, 12, 13 |
-| Routed top, sign-off WNS / hold | at least 0 | setup met in both modes (+18.5 ps); hold -17.7 / -24.9 ps at SS / FF on the AXI4 response counters; shift hold -74.4 ps at SS on the AXI4-Lite registers' D pins | run 15, whole `signoff run` and `--only slack` |
-| Routed slice, sign-off WNS / hold | at least 0 | setup -69.3 ps at SS (455 endpoints); hold -30.9 ps at FF, -11.8 ps at TT on bank write data, SS hold met; 0 route markers, DRC and LVS clean | run 14, whole `signoff run` |
+| Global-route WNS / hold, frozen RTL | | slice -107.8 / +5.0 ps after its repair at global route (-136.2 before it; -135.1 without the input buffers at their pins); top -75.6 / +5.4 ps at SS, hold -16.8 ps at FF before its fast session (estimates) | run 18 |
+| Global-route WNS / hold at SS / FF, first freeze | | slice -24.5 / -4.9 ps at the 48% floorplan with the old guides (run 12, r12a; -40.5 / -64.2 in run 11); top after its repair at global route -0.2 / +0.6 ps at SS and hold -10.2 ps at FF (global-route estimate, one-corner sessions; -187.4 / -86.0 before) | runs 11, 12, 13 |
+| Routed top, sign-off WNS / hold | at least 0 | setup met in both modes (+18.5 ps, on the slice's timing models, which read optimistic by up to 46 ps); hold -17.7 / -24.9 ps at SS / FF on the AXI4 response counters; shift hold -74.4 ps at SS on the AXI4-Lite registers' D pins | run 15, whole `signoff run` and `--only slack` |
+| Routed slice, sign-off WNS / hold | at least 0 | setup -69.3 ps at SS (455 endpoints); hold -30.9 ps at FF, -11.8 ps at TT on bank write data, SS hold met; 0 route markers; DRC clean on the 44 of 216 windows that sign-off checks, LVS clean without device extraction; 104 pins over the 320 ps slew limit | run 14, whole `signoff run` |
 | Flat timing, both levels | at least 0 | func setup -69.3 ps, hold -27.7 ps (SS) and -30.9 ps (FF); shift hold -86.1 ps (SS) | runs 14 (slice) and 15 (top), `make flat-timing` |
 | Static IR drop, slice | at most 0.3% | 0.397% VDD, 0.363% VSS at the banks (estimate, typical-only memory models) | run 14, signoff `ir` |
 | Clock slew at typical | at most 60 ps | top met (signoff `clocks`, run 15); slice 97.6 ps at 11 of 9,270 pins | runs 14, 15 |
 | Static IR drop, top | at most 2.1% | met on both rails (estimate, typical-only memory models) | run 15, signoff `ir` |
-| Idle and one-slice power | 15% and 40% of full load | 8.1% and 28.1% of 97.4 mW standard-cell power (memories left out, estimate; the full-load run is to change) | runs 14 (slice) and 15 (top) final netlists with extracted parasitics, `make power-report`, `doc/power.rst` |
+| Idle and one-slice power | 15% and 40% of full load | 9.6% and 28.2% of 100.7 mW standard-cell power on the frozen RTL's global-route netlists with the new full-load run (memories left out, estimate; 8.1% and 28.1% of 97.4 mW on runs 14 and 15's final netlists with the old workload) | run 18 at global route, `make power-report`, `doc/power.rst` |
 | SRAM enables in the idle run | none | none of 21 | run 15, `make check-idle-srams` |
 | Flops behind clock gates | at least 90% | 97.2% (slice 97.1%, top 97.8%) | run 15 final databases, `make check-clock-gating` |
 | SLVT cells | at most 25% | 21.1% over the top and four slices | run 15 final databases, `make check-slvt` |
@@ -137,32 +145,39 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   ready while spill and fill stream (`doc/testplan.rst`, Throughput figures).
   The `streaming` run, in which every word of slice 0 passes through DRAM,
   reports slice 0's capacity without a goal (0.641 enqueues and dequeues, 0.662 spilled and 0.642 filled words, 2.586 bank accesses a cycle).
-- Die area: the late RTL's slice at 54% is 19,671 um2 against 19,000
-  (run 17). The top at 2:1 follows the slices' width and meets its goal
-  only on slices of 113.0 um or less.
+- Die area: the frozen RTL's slice at 54% is 19,546 um2 against 19,000
+  (run 18). The top at 2:1 follows the slices' width and meets its goal
+  only on slices of 113.0 um or less (141,057 um2 in run 18).
 - Slice route time: the first detailed-route pass at 54% took as much CPU
   time as run 14's whole-route first pass at 48% (run 17), so a full route
   would still take about 6 hours on 11 threads, too long for `make signoff`
   within a session. Its markers are M2 end-of-line keep-out, M2 and M3
   recheck, M3 spacing and M2 shorts between cells' pins, as in run 14.
 - Slice clock tree: the builder balances the clock gates' own insertion with
-  chains of 6 to 9 BUFx12 delay cells ahead of the register and gate trees
-  (run 17), and the port registers' skew (run 14: 135 of 744 over 46.9 ps),
+  chains of BUFx12 delay cells ahead of the register and gate trees (14 ahead
+  of the free registers in run 18, about 350 ps, for three gates in series),
+  so the insertion is about 590 ps at SS and its derates cost about 57 ps on
+  every register-to-register path. The port registers' skew (run 14: 135 of 744 over 46.9 ps),
   the clock slew (97.6 ps at TT against 60) and the scan hops' hold cells
   follow from it. The scan inputs now have a hold margin of their own, which
   took the slice's hold cells from 11% to 7.1%.
-- Slice timing on the late RTL after the tree: -187.9 ps at SS on the fill
-  sequencer's gate enables through the spill's free-bank pick (run 17, before
-  the review's fix that moved them to D pins); the routed run 14 slice read
-  -69.3 ps. The slice has no repair at global route yet.
+- Slice timing on the frozen RTL: -107.8 ps at SS after the repair at global
+  route (run 18, estimate). The `enq_ring` pins feed the slow pipeline's
+  next-enqueue compare before any register (160 endpoints), and hold cells
+  from the tree step sit on the `slot_q` and `deq_hot_q` paths; the routed
+  run 14 slice read -69.3 ps. Input buffers beside their pins gained 28 ps.
+- Slew: 104 slice pins (worst 379.6 ps) and 5 top pins (worst 332.5 ps)
+  over the 320 ps limit at SS in runs 14 and 15.
 - Slice IR: the banks' own M5 straps bring the banks' estimate from 0.313% to
   0.186% on VDD on the floorplan (run 16, estimate); the estimate read low
   against sign-off by 1.3 times on VDD and 2.1 times on VSS, so sign-off may
   still fail on the rows.
-- Top: hold at the AXI4 response counters and the AXI4-Lite registers' D
-  pins (run 15) wait for a top laid out with the registered ports; the
-  top at 2:1 stopped in its tree step on two clock-wire buffers that the
-  legalizer could not place (run 17).
+- Top: on the frozen RTL (run 18, 16.2 um table channels) the tree step
+  passed and the repair at global route left -75.6 ps at SS on a top input
+  into a slice's `enq_ring`, the slice's own class; hold at FF was -16.8 ps
+  before the fast session, which left 7 endpoints for setup. With 10.8 um
+  channels the tree step stopped on two clock-wire buffers placed inside a
+  slice (run 17).
 - Routed ECO: the route keeps the other nets' wires, but pin access and the
   first pass still cover the whole level (run 16), so an ECO costs about a
   first pass.
@@ -174,5 +189,9 @@ The misses with their figures stand in `signoff/pending`. The main ones:
 - Hand-off views (`make handoff`): the slice's Liberty models miss the flat
   timing of the same database by 24 to 118 ps (the models leave out the
   derate on the slice's own tree and the wires inside it, `doc/integration.rst`);
-  the top's models were not checked.
+  the top's models were not checked and have no arcs on the AXI4-Lite
+  ports, so they are not fit for sign-off. The views are of the first
+  freeze's RTL (runs 14 and 15). A hand-off review found 16 faults
+  (`doc/design_review.rst`, Hand-off review); the manifest's commits and the
+  views' supply and clock pin types are still open.
 - Mutant survivors: listed with their reasons in `doc/testplan.rst`.
