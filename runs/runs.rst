@@ -329,3 +329,36 @@ empty until one is run.
      - tree step stopped (DPL-0036 on two clock-wire buffers)
      - 523.6 x 260.8
      - :doc:`run17_outlines`
+   * - 18
+     - vqm_slice
+     - frozen RTL (5007ca0) at 54%, tree to global route and its repair there (``eco``); detailed route stopped at its start
+     - 46,596 synth; 56,557 after the repair at global route
+     - -94.4 (after the tree), -163.5 (global route), -135.1 (after its repair)
+     - -119,935 (global route)
+     - +5.0 after the repair; 4,378 hold cells (7.7%)
+     - 0
+     - not routed
+     - 112.8 x 167.9
+     - :doc:`run18_frozen_rtl_grt`
+   * - 18
+     - vqm_slice
+     - ``s18a``: input buffers beside their pins; repair at global route (``s18ae``)
+     - 46,596 synth
+     - -136.2 (global route), -107.8 (after its repair)
+     - -85,565 (global route), -51,564 (after its repair)
+     - +5.0 after the repair
+     - 0
+     - not routed
+     - 112.8 x 167.9
+     - :doc:`run18_frozen_rtl_grt`
+   * - 18
+     - vqm_top
+     - 2:1 on the slice's global-route views, table channel 16.2 um, repair at global route in three sessions; detailed route stopped at its start
+     - 23,758 synth; 30,203 placed instances after the tree
+     - -161.4 (global route), -75.6 (after its repair)
+     -
+     - +5.4 at SS; -16.8 at FF before its fast session
+     - 0
+     - not routed
+     - 528.8 x 263.5
+     - :doc:`run18_frozen_rtl_grt`

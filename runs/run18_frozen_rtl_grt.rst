@@ -1,0 +1,191 @@
+Run 18: both levels on the frozen RTL to global route
+======================================================
+
+This is the first layout of the RTL frozen at 5007ca0. ``make build-slice``
+ran on 12 threads. The slice's repair at global route now keeps 20% of the
+slew limit and 25 ps of setup in hand (``SLEW_MARGIN``,
+``SETUP_SLACK_MARGIN``), since run 14's routed setup came out 26.7 ps worse
+than its estimate there. The top (``make build-top``, 3 threads) was laid out
+on the slice's views from its global route, which we wrote from the ``base``
+variant into ``build/vqm_slice/views-s9``. The abstract does not change in
+the repair that follows.
+
+Detailed routing was stopped at its start on both levels. The flow started
+it on its own, but the rule is to route only with no overflow and timing
+nearly met. After the repair at global route the slice was at -135.1 ps and
+the top at -75.6 ps. We then ran two attempts on the slice's setup at global
+route: variant ``s18a``, from the tree step with the input buffers moved
+beside their pins, and ``s18b``, with hold cells taken off failing setup
+paths. Neither level was routed or signed off.
+
+Slice
+-----
+
+Synthesis gives 46,596 cells (9,450 um2 with the banks). The floorplan holds
+54% starting utilization in 2:3::
+
+    [INFO FLW-0910] Cells 7410 um2 (scan flops counted), macros 2809 um2, core 112.752 x 167.940 um at 54.0%.
+
+The die is 114.912 x 170.1 um (19,546 um2), 2.9% over the 19,000 um2 goal.
+
+.. list-table:: Slice at SS (global-route figures are estimates)
+   :header-rows: 1
+
+   * - Stage
+     - ``base`` / ``eco``
+     - ``s18a`` / ``s18ae``
+   * - After the tree, setup (placement estimate)
+     - -94.4 ps, 872 endpoints
+     - -94.4 ps, 874 endpoints
+   * - Hold cells after the tree
+     - 1,154 + 2,723 on scan inputs (5% cap reached)
+     - 1,143 + 2,723 on scan inputs, the same cap
+   * - Global route
+     - no overflow; M2 58.4%, M3 70.1%, M4 42.1%, M5 52.4%, M6 18.5%
+     - no overflow; 48.9% overall
+   * - Setup at global route, before repair
+     - -163.5 ps, 1,531 endpoints, TNS -119.9 ns
+     - -136.2 ps, 1,390 endpoints, TNS -85.6 ns
+   * - After the repair at global route
+     - -135.1 ps, 1,331 endpoints; hold +5.0 ps
+     - -107.8 ps, 1,280 endpoints, TNS -51.6 ns; hold +5.0 ps
+   * - Cells after the repair
+     - 56,557 (4,378 hold cells), 61% utilization
+     -
+
+The register clock pins arrive at 554 to 730 ps at SS (median 652) on the
+global-route parasitics. Grouped by the register that starts the path and the
+one that ends it, the misses on ``eco`` fall into a few classes:
+
+.. list-table:: Setup misses after the repair, ``eco`` and ``s18ae``
+   :header-rows: 1
+
+   * - From, to
+     - ``eco``
+     - ``s18ae``
+   * - ``slot_q`` to the write buffers
+     - 286, -95.0 ps
+     - 290, -107.8 ps
+   * - ``deq_hot_q`` to the ring state (both copies)
+     - 441, -49.0 ps
+     - 428, -56.8 ps
+   * - ``enq_ring`` pins to the ring state
+     - 160, -135.2 ps
+     - 160, -107.6 ps
+   * - ``enq_hot_a_n`` to the ring state
+     - 110, -39.2 ps
+     - 128, -83.6 ps
+   * - ``slot_q`` to the fill sequencer
+     - 78, -75.4 ps
+     - 78, -87.6 ps
+   * - spill sequencer to the slow pipeline
+     - 68, -82.2 ps
+     - 64, -57.8 ps
+
+Causes
+~~~~~~
+
+* **Ports used before a register.** The slow pipeline compares the
+  ``enq_ring`` pins themselves with its stage-3 ring (``enq_next_hit`` in
+  ``vqm_ring_slow.v``). The port's budget leaves 562 ps after the mean clock
+  arrival, and the path has about 13 levels into both ring-state copies.
+  The placer had also pulled each input buffer to its loads, so the port
+  drove the long wire itself: 30.8 fF, 95 ps and 228 ps of slew at the
+  buffer (``enq_ring[1]``, ``input100``).
+* **Hold cells on setup paths.** Hold repair after the tree works on the
+  placement estimate. It put a 138 ps HB4 behind ``deq_hot_q[10]``, shared by
+  a hold load and the dequeue select into the ring state, which made the
+  worst path at global route (-163.5 ps). After the repair the worst path
+  starts at ``slot_q[1]`` through a BUFx4 and an HB4 (147 ps together). Setup
+  repair can't take such a cell out without breaking the other load's hold.
+* **The clock tree's depth.** The free registers on ``core_clk`` wait behind
+  14 BUFx12 delay cells (about 350 ps) so that they match the deepest gated
+  branch. That branch goes through the slice gate, a group gate hung on a
+  leaf of the slice gate's register tree, and a ring-state gate, each with
+  a tree of its own below it. Launch and capture share only the root, so the
+  5% derates cost about 57 ps on every register-to-register path at 590 ps
+  of insertion::
+
+      delaybuf_61_core_clk ... delaybuf_74_core_clk      61.9 -> 387.5 ps
+      u_slice_gate.u_icg/GCLK                              1090.1 (capture edge)
+      g_group[1].u_group_gate.u_icg/GCLK                   1289.5
+      u_state_b/_12244_/GCLK                               1442.1
+      u_state_b/g_ring[13].rd1_n[3]/CLK                    1496.5
+
+  In a trial session on ``base``'s tree database (not committed, placement
+  estimate) we moved both group gates' clock pins onto the slice gate's
+  output. The ring-state registers came 140 ps earlier (median 620 to 481
+  ps), and every other register 42 ps later, from the slice gate's added
+  load. Using that depth needs the root's delay chains shortened to match,
+  which was not tried.
+* **Long wires.** The worst path of ``base`` crosses from the configuration
+  block into a ring-state copy over 45.9 fF (114 ps). The placement estimate
+  gave none of this, so the tree step's repair saw those paths with room to
+  spare.
+
+Attempts
+~~~~~~~~
+
+``s18a`` moves each input buffer beside its pin before the tree
+(``VQM_INPUT_BUFFERS_AT_PINS``, ``flow/scripts/pre_cts.tcl``). The
+``enq_ring`` paths gained 28 ps at global route, and the worst path of the
+level 27 ps after the repair. The same run also kept hold repair after the
+tree 40 ps clear of setup (``-setup_margin 40``). It gave 1,143 hold cells
+instead of 1,154 and kept the HB4 behind ``deq_hot_q[10]``, because on the
+placement estimate that path had more than 40 ps in hand. That change was not
+kept.
+
+``s18b`` starts the repair at global route on ``s18a`` with a new step,
+``unhold`` (``flow/scripts/eco.tcl``). It removes every hold cell whose
+output lies on a failing setup path (18 cells), so that the hold steps after
+it put the delay on the hold endpoints alone.
+
+Top
+---
+
+On 16.2 um table channels the top's die is 530.928 x 265.68 um (141,057
+um2), over the 137,000 um2 goal, because the slices are 114.912 um wide.
+With these channels the tree step passed. The table channel of 10.8 um in
+run 17 had failed it. Global route has no overflow (5.93% of the resources
+used). The repair at global route ran in its three sessions:
+
+.. list-table:: Top, global-route estimate
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+   * - Functional, SS (skew at the slices' clock pins, design, setup, hold)
+     - -161.4 / -44.8 ps
+     - -75.6 / +5.4 ps, 13 buffers at the slices' clock pins, 65 cells
+   * - Functional, FF (hold on endpoints' own pins)
+     - hold -16.8 ps
+     - 6 delay cells, 7 endpoints left for setup
+   * - Shift, FF
+     - hold -14.8 ps
+     - 2 delay cells, 3 endpoints left for setup
+
+The worst path is the same class as the slice's. A top input
+(``enq_ring[13]``, 330 ps of external delay) reaches ``u_slice_2`` after
+one buffer, and the slice's model asks 75.2 ps of setup there, because of
+the slice's own ``enq_ring`` path above. A second SS session on
+``s18ae``'s views (variant ``ecoss18``, the same abstract) gave -75.7 ps.
+Views written from a global-routed slice take the placement estimate
+(``flow/scripts/slice_views.tcl``), in which the input buffers' move shows
+little, so the top's figure did not follow the slice's.
+
+Picture
+-------
+
+.. image:: images/slice-run18-grt.png
+   :width: 400
+
+The slice of ``eco`` at global route (``make image-vqm_slice
+FLOW_VARIANT=eco VQM_IMAGE_STAGE=5_1_grt VQM_IMAGE_RESOLUTION=0.2``).
+
+Not run
+-------
+
+Detailed routing of either level past its start, the final reports, GDS,
+views from a routed slice, sign-off, and the project checks. The power
+results were taken on these databases at global route (Power).
