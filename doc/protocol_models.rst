@@ -9,11 +9,12 @@ cycle. Both keep every word as a sequence number counted from the oldest live
 word of its ring, so a dequeue must return 0, and both leave idle fields
 undefined.
 
-``make -C model`` builds and runs four configurations, each with 4 checker
-threads and a limit of 300 s, and fails if any of them reports an error or
-runs out of time. ``make -C model findings`` runs the specification as
-written and two deliberately broken models, and fails unless each reports an
-error. Generated C, binaries and logs go to ``build/model/``.
+``make -C model`` (or ``make model``) builds and runs five configurations,
+with 4 checker threads (``THREADS``) and a limit of 900 s (``LIMIT``) each,
+and fails if any of them reports an error or runs out of time. ``make -C
+model findings`` runs the specification as written and deliberately broken
+models, and fails unless each reports an error. Generated C, binaries and
+logs go to ``build/model/``.
 
 Message model
 -------------
@@ -65,28 +66,74 @@ and the changes are merged by adding them per field. It has:
 
 * ``rd``, ``rsv``, ``vis`` and ``wr`` for each area as offset and lap bit,
   ``head_sel``, ``seg_dram`` and ``seg_total``,
-* the enqueue input register and lookup, and the dequeue skid buffer,
-  lookup register and stall,
+* the enqueue input register and lookup,
+* the dequeue input register, the two-entry skid buffer with its registered
+  ready, the lookup and the two-entry lookup queue, whose second entry can be
+  read ahead of the head and keeps its word until it leaves as the head,
 * a write buffer of 3 entries per bank, with ``enq_ready`` registered and
   low at 2 entries, and a write aged after 2 cycles,
-* the arbiter with the 2-bit slot counter and the priorities of the design
-  specification (reserved slot, aged write, dequeue, young write, spill or
-  fill round robin), and the row hold for dequeue and spill reads against
+* the bank arbiter of the design specification with the 2-bit slot counter
+  (table below), the head's late flag, the owed flags of spill and fill, the
+  fill's round robin, and the row hold of both lookup queue entries against
   write-buffer and fill writes,
 * a visibility delay line of 4 stages,
 * the spill sequencer (each bank reads its oldest outstanding word) and the
   fill segment buffer (the whole segment arrives in one cycle, each bank
   writes its oldest outstanding word at ``vis`` of the head area).
 
+The arbiter grants in this order, as the RTL does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Requester
+   * - 1
+     - In the bank's reserved slot, spill or a fill not held by a dequeue
+       read, round robin, unless the head dequeue reads this bank and is late
+       and neither is owed a slot
+   * - 2
+     - Aged write
+   * - 3
+     - Head dequeue of the lookup queue
+   * - 4
+     - Second dequeue, read ahead of the head
+   * - 5
+     - Young write
+   * - 6
+     - Spill or fill, round robin
+
+A write held by a dequeue read of its row hands its turn to that read. The
+head is late when it has stayed a cycle, moved up from the second entry or
+come from the skid buffer. A sequencer that asked in a reserved slot kept by
+a late head is owed the next one while it keeps asking.
+
 It checks that no dequeue or spill read finds a word that is not in the SRAM,
-that no write lands on a word not yet read, dequeue order, pointer order,
-``seg_dram <= seg_total <= SLOTS``, that no two events change one pointer in
-one cycle, and the same liveness property as the message model. It runs a second time with one bank, where all traffic
-meets in one write buffer.
+that no write lands on a word not yet read, that no spill read names the row
+of a waiting write or of the fill, dequeue order as the answers leave the
+lookup queue, pointer order, ``seg_dram <= seg_total <= SLOTS``, that no two
+events change one pointer in one cycle, and the same liveness property as
+the message model. It also checks the dequeue latency of the interface
+specification. Every dequeue counts its cycles from the port transfer, and
+one that leaves the queue head at 1 is answered after 5 cycles, so the
+invariant "dequeue answered within 6 cycles" fails on a dequeue still in
+flight at 3. A cycle that an aged write takes from a waiting dequeue read, or
+a reserved slot that a late head loses to an owed sequencer, excuses every
+dequeue until the dequeue pipeline is next empty.
+
+The model runs a second time with one bank, where all traffic meets in one
+write buffer. One ring's words take the banks in turn, so its back-to-back
+dequeues meet the reserved slots in a fixed phase and a late head of its own
+never meets its bank's reserved slot. The third run (``pipeline_rings``)
+therefore adds dequeues of other rings, which share the lookup queue and read
+bank 0 on rows of their own, as several rings do in the slice. It keeps one
+descriptor slot (``SLOTS`` 1), which holds it to about 1.4 million states.
 
 It leaves out geometry writes, ``enq_full``, ``deq_avail``, the duplicated
 state, the response registers after the SRAM read (they cannot stall) and
-the top, which is a queue of spilled segments. The sizes of the write
+the top, which is a queue of spilled segments. Its sequencers ask every bank
+that holds one of their outstanding words in the same cycle, where the RTL's
+ask one bank at a time and the spill avoids the bank of a waiting head. The sizes of the write
 buffer, the age and the delay line are smaller than the design's, so the
 model does not confirm the 20-cycle and 22-cycle figures of the design
 specification. Those are left to the SBY proof.
@@ -105,29 +152,35 @@ Results
    * - ``messages``
      - 804,796
      - 3,859,148
-     - 65 s
+     - 152 s
      - No error
    * - ``messages_no_geometry``
      - 128,728
      - 503,316
-     - 14 s
+     - 25 s
      - No error
    * - ``pipeline``
-     - 165,696
-     - 880,512
-     - 29 s
+     - 337,216
+     - 1,928,320
+     - 96 s
      - No error
    * - ``pipeline_one_bank``
-     - 412,544
-     - 2,117,632
-     - 64 s
+     - 686,496
+     - 3,780,992
+     - 161 s
+     - No error
+   * - ``pipeline_rings``
+     - 1,354,928
+     - 9,031,200
+     - 497 s
      - No error
 
-Times are wall-clock with 4 threads on the shared machine, liveness
-included. The runs after the segment counts were bounded by the share (the
-``seg_total <= SLOTS`` invariants) gave the same state and rule counts with
-one checker thread and a limit of 900 s (166 s, 27 s, 37 s and 79 s). With geometry writes enabled the liveness property can also be met
-by a geometry write that discards the words, so it is checked in full only in
+The figures are from one run of ``make model THREADS=1 LIMIT=1800`` on the
+models as described here. Times are wall-clock with one checker thread on the
+shared machine, liveness included. The pipeline runs grew from 165,696 and
+412,544 states with the two-entry lookup queue and the late-head rule. With
+geometry writes enabled the liveness property can also be met by a geometry
+write that discards the words, so it is checked in full only in
 ``messages_no_geometry``.
 
 The negative runs of ``make findings``:
@@ -146,19 +199,19 @@ The negative runs of ``make findings``:
    * - ``finding_spill_busy``
      - Busy as written (AXI4 outstanding only)
      - Geometry write accepted with a spill before its write
-     - 4,256
+     - 3,466
    * - ``finding_fill_during_geometry``
      - Fill side not held by a geometry write
      - Fill accepted for a ring with no written slot
-     - 149,796
+     - 130,729
    * - ``finding_count_merge``
      - One event per count per cycle asserted
      - Two events change one segment count in one cycle
-     - 23,033
+     - 20,651
    * - ``negative_short_delay``
      - One bank, 2 delay stages
      - Dequeue reads a word that is not in the SRAM
-     - 408
+     - 1,124
    * - ``negative_no_fill``
      - Fill never wanted
      - Liveness violated
@@ -166,7 +219,19 @@ The negative runs of ``make findings``:
    * - ``negative_share_overrun``
      - Spill wanted with the share full
      - ``seg_total`` written past ``SLOTS``
-     - 108,303
+     - 104,475
+   * - ``negative_late_head_cut``
+     - ``pipeline_rings`` with ``tests/cases/pipeline_late_head_cut.sed``:
+       the reserved slot goes to spill or fill even when the head is late
+     - Dequeue answered within 6 cycles (invariant failed)
+     - 150,713
+
+These are from ``make -C model findings THREADS=2``. The states explored
+before the first error depend on how the two threads share the search, so
+they differ from run to run. In the trace of ``negative_late_head_cut`` a
+dequeue of another ring waits in the skid buffer behind a head that lost its
+reserved slot to the spill, comes up late, and loses bank 0's next reserved
+slot to the fill.
 
 Decisions
 ---------

@@ -1,7 +1,8 @@
 BUILD := ../build/model
-RUMUR := rumur --quiet --threads 4 --deadlock-detection off
+THREADS ?= 4
+RUMUR := rumur --quiet --threads $(THREADS) --deadlock-detection off
 CFLAGS := -O2 -mcx16
-LIMIT := 300
+LIMIT ?= 900
 
 # Each run must end with "No error found" within the limit
 define check
@@ -24,9 +25,9 @@ define expect_error
 	  | head -1 | sed 's/^[[:space:]]*/FOUND $(1): /'
 endef
 
-.PHONY: all messages messages_no_geometry pipeline pipeline_one_bank findings clean
+.PHONY: all messages messages_no_geometry pipeline pipeline_one_bank pipeline_rings findings clean
 
-all: messages messages_no_geometry pipeline pipeline_one_bank
+all: messages messages_no_geometry pipeline pipeline_one_bank pipeline_rings
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -49,6 +50,14 @@ pipeline_one_bank: | $(BUILD)
 	sed 's/^  BANKS : 2;/  BANKS : 1;/' vqm_pipeline.m > $(BUILD)/pipeline_one_bank.m
 	grep -q '^  BANKS : 1;' $(BUILD)/pipeline_one_bank.m
 	$(call check,pipeline_one_bank)
+
+# Dequeues of other rings in the lookup queue, with one descriptor slot to keep the run short
+RINGS_CONFIG := s/^  OTHER_RINGS : false;/  OTHER_RINGS : true;/; s/^  SLOTS : 2;/  SLOTS : 1;/; s/^  MAXSEQ : 8;/  MAXSEQ : 6;/
+
+pipeline_rings: | $(BUILD)
+	sed '$(RINGS_CONFIG)' vqm_pipeline.m > $(BUILD)/pipeline_rings.m
+	test $$(grep -c '^  OTHER_RINGS : true;\|^  SLOTS : 1;\|^  MAXSEQ : 6;' $(BUILD)/pipeline_rings.m) = 3
+	$(call check,pipeline_rings)
 
 # The specification as written, and broken checks, must fail
 findings: | $(BUILD)
@@ -73,6 +82,10 @@ findings: | $(BUILD)
 	sed 's/^  GEOMETRY : true;/  GEOMETRY : false;/; s/& ring\[r\]\.seg_dram > 0;/\& ring[r].seg_dram > SLOTS;/' vqm_messages.m > $(BUILD)/negative_no_fill.m
 	grep -q 'seg_dram > SLOTS;' $(BUILD)/negative_no_fill.m
 	$(call expect_error,negative_no_fill)
+	sed -f ../tests/cases/pipeline_late_head_cut.sed vqm_pipeline.m | sed '$(RINGS_CONFIG)' > $(BUILD)/negative_late_head_cut.m
+	test $$(grep -c '^      spill_cand := spill_asks\[b\];\|^      fill_cand := fill_ok;' $(BUILD)/negative_late_head_cut.m) = 2
+	$(call expect_error,negative_late_head_cut)
+	grep -q 'invariant "dequeue answered within 6 cycles" failed' $(BUILD)/negative_late_head_cut.log
 
 clean:
 	rm -rf $(BUILD)

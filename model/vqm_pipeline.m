@@ -14,6 +14,10 @@ const
   HWM : 2;
   LWM : 2;
   MAXSEQ : 8;               -- SIZE + SLOTS * SEG
+  LATE_AGE : 3;             -- age at which a dequeue can no longer be answered in 6 cycles
+
+  -- Dequeues of other rings beside this ring's (pipeline_rings)
+  OTHER_RINGS : false;
 
   -- Switches for the negative runs
   COUNT_COLLISION_IS_ERROR : false;
@@ -51,7 +55,20 @@ type
     area : area_t;
   end;
 
-  grant_t : enum { GRANT_NONE, GRANT_DEQ, GRANT_WB, GRANT_SPILL, GRANT_FILL };
+  request_t : record
+    other : boolean;                -- another ring's dequeue, reading bank 0
+    age : 0..LATE_AGE;              -- cycles since the port transfer, saturating
+  end;
+
+  entry_t : record
+    empty : boolean;
+    addr : addr_t;
+    early : boolean;                -- read ahead of the head, word held
+    word : seq_t;
+    request : request_t;
+  end;
+
+  grant_t : enum { GRANT_NONE, GRANT_DEQ, GRANT_NEXT, GRANT_WB, GRANT_SPILL, GRANT_FILL };
 
 var
   -- RING STATE
@@ -71,13 +88,19 @@ var
   enq_ready : boolean;
   enq_in : boolean;
   deq_ready : boolean;
-  deq_count : 0..2;                 -- skid buffer
-  look_valid : boolean;
-  look_addr : addr_t;
+  deq_in : boolean;                 -- input register
+  deq_count : 0..2;                 -- input register and skid buffer
+  pending : array [0..1] of request_t;
+  queue_count : 0..2;               -- lookup queue
+  queue : array [0..1] of entry_t;
+  head_late : boolean;
+  excused : boolean;                -- a dequeue lost a cycle to an aged write or an owed slot
   wb : array [bank_t] of wb_rec;
   dline : array [stage_t] of dline_entry;
   slot : 0..3;
-  round_robin : boolean;            -- true: fill first
+  fill_first : array [bank_t] of boolean;
+  spill_owed : array [bank_t] of boolean;
+  fill_owed : array [bank_t] of boolean;
 
   -- SPILL AND FILL SEQUENCERS
   spill_busy : boolean;
@@ -158,7 +181,22 @@ begin
       if s < dram_count then dram[s][w] := dram[s][w] - 1; endif;
     endfor;
   endfor;
+  for i : 0..1 do
+    if i < queue_count & queue[i].early & !queue[i].request.other then
+      queue[i].word := queue[i].word - 1;
+    endif;
+  endfor;
   next := next - 1;
+end;
+
+function read_bank(e : entry_t) : bank_t;
+begin
+  if e.request.other then return 0; else return bank(e.addr); endif;
+end;
+
+function own_row(e : entry_t; p : addr_t) : boolean;
+begin
+  return !e.request.other & e.addr = p;
 end;
 
 -- Words between two pointers of an area, for the ordering invariant
@@ -172,7 +210,8 @@ end;
 startstate
 begin
   undefine cell;
-  undefine look_addr;
+  undefine pending;
+  undefine queue;
   undefine wb;
   undefine dline;
   undefine spill_area;
@@ -195,12 +234,19 @@ begin
   enq_ready := true;
   enq_in := false;
   deq_ready := true;
+  deq_in := false;
   deq_count := 0;
-  look_valid := false;
-  for b : bank_t do wb[b].count := 0; endfor;
+  queue_count := 0;
+  head_late := false;
+  excused := false;
+  for b : bank_t do
+    wb[b].count := 0;
+    fill_first[b] := false;
+    spill_owed[b] := false;
+    fill_owed[b] := false;
+  endfor;
   for i : stage_t do dline[i].valid := false; endfor;
   slot := 0;
-  round_robin := false;
   spill_busy := false;
   fill_busy := false;
   fill_pending := 0;
@@ -213,10 +259,16 @@ end;
 -- Every decision is taken from the state at the start of the cycle; the
 -- updates are applied afterwards.
 
-ruleset enq : boolean; deq : boolean; spill_req : boolean; fill_req : boolean; fill_word : boolean do
+-- A dequeue of another ring shares the lookup queue and reads a row of its
+-- own region in bank 0. This ring's words take the banks in turn, and such a
+-- read between them shifts their phase against the reserved slots, as the
+-- reads of several rings do.
+ruleset enq : boolean; deq : boolean; other : boolean; spill_req : boolean; fill_req : boolean;
+        fill_word : boolean do
   rule "cycle"
     (!enq | enq_ready)
     & (!deq | deq_ready)
+    & (!other | (deq & OTHER_RINGS))
     & (!spill_req | (spill_wanted & !spill_busy))
     & (!fill_req | (fill_wanted & dram_count > fill_pending))
     & (!fill_word | (fill_pending > 0 & !fill_busy & dram_count > 0))
@@ -229,8 +281,26 @@ ruleset enq : boolean; deq : boolean; spill_req : boolean; fill_req : boolean; f
     fill_asks : array [bank_t] of boolean;
     wb_asks : array [bank_t] of boolean;
     deq_asks : array [bank_t] of boolean;
+    next_asks : array [bank_t] of boolean;
+    head_reads : boolean;
+    next_reads : boolean;
     reserved : boolean;
-    use_fill : boolean;
+    late_head : boolean;
+    wb_free : boolean;
+    deq_hits_wb : boolean;
+    next_hits_wb : boolean;
+    fill_ok : boolean;
+    spill_cand : boolean;
+    fill_cand : boolean;
+    pick_spill : boolean;
+    pick_fill : boolean;
+    reserved_turn : boolean;
+    reads_wait : boolean;
+    wb_turn : boolean;
+    sequencer_turn : boolean;
+    next_takes_wb : boolean;
+    next_turn : boolean;
+    delay_excused : boolean;
     p : addr_t;
     h : area_t;
     t : area_t;
@@ -249,9 +319,12 @@ ruleset enq : boolean; deq : boolean; spill_req : boolean; fill_req : boolean; f
     n_seg_dram : 0..2;
     n_seg_total : 0..2;
     toggle : boolean;
-    look_moves : boolean;
-    new_look : boolean;
-    new_look_addr : addr_t;
+    lookup_fire : boolean;
+    lookup_late : boolean;
+    new_entry : entry_t;
+    leave : boolean;
+    skid : 0..2;
+    count : 0..2;
     enq_stores : boolean;
     enq_area : area_t;
     enq_addr : addr_t;
@@ -267,6 +340,8 @@ ruleset enq : boolean; deq : boolean; spill_req : boolean; fill_req : boolean; f
     t := 1 - head_sel;
 
     -- BANK REQUESTS
+    head_reads := queue_count > 0 & !queue[0].empty & !queue[0].early;
+    next_reads := queue_count = 2 & !queue[1].empty & !queue[1].early;
     for b : bank_t do
       spill_asks[b] := false;
       fill_asks[b] := false;
@@ -284,47 +359,79 @@ ruleset enq : boolean; deq : boolean; spill_req : boolean; fill_req : boolean; f
           fill_index[b] := w;
         endif;
       endfor;
-      deq_asks[b] := look_valid & bank(look_addr) = b;
+      deq_asks[b] := head_reads & read_bank(queue[0]) = b;
+      next_asks[b] := next_reads & read_bank(queue[1]) = b;
       wb_asks[b] := wb[b].count > 0;
     endfor;
 
-    -- WRITE-AFTER-READ ROW HOLD
+    -- SPILL ROW CHECKS
+    -- A spill reads stored words, so no write to its row can be waiting.
     for b : bank_t do
-      if wb_asks[b] then
-        p := wb[b].entry[0].addr;
-        if (deq_asks[b] & look_addr = p)
-           | (spill_asks[b] & address(spill_area, step(spill_area, spill_start, spill_word[b])) = p) then
-          wb_asks[b] := false;
-        endif;
-      endif;
-      if fill_asks[b] then
-        p := address(h, step(h, vis[h], fill_index[b]));
-        if (deq_asks[b] & look_addr = p)
-           | (spill_asks[b] & address(spill_area, step(spill_area, spill_start, spill_word[b])) = p) then
-          fill_asks[b] := false;
-        endif;
+      if spill_asks[b] then
+        p := address(spill_area, step(spill_area, spill_start, spill_word[b]));
+        assert !(wb_asks[b] & wb[b].entry[0].addr = p) "spill read of a row with a waiting write";
+        assert !(fill_asks[b] & address(h, step(h, vis[h], fill_index[b])) = p) "spill read of the fill row";
       endif;
     endfor;
 
     -- ARBITERS
+    -- Both dequeues of the lookup queue hold a write of their row. The
+    -- reserved slot goes to spill or fill unless the head is late and the
+    -- sequencer is not owed a slot. Then come an aged write, the head, the
+    -- second entry, a young write, and spill or fill.
+    delay_excused := false;
     for b : bank_t do
       reserved := slot = b;
-      use_fill := fill_asks[b] & (!spill_asks[b] | round_robin);
+      late_head := deq_asks[b] & head_late;
+      deq_hits_wb := wb_asks[b] & deq_asks[b] & own_row(queue[0], wb[b].entry[0].addr);
+      next_hits_wb := wb_asks[b] & next_asks[b] & own_row(queue[1], wb[b].entry[0].addr);
+      wb_free := wb_asks[b] & !deq_hits_wb & !next_hits_wb;
+      fill_ok := fill_asks[b];
+      if fill_asks[b] then
+        p := address(h, step(h, vis[h], fill_index[b]));
+        if (deq_asks[b] & own_row(queue[0], p)) | (next_asks[b] & own_row(queue[1], p)) then
+          fill_ok := false;
+        endif;
+      endif;
+
+      spill_cand := spill_asks[b] & (!late_head | spill_owed[b]);
+      fill_cand := fill_ok & (!late_head | fill_owed[b]);
+      pick_spill := spill_cand & (!fill_cand | !fill_first[b]);
+      pick_fill := fill_cand & !pick_spill;
+
+      reserved_turn := reserved & (spill_cand | fill_cand);
+      reads_wait := deq_asks[b] | next_asks[b];
+      wb_turn := !reserved_turn & wb_asks[b] & (wb[b].entry[0].age >= AGE | !reads_wait);
+      sequencer_turn := reserved_turn | (!reads_wait & !wb_asks[b]);
+      next_takes_wb := wb_turn & next_hits_wb & !deq_hits_wb;
+      next_turn := !reserved_turn & !deq_asks[b] & next_asks[b] & !wb_turn;
+
       grant[b] := GRANT_NONE;
-      if reserved & (spill_asks[b] | fill_asks[b]) then
-        if use_fill then grant[b] := GRANT_FILL; else grant[b] := GRANT_SPILL; endif;
-      elsif wb_asks[b] & wb[b].entry[0].age >= AGE then
+      if wb_turn & wb_free then
         grant[b] := GRANT_WB;
-      elsif deq_asks[b] then
+      elsif !reserved_turn & deq_asks[b] & !(wb_turn & next_takes_wb) then
         grant[b] := GRANT_DEQ;
-      elsif wb_asks[b] then
-        grant[b] := GRANT_WB;
-      elsif spill_asks[b] | fill_asks[b] then
-        if use_fill then grant[b] := GRANT_FILL; else grant[b] := GRANT_SPILL; endif;
+      elsif next_takes_wb | next_turn then
+        grant[b] := GRANT_NEXT;
+      elsif sequencer_turn & pick_spill then
+        grant[b] := GRANT_SPILL;
+      elsif sequencer_turn & pick_fill then
+        grant[b] := GRANT_FILL;
       endif;
-      if spill_asks[b] & fill_asks[b] & (grant[b] = GRANT_FILL | grant[b] = GRANT_SPILL) then
-        round_robin := !round_robin;
+
+      -- Cycles that the interface specification lets a dequeue lose
+      if (wb_turn & reads_wait)
+         | (late_head & ((grant[b] = GRANT_SPILL & spill_owed[b]) | (grant[b] = GRANT_FILL & fill_owed[b]))) then
+        delay_excused := true;
       endif;
+
+      if grant[b] = GRANT_SPILL | (reserved & fill_asks[b] & !fill_ok) then
+        fill_first[b] := true;
+      elsif grant[b] = GRANT_FILL then
+        fill_first[b] := false;
+      endif;
+      spill_owed[b] := spill_asks[b] & grant[b] != GRANT_SPILL & (spill_owed[b] | (reserved & late_head));
+      fill_owed[b] := fill_asks[b] & grant[b] != GRANT_FILL & (fill_owed[b] | (reserved & late_head & fill_ok));
     endfor;
 
     -- RING EVENTS, FROM THE STATE AT THE START OF THE CYCLE
@@ -335,19 +442,27 @@ ruleset enq : boolean; deq : boolean; spill_req : boolean; fill_req : boolean; f
     d_seg_dram := 0; d_seg_total := 0; n_seg_dram := 0; n_seg_total := 0;
     toggle := false;
 
-    -- Dequeue lookup, only while the lookup register can move on
-    look_moves := !look_valid | grant[bank(look_addr)] = GRANT_DEQ;
-    new_look := false;
-    undefine new_look_addr;
-    if deq_count > 0 & look_moves then
+    -- Dequeue lookup, from the skid buffer or the input register, while the
+    -- lookup queue has a free entry
+    lookup_fire := deq_count > 0 & queue_count != 2;
+    lookup_late := deq_count = 2 | !deq_in;
+    undefine new_entry;
+    if lookup_fire & pending[0].other then
+      new_entry.empty := false;
+      new_entry.early := false;
+      new_entry.request := pending[0];
+    elsif lookup_fire then
+      new_entry.empty := true;
+      new_entry.early := false;
+      new_entry.request := pending[0];
       dh := h;
       if held(h) = 0 & seg_total = 0 & held(t) > 0 then
         toggle := true;
         dh := t;
       endif;
       if dist(dh, rd[dh], vis[dh]) > 0 then
-        new_look := true;
-        new_look_addr := address(dh, rd[dh]);
+        new_entry.empty := false;
+        new_entry.addr := address(dh, rd[dh]);
         d_rd[dh] := d_rd[dh] + 1; n_rd[dh] := n_rd[dh] + 1;
         d_rsv[dh] := d_rsv[dh] + 1; n_rsv[dh] := n_rsv[dh] + 1;
       endif;
@@ -431,14 +546,26 @@ ruleset enq : boolean; deq : boolean; spill_req : boolean; fill_req : boolean; f
     endif;
 
     -- SRAM ACCESSES
+    -- The head's word must be the oldest. A word read ahead for the second
+    -- entry is checked when that entry leaves as the head.
     for b : bank_t do
       switch grant[b]
       case GRANT_DEQ:
-        p := look_addr;
-        assert !isundefined(cell[p]) "dequeue reads a word that is not in the SRAM";
-        assert cell[p] = 0 "dequeue out of order";
-        undefine cell[p];
-        renumber();
+        if !queue[0].request.other then
+          p := queue[0].addr;
+          assert !isundefined(cell[p]) "dequeue reads a word that is not in the SRAM";
+          assert cell[p] = 0 "dequeue out of order";
+          undefine cell[p];
+          renumber();
+        endif;
+      case GRANT_NEXT:
+        queue[1].early := true;
+        if !queue[1].request.other then
+          p := queue[1].addr;
+          assert !isundefined(cell[p]) "dequeue reads a word that is not in the SRAM";
+          queue[1].word := cell[p];
+          undefine cell[p];
+        endif;
       case GRANT_WB:
         p := wb[b].entry[0].addr;
         assert isundefined(cell[p]) "write overwrites a word before it is read";
@@ -464,6 +591,16 @@ ruleset enq : boolean; deq : boolean; spill_req : boolean; fill_req : boolean; f
       else
       endswitch;
     endfor;
+
+    -- The head leaves with its read, at once if it was read ahead, or empty
+    leave := queue_count > 0
+             & (queue[0].empty | queue[0].early | (head_reads & grant[read_bank(queue[0])] = GRANT_DEQ));
+    if leave & queue[0].early & !queue[0].request.other then
+      assert queue[0].word = 0 "dequeue out of order";
+      queue[0].early := false;
+      undefine queue[0].word;
+      renumber();
+    endif;
 
     -- WRITE BUFFER AGES
     for b : bank_t do
@@ -505,13 +642,59 @@ ruleset enq : boolean; deq : boolean; spill_req : boolean; fill_req : boolean; f
       next := next + 1;
     endif;
 
-    -- Dequeue lookup register and skid buffer
-    if look_moves then
-      look_valid := new_look;
-      if new_look then look_addr := new_look_addr; else undefine look_addr; endif;
-      if deq_count > 0 then deq_count := deq_count - 1; endif;
+    -- Lookup queue. A head that stays, moves up or came from the skid
+    -- buffer is late.
+    count := queue_count;
+    if leave then
+      queue[0] := queue[1];
+      undefine queue[1];
+      count := count - 1;
     endif;
-    if deq then deq_count := deq_count + 1; endif;
+    if lookup_fire then
+      queue[count] := new_entry;
+      count := count + 1;
+    endif;
+    head_late := count > 0 & (!(lookup_fire & count = 1) | lookup_late);
+    if head_late & (queue[0].empty | queue[0].early) then head_late := false; endif;
+    queue_count := count;
+
+    -- Input register and skid buffer, with the registered ready
+    if lookup_fire then
+      pending[0] := pending[1];
+      undefine pending[1];
+      deq_count := deq_count - 1;
+    endif;
+    skid := deq_count;
+
+    if deq then
+      pending[deq_count].other := other;
+      pending[deq_count].age := 0;
+      deq_count := deq_count + 1;
+    endif;
+    deq_ready := skid + (deq_ready ? 1 : 0) <= 1;
+    deq_in := deq;
+
+    -- Dequeue ages. A cycle lost to an aged write or an owed slot excuses
+    -- every dequeue until the dequeue pipeline is next empty, and the ages
+    -- are then kept at 0.
+    if delay_excused then excused := true; endif;
+    if deq_count = 0 & queue_count = 0 then excused := false; endif;
+    for i : 0..1 do
+      if i < queue_count then
+        if excused then
+          queue[i].request.age := 0;
+        elsif queue[i].request.age < LATE_AGE then
+          queue[i].request.age := queue[i].request.age + 1;
+        endif;
+      endif;
+      if i < deq_count & !(deq & i = deq_count - 1) then
+        if excused then
+          pending[i].age := 0;
+        elsif pending[i].age < LATE_AGE then
+          pending[i].age := pending[i].age + 1;
+        endif;
+      endif;
+    endfor;
 
     -- Spill sequencer
     if spill_finish then
@@ -555,7 +738,6 @@ ruleset enq : boolean; deq : boolean; spill_req : boolean; fill_req : boolean; f
     for b : bank_t do
       if wb[b].count >= WB_READY then enq_ready := false; endif;
     endfor;
-    deq_ready := deq_count <= 1;
     spill_wanted := spill_condition();
     fill_wanted := fill_condition();
     slot := (slot + 1) % 4;
@@ -572,6 +754,13 @@ invariant "head area has no spill"
 
 invariant "segment counts"
   seg_dram <= seg_total & seg_total <= SLOTS;
+
+-- Within 6 cycles of the transfer, unless an aged write or an owed sequencer
+-- took a cycle from a dequeue read since the dequeue pipeline was last empty
+invariant "dequeue answered within 6 cycles"
+  forall i : 0..1 do
+    (i < deq_count -> pending[i].age < LATE_AGE) & (i < queue_count -> queue[i].request.age < LATE_AGE)
+  end;
 
 liveness "all words can be dequeued"
   next = 0;

@@ -103,7 +103,7 @@ line `ci: N passed, N failed`.
 | `make bump-sources` | The top's sign-off feed points at its bumps, written into `signoff/vqm_top.toml` |
 | `make power-report` | The power runs of `check-power`, their figures by level and group written to `doc/power_figures.inc` (name the views' runs in `VQM_POWER_VIEWS`) |
 | `make bench-coverage` | Line and branch coverage of the twelve bench runs at both levels |
-| `make model` | Murphi protocol models (about 4 minutes, not in CI) |
+| `make model` | Murphi protocol models (about 16 minutes on one checker thread, `THREADS=1`, not in CI) |
 | `make formal` | SBY proofs of the bank arbiter and write buffer |
 | `make gate-check` | The bench's twelve runs with a checker in every slice that holds the registered ring-state gate enables against their strobes (`make gate-check-selftest` shows it failing on a cut enable) |
 | `make upset-check` | A slice bench that clears one copy's segment gate enable at a spill accept and requires the pointer alarm, and the same bench with one enable register for both copies, which must stay silent |
