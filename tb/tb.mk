@@ -16,13 +16,30 @@ bench-coverage-report:
 # fill burst (tests/cases/bench_fill_count_cut.sed). The C++ is built at -O0, since the
 # bench's largest file takes over 20 minutes at -O1 unless it is split as sign-off splits it.
 TB_SELFTEST_DIR ?= build/tb_selftest
+TB_SELFTEST_LIMIT ?= 3600
 TB_THREADS ?= 3
 TB_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 TB_VERILATOR_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --prefix Vbench --top-module vqm_tb -o bench \
     --x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 -Irtl
 
-.PHONY: bench-selftest
+# The run's first error must be the ledger's, with the simulator's stop on the next line and
+# its exit status 1. BENCH PASS anywhere, a time-out, another first error, or a log with no
+# error at all (a crash) fails the self-test.
+TB_LEDGER_ERROR = %Error: .* full_load cycle [0-9]+: slice [0-9] word counts do not add up:
+selftest_judge = \
+	log=$(1); first=$$(grep -m1 '%Error' $$log); \
+	if grep -qx 'exit 124' $$log; then echo "bench_fill_count_cut: timed out"; exit 1; fi; \
+	if grep -qx 'BENCH PASS' $$log; then echo "bench_fill_count_cut: BENCH PASS where the ledger must fail"; exit 1; fi; \
+	if [ -z "$$first" ]; then echo "bench_fill_count_cut: no error and no verdict, ended with: $$(tail -1 $$log)"; exit 1; fi; \
+	echo "$$first" | grep -qE -- '$(TB_LEDGER_ERROR)' \
+	    || { echo "bench_fill_count_cut: the first error is not the ledger's: $$first"; exit 1; }; \
+	grep -A1 -F -- "$$first" $$log | sed -n 2p | grep -q 'Verilog \$$stop' \
+	    || { echo "bench_fill_count_cut: no stop after the ledger's error"; exit 1; }; \
+	grep -qx 'exit 1' $$log || { echo "bench_fill_count_cut: ended with $$(grep '^exit' $$log)"; exit 1; }; \
+	echo "bench_fill_count_cut: fails as it must: $$first"
+
+.PHONY: bench-selftest bench-selftest-judge-check
 
 bench-selftest:
 	rm -rf $(TB_SELFTEST_DIR)
@@ -35,12 +52,19 @@ bench-selftest:
 	    $(patsubst tb/%,$(TB_SELFTEST_DIR)/tb/%,$(TB_SOURCES)) > $(TB_SELFTEST_DIR)/build.log 2>&1
 	$(MAKE) -s -C $(TB_SELFTEST_DIR)/obj -f Vbench.mk -j $(TB_THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
 	    >> $(TB_SELFTEST_DIR)/build.log 2>&1
-	$(TB_SELFTEST_DIR)/obj/bench +test=full_load +period_ns=0.937 > $(TB_SELFTEST_DIR)/full_load.log 2>&1 || true
-	@if tail -1 $(TB_SELFTEST_DIR)/full_load.log | grep -qx "BENCH PASS"; then \
-	    echo "bench_fill_count_cut: passed where it must fail"; exit 1; fi
-	@grep -q "word counts do not add up" $(TB_SELFTEST_DIR)/full_load.log || { tail -5 $(TB_SELFTEST_DIR)/full_load.log; \
-	    echo "bench_fill_count_cut: failed, but not for: word counts do not add up"; exit 1; }
-	@echo "bench_fill_count_cut: fails as it must (word counts do not add up)"
+	timeout $(TB_SELFTEST_LIMIT) $(TB_SELFTEST_DIR)/obj/bench +test=full_load +period_ns=0.937 \
+	    > $(TB_SELFTEST_DIR)/full_load.log 2>&1; echo "exit $$?" >> $(TB_SELFTEST_DIR)/full_load.log
+	@$(call selftest_judge,$(TB_SELFTEST_DIR)/full_load.log)
+
+# The judgement on logs that must not pass: BENCH PASS after another error, another first
+# error, and a run that ended with neither an error nor a verdict
+TB_SELFTEST_BAD_LOGS = $(wildcard tests/cases/bench_selftest_*.log)
+
+bench-selftest-judge-check:
+	@test -n "$(TB_SELFTEST_BAD_LOGS)"
+	@for log in $(TB_SELFTEST_BAD_LOGS); do \
+	    if ( $(call selftest_judge,$$log) ); then echo "$$log: judged as the expected failure"; exit 1; fi; \
+	done; echo "bench-selftest-judge-check: every bad log is refused"
 
 # ENABLE UPSETS
 # One copy's segment-count and read-pointer gate enables are each cleared for one update in the

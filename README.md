@@ -114,7 +114,7 @@ line `ci: N passed, N failed`.
 | `make share-check` | A slice bench that fills one ring's share of 32 segments and needs the 33rd spill refused, and the same bench without the share check, which must fail |
 | `make engine-check` | Engine benches that hold AWREADY and the read data back until the staging segments and read IDs run out; each copy without one of its reservations must fail its assertion |
 | `make formal-cases` | Two arbiter mutants, each of which must fail the late-head proof |
-| `make bench-selftest` | The bench with a cut fill count, which must fail its word ledger |
+| `make bench-selftest` | The bench with a cut fill count, whose first error must be its word ledger's (`make bench-selftest-judge-check` shows the judgement refusing three bad logs) |
 | `make power-selftest` | The power report on two bad inputs, which must fail |
 
 ## Documents
