@@ -471,19 +471,25 @@ The design review of the changed specification reported cases V1 to V10.
 The bench covers those whose failing case can be built at the ports, and a
 small bound module covers the one that needs a fault inside the slice.
 
-* ``staging_and_read_limits`` (``directed``, V2). Rings 0 to 7 of slice 0
+* ``staging_and_read_limits`` (``directed``, V2). Rings 0 to 8 of slice 0
   have ``SIZE`` 32, ``SPLIT`` 16 and both watermarks 8, and the fabric
   enqueues to them with spill alone enabled. The DRAM model holds
-  ``AWREADY`` low, so no spill leaves the staging buffer, and the eight
+  ``AWREADY`` low, so no spill leaves the staging buffer, and the nine
   rings keep two requests of slice 0 out while the engine takes its last
   segments. The sum of the rings' ``STATUS`` segment counts must reach 16
   and still read 16 after 300 more cycles, and no write address may be
   taken. After the release the model compares every W beat with the
   spilled words. The head areas are then drained with the engine off, the
   DRAM model holds every read beat and fills are enabled. Each ring has room
-  for two fills, so the reads must reach exactly 16 outstanding and stay
-  there. The AXI4 monitor fails a second read on an ID that is outstanding
-  and a 17th read, and the final drain checks every filled word.
+  for two fills, so 18 fills are wanted against 16 read IDs, and the reads
+  must reach exactly 16 outstanding and stay there. The fills past the 16th
+  are what test the read-ID reservation. An engine that does not count a
+  request still waiting for its acknowledge sends another one while the
+  last free ID is promised to that request, and both are accepted. With
+  eight rings only 16 fills were ever wanted, so no request met the limit
+  and the case passed on such an engine. The AXI4 monitor fails a second
+  read on an ID that is outstanding and a 17th read, and the final drain
+  checks every filled word.
 * ``upset-top-check`` (V3). ``tests/cases/upset_enable_top.sv`` is bound
   into the bench, which it reaches through, so it stays out of the sign-off
   runs. In the ``full_load`` run it forces the second copy's segment-count
@@ -566,16 +572,36 @@ the named words. The two engine inputs are those of ``make engine-check``.
      - ``directed``, ``staging_and_read_limits``
      - a read check
 
-In the one run of the target so far (on f51b2ab), both reset inputs failed
-as required (``ready high at edge 2 of a ctl_clk reset`` and ``core reset,
-write pair: answered 2 and 0, the second must be SLVERR``). On the spill
-input the first error was the engine's own assertion (``spill word into
-staging segment 0, still held``) inside ``staging_and_read_limits``, so the
-bench's staging check has not yet been seen to fail by itself. The fill
-input is a miss: ``staging_and_read_limits`` passed on it, with 16 reads
-outstanding and no reused ID, so the target fails on that entry. The case
-needs a better read phase, one in which a fill request waits for its
-acknowledge while the last free read ID is promised to another.
+On f51b2ab both reset inputs failed as required (``ready high at edge 2 of
+a ctl_clk reset`` and ``core reset, write pair: answered 2 and 0, the second
+must be SLVERR``), and the fill input was missed: ``staging_and_read_limits``
+passed on it with 16 reads outstanding, because its eight rings wanted only
+16 fills. With the nine rings of the case now, the target passes on every
+entry (on the RTL of 2b41bf1, ``make bench-review-check TB_THREADS=2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - First error
+   * - ``axil_ready_in_ctl_reset``
+     - ``ready high at edge 2 of a ctl_clk reset (aw 1 w 0 ar 0)``
+   * - ``axil_spare_stale_cut``
+     - ``core reset, write pair: answered 2 and 0, the second must be
+       SLVERR``
+   * - ``engine_spill_no_reserve``
+     - the engine's assertion ``spill word into staging segment 0, still
+       held``
+   * - ``engine_fill_no_reserve``
+     - the engine's assertion ``read ID 0 taken while outstanding``
+
+Both engine inputs fail first on the engine's own assertions, which the
+sign-off bench does not have on a netlist. In a one-off build of the fill
+input with those assertions removed as well, the AXI4 monitor failed the
+``directed`` run one cycle later, at the read address (``read ID 0 issued
+while outstanding``), inside ``staging_and_read_limits``. The spill input
+has not been run that way, so the bench's own staging check has still not
+been seen to fail by itself.
 
 Coverage
 --------

@@ -2615,18 +2615,22 @@ module vqm_tb;
 
     // STAGING AND READ-ID LIMITS
     // AWREADY is held low until the engine holds all 16 spill staging segments,
-    // with eight rings of slice 0 wanting spills, so that two requests of one
+    // with nine rings of slice 0 wanting spills, so that two requests of one
     // slice are out when the 16th segment is taken. Then R is held until 16
-    // reads are outstanding, with eight rings of slice 0 wanting fills. The
-    // model compares every W beat with the spilled words and the AXI4 monitor
-    // checks the read IDs and the limits of 16.
+    // reads are outstanding, with the nine rings wanting 18 fills. The model
+    // compares every W beat with the spilled words and the AXI4 monitor checks
+    // the read IDs and the limits of 16.
     localparam integer STAGING_SEGMENTS = 16;
     localparam integer READ_IDS = 16;
+    // Nine rings with room for two fills each want 18, so a fill is still
+    // wanted when the last read ID is promised to a request that waits for
+    // its acknowledge. With 16 wanted, no request ever meets that limit.
+    localparam integer LIMIT_RINGS = 9;
 
     task automatic staged_segments(output int total);
         logic [31:0] data;
         total = 0;
-        for (int r = 0; r < 8; r++) begin
+        for (int r = 0; r < LIMIT_RINGS; r++) begin
             rd(ring_reg(r, R_STATUS), data);
             total += data[16:11];
         end
@@ -2639,10 +2643,10 @@ module vqm_tb;
         begin_case("staging_and_read_limits");
         taken = u_dram.aw_taken;
         dram_setup(100, 2, 8);
-        config_slice(0, 0, 7, 32, 16, 8, 8);
+        config_slice(0, 0, LIMIT_RINGS - 1, 32, 16, 8, 8);
         u_dram.hold_aw = 1;
         set_engine(1, 0);
-        fabric_auto(0, 0, 7, 100, 0, 200, 0);
+        fabric_auto(0, 0, LIMIT_RINGS - 1, 100, 0, 200, 0);
         n = 0;
         do begin
             step(50);
@@ -2663,7 +2667,7 @@ module vqm_tb;
 
         // Head areas drained, every ring with segments in DRAM
         set_engine(0, 0);
-        fabric_auto(0, 0, 7, 0, 100, 0, 0);
+        fabric_auto(0, 0, LIMIT_RINGS - 1, 0, 100, 0, 0);
         step(400);
         fabric_stop();
         u_dram.hold_r = 1;
