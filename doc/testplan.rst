@@ -128,9 +128,9 @@ Runs
      - Uncontended dequeues one at a time, words visible, spill and fill off.
        Every answer carries a word after exactly 5 cycles. Then 1500 cycles
        at half load on slice 0 with four of its rings spilling and filling,
-       in which every answer must come within 6 cycles, or within 2 cycles
-       of a late answer ahead of it (see V5 below). Prints
-       ``deq_latency_cycles``, the longest of both parts.
+       in which every answer must come within 6 cycles unless two delayed
+       dequeues meet one bank in two consecutive reserved slots (see V5
+       below). Prints ``deq_latency_cycles``, the longest of both parts.
      - V5
    * - ``streaming``
      - The full-load traffic with every ring of slice 0 streaming through
@@ -531,17 +531,33 @@ small bound module covers the one that needs a fault inside the slice.
   The AXI4-Lite monitor also fails any of the three readies high at the
   second or a later edge that samples ``ctl_rst_n`` low, outside the
   power-up reset.
-* Dequeue first (V5). The interface specification bounds what a spill or
-  fill takes from the oldest waiting dequeue to its bank's reserved slot,
-  one cycle in four, and that dequeue waits for nothing else but aged
-  writes. Without aged writes its answer therefore comes within 6 cycles,
-  and the ``latency`` run's spill-and-fill phase checks that bound. A
-  dequeue behind a late one is read once it is the oldest, under the same
-  rule, so it may lose one more cycle. Its answer must come within 6 cycles
-  of its request or within 2 cycles of the answer ahead of it, whichever is
-  later. The run prints how many answers took more than 6 cycles behind a
-  late one. On f51b2ab 4 of 727 answers took 7 cycles, each behind a late
-  one, and ``deq_latency_cycles`` reads 7.
+* Dequeue first (V5). The interface specification (Dequeue) grants a spill
+  read or fill write ahead of a waiting dequeue read only in the reserved
+  slot of its bank, and not from a dequeue that has already lost a cycle
+  unless the spill or fill gave up the previous reserved slot to such a
+  dequeue. Without aged writes an answer therefore comes within 6 cycles,
+  unless two delayed dequeues meet one bank in two consecutive reserved
+  slots. The ``latency`` run's spill-and-fill phase checks that rule as it
+  shows at the ports. The first of the two delayed dequeues keeps its slot
+  (or loses it to a sequencer owed from the slot before), and the second
+  loses the slot 4 cycles later and is read in the next cycle. So an answer
+  after more than 6 cycles passes only when an answer after more than 5
+  came 5 or 4 cycles before it, or when it follows such an answer in an
+  unbroken run of answers one cycle apart, which carry its delay. The run
+  prints how many answers took more than 5 cycles and how many passed as
+  such a meeting.
+
+  The ports show neither aged writes nor the banks, so the check cannot
+  tell a cycle lost to an aged write from any other. The phase runs at half
+  load so that aged writes do not take the banks, and a late answer there
+  that has no delayed partner fails the run. On the RTL of 2b41bf1 the phase
+  gave 728 answers, 41 of them after 6 cycles and none after more, with 46
+  spills and 44 fills, and ``deq_latency_cycles`` reads 6. On the bad
+  input ``tests/cases/arbiter_late_slot_cut.sed`` (no head seen late, an
+  entry of ``make bench-review-check``) the run fails at cycle 2998 with a
+  dequeue of ring 5 answered after 7 cycles and no delayed answer 4 or 5
+  cycles before it. The pipeline model (Protocol models) checks the same
+  bound cycle by cycle, with a cut of the late-head rule as its bad input.
 * Read beats back to back (V9). ``axi_back_to_back`` (``resets``) already
   has the DRAM model present a read beat in every cycle in which
   ``m_axi_rready`` is high, for half of every 24 cycles, and the model
@@ -549,7 +565,8 @@ small bound module covers the one that needs a fault inside the slice.
 
 ``make bench-review-check`` builds the bench on bad inputs and requires the
 named run to fail, with its first error inside the named case and matching
-the named words. The two engine inputs are those of ``make engine-check``.
+the named words. The two engine inputs are those of ``make engine-check``, and
+the arbiter input is one of ``make formal-cases``.
 
 .. list-table::
    :header-rows: 1
@@ -571,13 +588,20 @@ the named words. The two engine inputs are those of ``make engine-check``.
    * - ``tests/cases/engine_fill_no_reserve.sed``
      - ``directed``, ``staging_and_read_limits``
      - a read check
+   * - ``tests/cases/arbiter_late_slot_cut.sed`` (no head seen late, so
+       spill and fill take every reserved slot)
+     - ``latency``, any
+     - an answer after more than 6 cycles with no delayed answer 4 or 5
+       cycles before it
 
 On f51b2ab both reset inputs failed as required (``ready high at edge 2 of
 a ctl_clk reset`` and ``core reset, write pair: answered 2 and 0, the second
 must be SLVERR``), and the fill input was missed: ``staging_and_read_limits``
 passed on it with 16 reads outstanding, because its eight rings wanted only
-16 fills. With the nine rings of the case now, the target passes on every
-entry (on the RTL of 2b41bf1, ``make bench-review-check TB_THREADS=2``):
+16 fills. With the nine rings of the case now, the target passes on the
+four entries (on the RTL of 2b41bf1, ``make bench-review-check
+TB_THREADS=2``). The arbiter entry was added after that run and passed on
+its own, with ``REVIEW_CASES`` set to it. The first error of each:
 
 .. list-table::
    :header-rows: 1
@@ -594,6 +618,9 @@ entry (on the RTL of 2b41bf1, ``make bench-review-check TB_THREADS=2``):
        held``
    * - ``engine_fill_no_reserve``
      - the engine's assertion ``read ID 0 taken while outstanding``
+   * - ``arbiter_late_slot_cut``
+     - ``latency cycle 2998: dequeue of ring 5 answered after 7 cycles with
+       spill and fill active, and no delayed answer 4 or 5 cycles before it``
 
 Both engine inputs fail first on the engine's own assertions, which the
 sign-off bench does not have on a netlist. In a one-off build of the fill

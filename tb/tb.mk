@@ -98,13 +98,15 @@ upset-top-check:
 # REVIEW CASES ON BAD INPUTS
 # Each entry is a sed file, the RTL file it changes, the run, the case whose start must come before
 # the run's first error (- for any) and a pattern of that error, with dots for spaces. The engine's
-# reservation cuts are those of its own check (make engine-check).
+# reservation cuts are those of its own check (make engine-check), and the arbiter's late-head cut
+# that of make formal-cases.
 REVIEW_DIR ?= build/tb_review
 REVIEW_CASES = \
     axil_ready_in_ctl_reset:rtl/vqm_axil_sub.v:resets:-:ready.high.at.edge \
     axil_spare_stale_cut:rtl/vqm_axil_sub.v:resets:lite_spare_reset:the.second.must.be.SLVERR \
     engine_spill_no_reserve:rtl/vqm_engine_spill.v:directed:staging_and_read_limits:spill \
-    engine_fill_no_reserve:rtl/vqm_engine_fill.v:directed:staging_and_read_limits:read
+    engine_fill_no_reserve:rtl/vqm_engine_fill.v:directed:staging_and_read_limits:read \
+    arbiter_late_slot_cut:rtl/vqm_bank_arbiter.v:latency:-:no.delayed.answer.4.or.5.cycles
 
 .PHONY: bench-review-check
 

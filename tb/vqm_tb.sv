@@ -1334,10 +1334,11 @@ module vqm_tb;
         int longest;
         int latency;
         int slow;
-        int behind;
+        int met;
         int answers;
-        int bound;
+        bit meeting;               // a meeting's delay still carried by back-to-back answers
         longint previous;          // the last answer's cycle
+        longint delayed[$];        // answers later than 5 cycles, for the meeting check
         longint spills;
         longint fills;
         set_engine(0, 0);
@@ -1387,9 +1388,11 @@ module vqm_tb;
         u_model.rsp_clear();
         u_model.log_on = 1;
         slow = 0;
-        behind = 0;
+        met = 0;
         answers = 0;
+        meeting = 0;
         previous = 0;
+        delayed.delete();
         for (int n = 0; n < 1500; n++) begin
             step();
             while (u_model.rsp_pop(0, rsp)) begin
@@ -1397,18 +1400,26 @@ module vqm_tb;
                 answers++;
                 if (latency > longest)
                     longest = latency;
-                if (latency > 5)
+                // Within 6 cycles, unless two delayed dequeues meet one bank in two
+                // consecutive reserved slots. The second of them is answered 5 cycles
+                // after the first, or 4 if the first lost its slot too, and answers
+                // that follow it back to back carry its delay.
+                meeting = meeting && rsp.t_rsp == previous + 1;
+                if (latency > DEQ_BOUND) begin
+                    if ((rsp.t_rsp - 4) inside {delayed} || (rsp.t_rsp - 5) inside {delayed})
+                        meeting = 1;
+                    if (meeting)
+                        met++;
+                    else
+                        fail($sformatf("dequeue of ring %0d answered after %0d cycles with spill and fill active, and no delayed answer 4 or 5 cycles before it",
+                                       rsp.ring, latency));
+                end
+                if (latency > 5) begin
                     slow++;
-                // A dequeue read behind a late one is read once it is the oldest,
-                // under the same rule, so it may answer up to 2 cycles after it
-                bound = DEQ_BOUND;
-                if (previous + 2 > rsp.t_req + DEQ_BOUND)
-                    bound = previous + 2 - rsp.t_req;
-                if (latency > DEQ_BOUND && latency <= bound)
-                    behind++;
-                if (latency > bound)
-                    fail($sformatf("dequeue of ring %0d answered after %0d cycles with spill and fill active (bound %0d)",
-                                   rsp.ring, latency, bound));
+                    delayed.push_back(rsp.t_rsp);
+                    while (delayed[0] < rsp.t_rsp - 5)
+                        void'(delayed.pop_front());
+                end
                 previous = rsp.t_rsp;
             end
         end
@@ -1417,8 +1428,8 @@ module vqm_tb;
             spills += u_model.spill_bursts[g];
             fills += u_model.fill_bursts[g];
         end
-        $display("with spill and fill active: %0d answers, %0d later than 5 cycles, %0d later than %0d behind a late one, %0d spills and %0d fills",
-                 answers, slow, behind, DEQ_BOUND, spills, fills);
+        $display("with spill and fill active: %0d answers, %0d later than 5 cycles, %0d later than %0d at a meeting in two reserved slots, %0d spills and %0d fills",
+                 answers, slow, met, DEQ_BOUND, spills, fills);
         if (spills == 0 || fills == 0)
             fail("no spill or fill while the latency was measured");
         $display("FIGURE deq_latency_cycles %0d", longest);
