@@ -114,17 +114,19 @@ of a waiting write or of the fill, dequeue order as the answers leave the
 lookup queue, pointer order, ``seg_dram <= seg_total <= SLOTS``, that no two
 events change one pointer in one cycle, and the same liveness property as
 the message model. It also checks the dequeue latency of the interface
-specification. Every dequeue counts its cycles from the port transfer, and
-one that leaves the queue head at 1 is answered after 5 cycles, so the
+specification. Every dequeue counts its cycles from the port transfer. One
+that leaves the queue head at a count of 1 is answered after 5 cycles, so the
 invariant "dequeue answered within 6 cycles" fails on a dequeue still in
-flight at 3. A cycle that an aged write takes from a waiting dequeue read, or
+flight at a count of 3. A cycle that an aged write takes from a waiting dequeue read, or
 a reserved slot that a late head loses to an owed sequencer, excuses every
 dequeue until the dequeue pipeline is next empty.
 
 The model runs a second time with one bank, where all traffic meets in one
 write buffer. One ring's words take the banks in turn, so its back-to-back
-dequeues meet the reserved slots in a fixed phase and a late head of its own
-never meets its bank's reserved slot. The third run (``pipeline_rings``)
+dequeues meet the reserved slots in a fixed phase. A probe invariant run
+once on the first configuration found no late head of the ring in its
+bank's reserved slot, so the late-head rule was never used there. The third
+run (``pipeline_rings``)
 therefore adds dequeues of other rings, which share the lookup queue and read
 bank 0 on rows of their own, as several rings do in the slice. It keeps one
 descriptor slot (``SLOTS`` 1), which holds it to about 1.4 million states.
@@ -133,10 +135,10 @@ It leaves out geometry writes, ``enq_full``, ``deq_avail``, the duplicated
 state, the response registers after the SRAM read (they cannot stall) and
 the top, which is a queue of spilled segments. Its sequencers ask every bank
 that holds one of their outstanding words in the same cycle, where the RTL's
-ask one bank at a time and the spill avoids the bank of a waiting head. The sizes of the write
-buffer, the age and the delay line are smaller than the design's, so the
-model does not confirm the 20-cycle and 22-cycle figures of the design
-specification. Those are left to the SBY proof.
+ask one bank at a time and the spill avoids the bank of a waiting head. The
+sizes of the write buffer, the age and the delay line are smaller than the
+design's, so the model does not confirm the 20-cycle and 22-cycle figures of
+the design specification. Those are left to the SBY proof.
 
 Results
 -------
