@@ -558,6 +558,22 @@ small bound module covers the one that needs a fault inside the slice.
   dequeue of ring 5 answered after 7 cycles and no delayed answer 4 or 5
   cycles before it. The pipeline model (Protocol models) checks the same
   bound cycle by cycle, with a cut of the late-head rule as its bad input.
+
+  Two of the top's sign-off mutants in this logic survive the bench, in the
+  CI dry run at 9d86d8e and again in ``make bench-top`` on this bench (27 of
+  30 caught, 15 of 20 in the control logic, the same eight survivors). In
+  mutant 103, ``~late_head`` is stuck at 1 in the spill's candidate term of
+  bank 3 of slice 1, and in mutant 110 the spill grant is inverted in the
+  owed flag of bank 2 of slice 3. The latency phase runs on slice 0 alone,
+  and the slice's spill asks for a reserved slot that a waiting head needs
+  only when all its words left are in that bank, and the first survived
+  every run. The second lets a late head keep every reserved slot from
+  the spill. That shortens answers and lengthens the spill's wait, which the
+  ports do not bound. Both stay listed as misses of the bench. Task
+  ``late`` of ``make formal`` checks every grant of one arbiter against its
+  own model of the late head and the owed flags. On the RTL of 2b41bf1 it
+  passed by k-induction, and ``make formal-cases`` showed the late-slot cut
+  failing it at step 1.
 * Read beats back to back (V9). ``axi_back_to_back`` (``resets``) already
   has the DRAM model present a read beat in every cycle in which
   ``m_axi_rready`` is high, for half of every 24 cycles, and the model
