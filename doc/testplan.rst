@@ -259,9 +259,10 @@ not add up``), with the simulator's stop on the next line and exit status 1.
 ``BENCH PASS`` anywhere in the log, a time-out (``TB_SELFTEST_LIMIT``,
 3600 s), any other first error, or a log with neither an error nor a verdict
 fails the target. ``make bench-selftest-judge-check`` applies the same
-judgement to three bad logs in ``tests/cases/`` (``BENCH PASS`` after an
-unrelated error and the ledger's error, another first error, and a run that
-ended with status 139 and no verdict) and requires it to refuse each. On the
+judgement to three bad logs, ``tests/cases/bench_selftest_*.txt``
+(``BENCH PASS`` after an unrelated error and the ledger's error, another
+first error, and a run that ended with status 139 and no verdict), and
+requires it to refuse each. On the
 RTL of 2b41bf1 the self-test failed as required at cycle 15657 (``slice 0
 word counts do not add up: 1744 spilled and 1320 filled, but its words in
 DRAM went from 616 to 600``), and the judgement refused all three bad

@@ -58,7 +58,7 @@ bench-selftest:
 
 # The judgement on logs that must not pass: BENCH PASS after another error, another first
 # error, and a run that ended with neither an error nor a verdict
-TB_SELFTEST_BAD_LOGS = $(wildcard tests/cases/bench_selftest_*.log)
+TB_SELFTEST_BAD_LOGS = $(wildcard tests/cases/bench_selftest_*.txt)
 
 bench-selftest-judge-check:
 	@test -n "$(TB_SELFTEST_BAD_LOGS)"
