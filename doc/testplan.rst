@@ -128,9 +128,9 @@ Runs
      - Uncontended dequeues one at a time, words visible, spill and fill off.
        Every answer carries a word after exactly 5 cycles. Then 1500 cycles
        at half load on slice 0 with four of its rings spilling and filling,
-       in which every answer must come within 6 cycles, or within 2 cycles
-       of a late answer ahead of it (see V5 below). Prints
-       ``deq_latency_cycles``, the longest of both parts.
+       in which every answer must come within 6 cycles unless two delayed
+       dequeues meet one bank in two consecutive reserved slots (see V5
+       below). Prints ``deq_latency_cycles``, the longest of both parts.
      - V5
    * - ``streaming``
      - The full-load traffic with every ring of slice 0 streaming through
@@ -254,7 +254,19 @@ at the close, less those at the opening, must equal the words spilled less
 the words filled. ``make bench-selftest`` builds the bench with
 ``tests/cases/bench_fill_count_cut.sed``, which makes the model count 6
 words for a fill burst, and requires the ``full_load`` run to fail on that
-check.
+check. The run's first error must be the ledger's (``slice N word counts do
+not add up``), with the simulator's stop on the next line and exit status 1.
+``BENCH PASS`` anywhere in the log, a time-out (``TB_SELFTEST_LIMIT``,
+3600 s), any other first error, or a log with neither an error nor a verdict
+fails the target. ``make bench-selftest-judge-check`` applies the same
+judgement to three bad logs, ``tests/cases/bench_selftest_*.txt``
+(``BENCH PASS`` after an unrelated error and the ledger's error, another
+first error, and a run that ended with status 139 and no verdict), and
+requires it to refuse each. On the
+RTL of 2b41bf1 the self-test failed as required at cycle 15657 (``slice 0
+word counts do not add up: 1744 spilled and 1320 filled, but its words in
+DRAM went from 616 to 600``), and the judgement refused all three bad
+logs.
 
 Note that the bench counts bank accesses from the ports and does not watch
 the banks themselves. The sign-off bench must not reach inside ``dut``, and
@@ -460,19 +472,25 @@ The design review of the changed specification reported cases V1 to V10.
 The bench covers those whose failing case can be built at the ports, and a
 small bound module covers the one that needs a fault inside the slice.
 
-* ``staging_and_read_limits`` (``directed``, V2). Rings 0 to 7 of slice 0
+* ``staging_and_read_limits`` (``directed``, V2). Rings 0 to 8 of slice 0
   have ``SIZE`` 32, ``SPLIT`` 16 and both watermarks 8, and the fabric
   enqueues to them with spill alone enabled. The DRAM model holds
-  ``AWREADY`` low, so no spill leaves the staging buffer, and the eight
+  ``AWREADY`` low, so no spill leaves the staging buffer, and the nine
   rings keep two requests of slice 0 out while the engine takes its last
   segments. The sum of the rings' ``STATUS`` segment counts must reach 16
   and still read 16 after 300 more cycles, and no write address may be
   taken. After the release the model compares every W beat with the
   spilled words. The head areas are then drained with the engine off, the
   DRAM model holds every read beat and fills are enabled. Each ring has room
-  for two fills, so the reads must reach exactly 16 outstanding and stay
-  there. The AXI4 monitor fails a second read on an ID that is outstanding
-  and a 17th read, and the final drain checks every filled word.
+  for two fills, so 18 fills are wanted against 16 read IDs, and the reads
+  must reach exactly 16 outstanding and stay there. The fills past the 16th
+  are what test the read-ID reservation. An engine that does not count a
+  request still waiting for its acknowledge sends another one while the
+  last free ID is promised to that request, and both are accepted. With
+  eight rings only 16 fills were ever wanted, so no request met the limit
+  and the case passed on such an engine. The AXI4 monitor fails a second
+  read on an ID that is outstanding and a 17th read, and the final drain
+  checks every filled word.
 * ``upset-top-check`` (V3). ``tests/cases/upset_enable_top.sv`` is bound
   into the bench, which it reaches through, so it stays out of the sign-off
   runs. In the ``full_load`` run it forces the second copy's segment-count
@@ -514,17 +532,49 @@ small bound module covers the one that needs a fault inside the slice.
   The AXI4-Lite monitor also fails any of the three readies high at the
   second or a later edge that samples ``ctl_rst_n`` low, outside the
   power-up reset.
-* Dequeue first (V5). The interface specification bounds what a spill or
-  fill takes from the oldest waiting dequeue to its bank's reserved slot,
-  one cycle in four, and that dequeue waits for nothing else but aged
-  writes. Without aged writes its answer therefore comes within 6 cycles,
-  and the ``latency`` run's spill-and-fill phase checks that bound. A
-  dequeue behind a late one is read once it is the oldest, under the same
-  rule, so it may lose one more cycle. Its answer must come within 6 cycles
-  of its request or within 2 cycles of the answer ahead of it, whichever is
-  later. The run prints how many answers took more than 6 cycles behind a
-  late one. On f51b2ab 4 of 727 answers took 7 cycles, each behind a late
-  one, and ``deq_latency_cycles`` reads 7.
+* Dequeue first (V5). The interface specification (Dequeue) grants a spill
+  read or fill write ahead of a waiting dequeue read only in the reserved
+  slot of its bank, and not from a dequeue that has already lost a cycle
+  unless the spill or fill gave up the previous reserved slot to such a
+  dequeue. Without aged writes an answer therefore comes within 6 cycles,
+  unless two delayed dequeues meet one bank in two consecutive reserved
+  slots. The ``latency`` run's spill-and-fill phase checks that rule as it
+  shows at the ports. The first of the two delayed dequeues keeps its slot
+  (or loses it to a sequencer owed from the slot before), and the second
+  loses the slot 4 cycles later and is read in the next cycle. So an answer
+  after more than 6 cycles passes only when an answer after more than 5
+  came 5 or 4 cycles before it, or when it follows such an answer in an
+  unbroken run of answers one cycle apart, which carry its delay. The run
+  prints how many answers took more than 5 cycles and how many passed as
+  such a meeting.
+
+  The ports show neither aged writes nor the banks, so the check cannot
+  tell a cycle lost to an aged write from any other. The phase runs at half
+  load so that aged writes do not take the banks, and a late answer there
+  that has no delayed partner fails the run. On the RTL of 2b41bf1 the phase
+  gave 728 answers, 41 of them after 6 cycles and none after more, with 46
+  spills and 44 fills, and ``deq_latency_cycles`` reads 6. On the bad
+  input ``tests/cases/arbiter_late_slot_cut.sed`` (no head seen late, an
+  entry of ``make bench-review-check``) the run fails at cycle 2998 with a
+  dequeue of ring 5 answered after 7 cycles and no delayed answer 4 or 5
+  cycles before it. The pipeline model (Protocol models) checks the same
+  bound cycle by cycle, with a cut of the late-head rule as its bad input.
+
+  Two of the top's sign-off mutants in this logic survive the bench, in the
+  CI dry run at 9d86d8e and again in ``make bench-top`` on this bench (27 of
+  30 caught, 15 of 20 in the control logic, the same eight survivors). In
+  mutant 103, ``~late_head`` is stuck at 1 in the spill's candidate term of
+  bank 3 of slice 1, and in mutant 110 the spill grant is inverted in the
+  owed flag of bank 2 of slice 3. The latency phase runs on slice 0 alone,
+  and the slice's spill asks for a reserved slot that a waiting head needs
+  only when all its words left are in that bank, and the first survived
+  every run. The second lets a late head keep every reserved slot from
+  the spill. That shortens answers and lengthens the spill's wait, which the
+  ports do not bound. Both stay listed as misses of the bench. Task
+  ``late`` of ``make formal`` checks every grant of one arbiter against its
+  own model of the late head and the owed flags. On the RTL of 2b41bf1 it
+  passed by k-induction, and ``make formal-cases`` showed the late-slot cut
+  failing it at step 1.
 * Read beats back to back (V9). ``axi_back_to_back`` (``resets``) already
   has the DRAM model present a read beat in every cycle in which
   ``m_axi_rready`` is high, for half of every 24 cycles, and the model
@@ -532,7 +582,8 @@ small bound module covers the one that needs a fault inside the slice.
 
 ``make bench-review-check`` builds the bench on bad inputs and requires the
 named run to fail, with its first error inside the named case and matching
-the named words. The two engine inputs are those of ``make engine-check``.
+the named words. The two engine inputs are those of ``make engine-check``, and
+the arbiter input is one of ``make formal-cases``.
 
 .. list-table::
    :header-rows: 1
@@ -554,17 +605,47 @@ the named words. The two engine inputs are those of ``make engine-check``.
    * - ``tests/cases/engine_fill_no_reserve.sed``
      - ``directed``, ``staging_and_read_limits``
      - a read check
+   * - ``tests/cases/arbiter_late_slot_cut.sed`` (no head seen late, so
+       spill and fill take every reserved slot)
+     - ``latency``, any
+     - an answer after more than 6 cycles with no delayed answer 4 or 5
+       cycles before it
 
-In the one run of the target so far (on f51b2ab), both reset inputs failed
-as required (``ready high at edge 2 of a ctl_clk reset`` and ``core reset,
-write pair: answered 2 and 0, the second must be SLVERR``). On the spill
-input the first error was the engine's own assertion (``spill word into
-staging segment 0, still held``) inside ``staging_and_read_limits``, so the
-bench's staging check has not yet been seen to fail by itself. The fill
-input is a miss: ``staging_and_read_limits`` passed on it, with 16 reads
-outstanding and no reused ID, so the target fails on that entry. The case
-needs a better read phase, one in which a fill request waits for its
-acknowledge while the last free read ID is promised to another.
+On f51b2ab both reset inputs failed as required (``ready high at edge 2 of
+a ctl_clk reset`` and ``core reset, write pair: answered 2 and 0, the second
+must be SLVERR``), and the fill input was missed: ``staging_and_read_limits``
+passed on it with 16 reads outstanding, because its eight rings wanted only
+16 fills. With the nine rings of the case now, the target passes on the
+four entries (on the RTL of 2b41bf1, ``make bench-review-check
+TB_THREADS=2``). The arbiter entry was added after that run and passed on
+its own, with ``REVIEW_CASES`` set to it. The first error of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - First error
+   * - ``axil_ready_in_ctl_reset``
+     - ``ready high at edge 2 of a ctl_clk reset (aw 1 w 0 ar 0)``
+   * - ``axil_spare_stale_cut``
+     - ``core reset, write pair: answered 2 and 0, the second must be
+       SLVERR``
+   * - ``engine_spill_no_reserve``
+     - the engine's assertion ``spill word into staging segment 0, still
+       held``
+   * - ``engine_fill_no_reserve``
+     - the engine's assertion ``read ID 0 taken while outstanding``
+   * - ``arbiter_late_slot_cut``
+     - ``latency cycle 2998: dequeue of ring 5 answered after 7 cycles with
+       spill and fill active, and no delayed answer 4 or 5 cycles before it``
+
+Both engine inputs fail first on the engine's own assertions, which the
+sign-off bench does not have on a netlist. In a one-off build of the fill
+input with those assertions removed as well, the AXI4 monitor failed the
+``directed`` run one cycle later, at the read address (``read ID 0 issued
+while outstanding``), inside ``staging_and_read_limits``. The spill input
+has not been run that way, so the bench's own staging check has still not
+been seen to fail by itself.
 
 Coverage
 --------

@@ -111,7 +111,7 @@ line `ci: N passed, N failed`.
 | `make bump-sources` | The top's sign-off feed points at its bumps, written into `signoff/vqm_top.toml` |
 | `make power-report` | The power runs of `check-power`, their figures by level and group written to `doc/power_figures.inc` (name the views' runs in `VQM_POWER_VIEWS`) |
 | `make bench-coverage` | Line and branch coverage of the twelve bench runs at both levels |
-| `make model` | Murphi protocol models (about 4 minutes, not in CI) |
+| `make model` | Murphi protocol models (about 16 minutes on one checker thread, `THREADS=1`, not in CI) |
 | `make formal` | SBY proofs of the bank arbiter and write buffer |
 | `make gate-check` | The bench's twelve runs with a checker in every slice that holds the registered ring-state gate enables against their strobes (`make gate-check-selftest` shows it failing on a cut enable) |
 | `make upset-check` | A slice bench that clears one copy's segment gate enable at a spill accept and requires the pointer alarm, and the same bench with one enable register for both copies, which must stay silent |
@@ -122,7 +122,7 @@ line `ci: N passed, N failed`.
 | `make share-check` | A slice bench that fills one ring's share of 32 segments and needs the 33rd spill refused, and the same bench without the share check, which must fail |
 | `make engine-check` | Engine benches that hold AWREADY and the read data back until the staging segments and read IDs run out; each copy without one of its reservations must fail its assertion |
 | `make formal-cases` | Two arbiter mutants, each of which must fail the late-head proof |
-| `make bench-selftest` | The bench with a cut fill count, which must fail its word ledger |
+| `make bench-selftest` | The bench with a cut fill count, whose first error must be its word ledger's (`make bench-selftest-judge-check` shows the judgement refusing three bad logs) |
 | `make power-selftest` | The power report on two bad inputs, which must fail |
 
 ## Documents
