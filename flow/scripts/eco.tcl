@@ -218,12 +218,18 @@ proc vqm_hold_pins {} {
 # breaking the other load's hold. Such cells are removed here, and the hold steps after it put the delay
 # back on the hold endpoints alone.
 proc vqm_unhold {} {
+    # The caller's list of locked cells must not keep the removed ones, whose objects are freed.
+    upvar 1 locked locked
     set names {}
     foreach cell [get_cells -quiet -hierarchical hold*] {
         set output [get_pins -of_objects $cell -filter "direction==output"]
         set slack [get_property $output slack_max]
         if {$slack ne "" && $slack < 0} {
             lappend names [get_full_name $cell]
+            set index [lsearch -exact $locked [sta::sta_to_db_inst $cell]]
+            if {$index >= 0} {
+                set locked [lreplace $locked $index $index]
+            }
         }
     }
     # An empty list would make remove_buffers strip every buffer, the clock tree's too.
