@@ -215,10 +215,9 @@ The interface specification's rule that a spill or fill is granted ahead of
 a waiting dequeue read only in the reserved slot applies to the queue head.
 Outside the reserved slot the head gives way to aged writes alone, and
 ``make formal`` asserts this among its priority spot checks. The second
-entry's read is an early read below every other requester, so spill, fill
-and young writes can pass it. It is granted ahead only when it holds a buffer
-write of its row or when nothing else wants the bank. Its wait is bounded by
-the head's, because it becomes the head in the cycle after the head's read is
+entry's read gives way to the reserved slot, an aged write and the head's
+read, and goes ahead of young writes and of spill and fill outside the
+reserved slot (the priority list above). Its wait is bounded by the head's, because it becomes the head in the cycle after the head's read is
 granted and from then on the head's rule applies.
 
 A spill reads stored words whose space is freed only after all 8 reads of the
