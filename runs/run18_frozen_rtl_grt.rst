@@ -135,10 +135,43 @@ instead of 1,154 and kept the HB4 behind ``deq_hot_q[10]``, because on the
 placement estimate that path had more than 40 ps in hand. That change was not
 kept.
 
-``s18b`` starts the repair at global route on ``s18a`` with a new step,
-``unhold`` (``flow/scripts/eco.tcl``). It removes every hold cell whose
-output lies on a failing setup path (18 cells), so that the hold steps after
-it put the delay on the hold endpoints alone.
+``s18b`` starts the repair at global route on ``s18a`` with a step
+``unhold`` ahead of it (commits fdb72cd and 1225c84). It removed every hold
+cell whose output lay on a failing setup path, 18 of them, so that the hold
+steps after it would put the delay on the hold endpoints alone. The worst
+path stayed at -107.7 ps, now on the ``enq_ring`` class, and the misses grew
+to 1,485 endpoints and TNS -61.7 ns. The ``slot_q`` paths to the write
+buffers gained (-107.8 to -73.2 ps), but hold repair put its cells back on
+the ``deq_hot_q`` paths into the second ring-state copy (-56.8 to -102.1 ps),
+because it buffers a driver's hold loads together and their setup looked
+safe on the estimate it had then. The step was taken out again.
+
+.. list-table:: ``s18ae`` against ``s18b``, after the repair at global route
+   :header-rows: 1
+
+   * - From, to
+     - ``s18ae``
+     - ``s18b``
+   * - ``slot_q`` to the write buffers
+     - 290, -107.8 ps
+     - 279, -73.2 ps
+   * - ``deq_hot_q`` to ``u_state_b``
+     - 203, -44.3 ps
+     - 335, -102.1 ps
+   * - ``enq_ring`` pins to the ring state
+     - 160, -107.6 ps
+     - 160, -107.8 ps
+   * - All
+     - 1,280, TNS -51.6 ns
+     - 1,485, TNS -61.7 ns
+
+What is left on the slice is mostly the ``enq_ring`` class, which needs an
+RTL change: the slow pipeline's decision taken for both values of
+``enq_next_hit`` and selected by it last, as the RTL's comment intends
+("applied last"). Synthesis maps it as written, since ABC is off
+(``SYNTH_ARGS = -noabc``). The hold cells on shared drivers need hold repair
+that splits a driver's loads by their setup slack, or delay cells at the
+hold endpoints' own pins from the start.
 
 Top
 ---
@@ -170,9 +203,13 @@ The worst path is the same class as the slice's. A top input
 one buffer, and the slice's model asks 75.2 ps of setup there, because of
 the slice's own ``enq_ring`` path above. A second SS session on
 ``s18ae``'s views (variant ``ecoss18``, the same abstract) gave -75.7 ps.
-Views written from a global-routed slice take the placement estimate
-(``flow/scripts/slice_views.tcl``), in which the input buffers' move shows
-little, so the top's figure did not follow the slice's.
+Views written from a global-routed slice took the placement estimate
+(``flow/scripts/slice_views.tcl``), which misses the long wires that global
+route finds, so the top's figure did not follow the slice's. The views now
+take the global routes' parasitics. On views written that way from
+``s18ae`` (``views-s18g``) the top's SS session reads -95.8 ps, 20 ps worse
+than on the placement estimate, which is the slice's own ``enq_ring`` class
+seen from the top.
 
 Picture
 -------

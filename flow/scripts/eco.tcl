@@ -211,34 +211,6 @@ proc vqm_hold_pins {} {
     puts "ECO: $added delay cells on hold endpoints' own pins, [dict size $refused] endpoints left for setup"
 }
 
-# HOLD CELLS ON FAILING SETUP PATHS
-# Hold cells placed after the tree on the placement estimate can sit on a path that misses setup at global
-# route: a 138 ps HB4 behind the slice's deq_hot_q[10], shared by its hold load and a dequeue select into
-# the ring state, was the worst setup path there (-136.2 ps, run 18). Setup repair can't take it out without
-# breaking the other load's hold. Such cells are removed here, and the hold steps after it put the delay
-# back on the hold endpoints alone.
-proc vqm_unhold {} {
-    # The caller's list of locked cells must not keep the removed ones, whose objects are freed.
-    upvar 1 locked locked
-    set names {}
-    foreach cell [get_cells -quiet -hierarchical hold*] {
-        set output [get_pins -of_objects $cell -filter "direction==output"]
-        set slack [get_property $output slack_max]
-        if {$slack ne "" && $slack < 0} {
-            lappend names [get_full_name $cell]
-            set index [lsearch -exact $locked [sta::sta_to_db_inst $cell]]
-            if {$index >= 0} {
-                set locked [lreplace $locked $index $index]
-            }
-        }
-    }
-    # An empty list would make remove_buffers strip every buffer, the clock tree's too.
-    if {[llength $names] > 0} {
-        remove_buffers {*}$names
-    }
-    puts "ECO: [llength $names] hold cells on failing setup paths removed"
-}
-
 # USEFUL SKEW AT THE SLICES' CLOCK PINS (top)
 # The tree builder balances the top's registers to each slice's largest internal clock latency (its
 # max_clock_tree_path, the fall edge), so the top's registers run later than most of a slice's own: on
@@ -309,7 +281,6 @@ foreach step $::env(VQM_ECO_STEPS) {
     switch $step {
         design { repair_design_helper }
         hold { vqm_repair_hold }
-        unhold { vqm_unhold }
         holdpins { vqm_hold_pins }
         setupdump {}
         sliceskew { vqm_slice_skew }

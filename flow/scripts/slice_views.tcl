@@ -21,6 +21,11 @@ if {$stage >= 6 || ($stage == 5 && $step ne "1")} {
     write_spef $spef
     read_spef $spef
     file delete $spef
+} elseif {$stage == 5} {
+    # A global-routed database holds its routes. With the placement estimate the views missed the long
+    # signal wires that global route found: the slice's input-buffer move gained 28 ps at global route and
+    # nothing in the top's session on its views (run 18).
+    estimate_parasitics -global_routing
 } else {
     # Before routing, clock wires are estimated on M5, as the tree was built (pre_cts.tcl); with the
     # platform's clock estimate, views from the tree database read about 150 ps more insertion delay than
