@@ -352,6 +352,17 @@ empty until one is run.
      - 112.8 x 167.9
      - :doc:`run18_frozen_rtl_grt`
    * - 18
+     - vqm_slice
+     - ``s18b``: ``s18a`` with hold cells on failing setup paths removed before its repair at global route
+     - 46,596 synth
+     - -107.7 (after its repair)
+     - -61,683 (after its repair)
+     - +5.0 after the repair
+     - 0
+     - not routed
+     - 112.8 x 167.9
+     - :doc:`run18_frozen_rtl_grt`
+   * - 18
      - vqm_top
      - 2:1 on the slice's global-route views, table channel 16.2 um, repair at global route in three sessions; detailed route stopped at its start
      - 23,758 synth; 30,203 placed instances after the tree
