@@ -211,6 +211,61 @@ proc vqm_hold_pins {} {
     puts "ECO: $added delay cells on hold endpoints' own pins, [dict size $refused] endpoints left for setup"
 }
 
+# USEFUL SKEW AT LATE-CAPTURE REGISTERS
+# A register that misses setup while the paths it launches have room, and whose D pin has hold slack to
+# spare, is clocked later by tree buffers at its own clock pin. In the slice the enq_ring pins reach 160
+# free registers of the ring state before any register (-107.6 ps at global route, run 18), while those
+# registers' own paths keep 476 ps or more and their D pins 34 to 108 ps of hold. A buffer costs about
+# 25 ps at SS and 13.5 ps at FF; the D pin keeps HOLD_SLACK_MARGIN of hold and the launched paths 25 ps
+# of setup beyond the added delay, and a pin takes at most 6 buffers.
+proc vqm_useful_skew {} {
+    set cell [lindex $::env(CTS_BUF_LIST) 0]
+    set slow_step 25.0
+    set fast_step 13.5
+    set groups [dict create]
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} {
+            lappend ends [get_full_name $pin] [get_property $path slack]
+        }
+    }
+    foreach {name setup} $ends {
+        set pin [get_pins $name]
+        set register [get_cells -of_objects $pin]
+        set clock_pin [get_pins -quiet -of_objects $register -filter "lib_pin_name==CLK"]
+        set output [get_pins -quiet -of_objects $register -filter "direction==output"]
+        if {[llength $clock_pin] != 1 || [llength $output] != 1} {
+            continue
+        }
+        set hold [get_property $pin slack_min]
+        set launch [get_property $output slack_max]
+        if {$hold eq "" || $launch eq ""} {
+            continue
+        }
+        set need [expr {int(ceil(-$setup / $slow_step))}]
+        set by_hold [expr {int(floor(($hold - $::env(HOLD_SLACK_MARGIN)) / $fast_step))}]
+        set by_launch [expr {int(floor(($launch - 25.0) / $slow_step))}]
+        set count [expr {min($need, $by_hold, $by_launch, 6)}]
+        if {$count < 1} {
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $clock_pin]]
+        dict lappend groups [list $net $count] [get_full_name $clock_pin]
+    }
+    set added 0
+    set registers 0
+    dict for {key pins} $groups {
+        lassign $key net count
+        incr registers [llength $pins]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name clkskew -net_name clkskew
+            incr added
+        }
+    }
+    puts "ECO: $registers registers clocked later by $added tree buffers in [dict size $groups] groups"
+}
+
 # USEFUL SKEW AT THE SLICES' CLOCK PINS (top)
 # The tree builder balances the top's registers to each slice's largest internal clock latency (its
 # max_clock_tree_path, the fall edge), so the top's registers run later than most of a slice's own: on
@@ -284,6 +339,7 @@ foreach step $::env(VQM_ECO_STEPS) {
         holdpins { vqm_hold_pins }
         setupdump {}
         sliceskew { vqm_slice_skew }
+        skew { vqm_useful_skew }
         setup { repair_timing_helper -setup }
         default { utl::error FLW 970 "Unknown ECO step $step" }
     }
