@@ -142,6 +142,8 @@ VQM_ECO_STAGES := route final names gds
 
 # The slice's repair at global route keeps 20% of the slew limit and 25 ps of setup in hand: run 14's
 # routed setup came out 26.7 ps worse than its global-route estimate, and 104 pins over the slew limit.
+# Registers that miss setup with room on their own paths and hold are clocked later first (step skew; run
+# 18: -107.8 to -52.8 ps, 1,280 to 458 endpoints).
 VQM_SLICE_ECO_MARGINS := SLEW_MARGIN=20 SETUP_SLACK_MARGIN=25
 
 build-slice:
@@ -149,7 +151,7 @@ build-slice:
 	$(foreach stage,$(VQM_GRT_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_slice FLOW_VARIANT=base &&) true
 	$(MAKE) --no-print-directory grid-drop-vqm_slice FLOW_VARIANT=base
 	$(MAKE) --no-print-directory grt-eco-vqm_slice FLOW_VARIANT=base VQM_ECO_VARIANT=eco \
-	    VQM_ECO_STEPS="design setup hold holdpins" $(VQM_SLICE_ECO_MARGINS)
+	    VQM_ECO_STEPS="design skew setup hold holdpins" $(VQM_SLICE_ECO_MARGINS)
 	$(foreach stage,$(VQM_ECO_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_slice FLOW_VARIANT=eco &&) true
 	$(MAKE) --no-print-directory views-vqm_slice FLOW_VARIANT=eco
 

@@ -62,7 +62,7 @@ $(addprefix gds-,$(VQM_LEVELS)): gds-%:
 
 # ECO ROUND
 # On the routed database of FLOW_VARIANT into VQM_ECO_VARIANT, then the stock final report and GDS there.
-# VQM_ECO_STEPS picks the repairs (sliceskew, design, setup, hold, holdpins); VQM_ECO_SPEF_DIR may name
+# VQM_ECO_STEPS picks the repairs (sliceskew, skew, design, setup, hold, holdpins); VQM_ECO_SPEF_DIR may name
 # signoff's parasitics. VQM_ECO_CORNERS limits the repair's session to one corner: at the top, with both
 # corners loaded, the timer gives the generated ctl_clk the slow latency at the fast corner too, and hold
 # repair then chases ctl_clk misses that a one-corner session does not have. Setup repair takes every

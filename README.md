@@ -103,7 +103,7 @@ line `ci: N passed, N failed`.
 | `make signoff` | Both levels from the RTL to GDS (each through its repair at global route), the slice's views between them, `signoff run` on each level with `--record`, then `make project-checks` |
 | `make project-checks` | Power ratios, clock gating, SLVT, idle memories and outline (`check-targets`), scan shift through every chain, four-state runs and flat timing, on the final views |
 | `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `names-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before |
-| `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, design, setup, hold) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps), in another mode's SDC if asked (`VQM_ECO_MODE_SDC`); `make signoff` repairs both levels this way before their detailed routes, the top in three sessions (functional SS, functional FF, shift FF) |
+| `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, useful skew at late-capture registers, design, setup, hold) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps), in another mode's SDC if asked (`VQM_ECO_MODE_SDC`); `make signoff` repairs both levels this way before their detailed routes, the top in three sessions (functional SS, functional FF, shift FF) |
 | `make eco-vqm_slice` | The same round on the routed database; its detailed route keeps the other nets' wires, but runs pin access and its first pass over the whole level (run 16) |
 | `make trial-routed-eco-vqm_top` | A fixed edit (20 cells one size up, 5 delay cells) on a copy of a routed level, routed by the routed ECO's own route, under `build/trials/routed_eco/` |
 | `make trial-macro-access` | The descriptor table's macro alone in each orientation through pin access and a short route, under `build/trials/macro_access/` |
