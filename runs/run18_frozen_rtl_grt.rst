@@ -11,12 +11,13 @@ variant into ``build/vqm_slice/views-s9``. The abstract does not change in
 the repair that follows.
 
 Detailed routing was stopped at its start on both levels. The flow started
-it on its own, but the rule is to route only with no overflow and timing
-nearly met. After the repair at global route the slice was at -135.1 ps and
-the top at -75.6 ps. We then ran two attempts on the slice's setup at global
-route: variant ``s18a``, from the tree step with the input buffers moved
-beside their pins, and ``s18b``, with hold cells taken off failing setup
-paths. Neither level was routed or signed off.
+it on its own, but we route only with no overflow and timing nearly met. After the repair at global route the slice was at -135.1 ps and
+the top at -75.6 ps. We then made four attempts on the slice's setup, each
+judged at global route: ``s18a`` moves the input buffers beside their pins
+before the tree, ``s18b`` takes hold cells off failing setup paths, ``s18c``
+leaves hold to the repair at global route, and ``s18d`` clocks late-capture
+registers later. The last brought the slice to -52.8 ps. Neither level was
+routed or signed off.
 
 Slice
 -----
@@ -164,6 +165,54 @@ safe on the estimate it had then. The step was taken out again.
    * - All
      - 1,280, TNS -51.6 ns
      - 1,485, TNS -61.7 ns
+
+``s18d`` applies useful skew ahead of the repair, on ``s18ae``'s database
+(step ``skew``, ``flow/scripts/eco.tcl``). The 160 ring-state registers that
+the ``enq_ring`` pins reach are free registers on the ungated tree, and the
+paths they launch keep 476 to 678 ps of setup, while their D pins keep 34 to
+108 ps of hold::
+
+    u_state_b/open_vis1_q[5]/D  setup -107.6  launch +667.4  hold +108.6  clknet_leaf_3_core_clk_regs
+    u_state_a/open_wr_q[2]/D    setup -104.0  launch +610.2  hold  +49.4  clknet_leaf_34_core_clk_regs
+    u_state_b/open_rd_q[2]/D    setup -102.7  launch +553.5  hold  +39.6  clknet_leaf_47_core_clk_regs
+
+Every register that misses setup is clocked later by BUFx12 tree buffers
+at its own clock pin, as many as its setup needs (25 ps each at SS) and as
+its D pin's hold (13.5 ps each at FF, keeping the 15 ps margin) and its
+launched paths (keeping 25 ps) allow, at most 6. That took 947 registers
+in 287 groups with 464 buffers. The setup repair then ran on all failing
+endpoints (41 minutes on 3 threads)::
+
+    ECO: 947 registers clocked later by 464 tree buffers in 287 groups
+    worst slack max -52.8
+    worst slack min 3.8
+
+.. list-table:: ``s18ae`` against ``s18d``, after the repair at global route
+   :header-rows: 1
+
+   * - From, to
+     - ``s18ae``
+     - ``s18d``
+   * - ``enq_ring`` pins to the ring state
+     - 160, -107.6 ps
+     - 84, -52.1 ps
+   * - ``deq_hot_q`` to the ring state
+     - 428, -56.8 ps
+     - 307, -46.8 ps
+   * - ``slot_q`` to the write buffers and the fill sequencer
+     - 368, -107.8 ps
+     - none
+   * - write buffers to the fill sequencer and themselves
+     -
+     - 63, -35.6 ps
+   * - All
+     - 1,280, TNS -51.6 ns
+     - 458, TNS -5.9 ns
+
+The ``enq_ring`` registers left are those whose D pins have the least hold
+(``clknet_leaf_47``: 33.8 ps, one buffer). The step is now part of the
+slice's repair at global route in ``make build-slice`` (after ``design``,
+ahead of ``setup``).
 
 What is left on the slice is mostly the ``enq_ring`` class, which needs an
 RTL change: the slow pipeline's decision taken for both values of
