@@ -51,8 +51,8 @@ run records.
 | Slice 0 capacity, every word through DRAM | no goal | 0.641 enqueues and dequeues, 0.662 spilled and 0.642 filled words, 2.586 bank accesses a cycle | bench `streaming`, 9d86d8e |
 | Lockstep bank pattern, per slice | 1 enqueue and 1 dequeue a cycle | 1.000 / 1.000 | bench `lockstep` |
 | Bank grant | every cycle with a request | proved; spill and fill within 8 cycles with on-time dequeues, 12 with late ones, write within 14 | `make formal` |
-| Mutants caught | at least 85% (control 70%) | 27 of 30 (15 of 20) at the top; 27 of 30 (16 of 20) in the slice | signoff mutants: top at 9d86d8e (CI dry run), slice at 62b4817 before the last RTL merges |
-| Line and branch coverage | at least 90% | top 99.4% / 99.5%, slice 99.6% / 99.8% | `make bench-coverage`, CI dry run at 9d86d8e |
+| Mutants caught | at least 85% (control 70%) | 27 of 30 (15 of 20) at the top; 27 of 30 (16 of 20) in the slice | signoff mutants: top at 1225c84 (CI dry run, the same survivors as at 9d86d8e), slice at 62b4817 before the last RTL merges |
+| Line and branch coverage | at least 90% | top 99.4% / 99.5%, slice 99.6% / 99.8% | `make bench-coverage`, CI dry run at 1225c84 |
 | Slice cells | about 42,900 (corrected estimate; the limits plan 48,000, ceiling 72,000 logic) | 46,714 synthesized with the late changes (42,857 at the first freeze) | run 17 (`fixl`), run 11 |
 | Top cells of its own | about 21,100 (corrected estimate; the limits plan 30,000, ceiling 45,000 logic) | 23,758 synthesized with the late changes (21,072 at the first freeze) | run 17 (`t16`), run 11 |
 | Slice die area | at most 19,000 um2 | 19,546 um2 at 54% on the frozen RTL (114.912 x 170.1 um, global route); run 14's routed slice is 20,978 um2 at 48% | run 18, run 14 |
