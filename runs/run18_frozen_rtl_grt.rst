@@ -166,6 +166,16 @@ safe on the estimate it had then. The step was taken out again.
      - 1,280, TNS -51.6 ns
      - 1,485, TNS -61.7 ns
 
+``s18c`` ran the tree step without hold repair (from ``base``'s placement,
+with the input buffers at their pins), so that hold would be repaired only
+at global route, where the long wires show. Setup came out no better:
+-141.0 ps at global route and -112.0 ps after the setup repair (1,448
+endpoints), against -136.2 and -104.0 ps on ``s18a``. The functional hold
+repair there took 1,024 cells, and the scan inputs' pass, which has no cap
+at global route, had put in 2,826 cells with the worst scan input still at
+-78.6 ps when we stopped it after 25 minutes. Hold repair after the tree
+stays.
+
 ``s18d`` applies useful skew ahead of the repair, on ``s18ae``'s database
 (step ``skew``, ``flow/scripts/eco.tcl``). The 160 ring-state registers that
 the ``enq_ring`` pins reach are free registers on the ungated tree, and the

@@ -364,6 +364,17 @@ empty until one is run.
      - :doc:`run18_frozen_rtl_grt`
    * - 18
      - vqm_slice
+     - ``s18c``: no hold repair after the tree, all of it at global route; stopped in the scan inputs' hold pass
+     - 46,596 synth
+     - -141.0 (global route), -112.0 (after the setup repair)
+     - -29,101 (after the setup repair)
+     - -78.6 on a scan input when stopped (3,850 hold cells by then)
+     - 0
+     - not routed
+     - 112.8 x 167.9
+     - :doc:`run18_frozen_rtl_grt`
+   * - 18
+     - vqm_slice
      - ``s18d``: ``s18ae`` with useful skew at 947 late-capture registers (464 tree buffers), then its repair at global route again
      - 46,596 synth
      - -52.8 (after its repair)

@@ -125,12 +125,8 @@ repair_timing_helper -setup -max_iterations $::env(VQM_SETUP_ITERATIONS)
 # delay cell where it took several buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# VQM_CTS_HOLD = 0 leaves hold to the repair at global route, whose parasitics show the long wires that
-# the placement estimate here misses: hold cells put here landed on paths that miss setup there (run 18).
 source $::env(VQM_ROOT)/flow/scripts/hold_repair.tcl
-if {![info exists ::env(VQM_CTS_HOLD)] || $::env(VQM_CTS_HOLD)} {
-    vqm_repair_hold -max_buffer_percent $::env(VQM_HOLD_BUFFER_PERCENT) -max_passes $::env(VQM_HOLD_PASSES)
-}
+vqm_repair_hold -max_buffer_percent $::env(VQM_HOLD_BUFFER_PERCENT) -max_passes $::env(VQM_HOLD_PASSES)
 detailed_placement
 check_placement -verbose
 global_connect
