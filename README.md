@@ -16,29 +16,31 @@ register port.
 and frozen again at commit 5007ca0 (design specification, RTL freeze):
 descriptors per ring follow from the shared table (32 slots, 6-bit counts),
 the engine keeps two spill and two fill requests out per slice with their
-staging segments and read IDs reserved at pick time, every AXI4 and AXI4-Lite
-input is registered at the pin, the ring-state gate enables come from
-registers of their own copy, and a dequeue goes first at every bank grant.
-A design review of the changed specification (cases V1 to V10,
+staging segments and read IDs reserved at pick time, every AXI4 and
+AXI4-Lite input is registered at the pin, the ring-state gate enables come
+from registers of their own copy, and a dequeue goes first at every bank
+grant. A design review of the changed specification (cases V1 to V10,
 `doc/design_review.rst`) found ten faults, each fixed or stated. The
 testbench passes its runs at both levels, but the full-load goals are still
-missed (enqueues and dequeues 0.900 a cycle on slice 0, 2.888 bank accesses a cycle, at 9d86d8e): slice 0's dequeue port is held not ready in some
-cycles of the window while spill and fill stream. The last routed
-databases are still run 14's slice (48%, 20,978 um2) and run 15's top
-(149,320 um2), both of the first freeze's RTL, both OPEN in their whole
-sign-off runs and both above the die-area goals. The frozen RTL was laid out
-at both levels to global route in run 18: the slice at 54% starting
-utilization (114.912 x 170.1 um, 19,546 um2) and the top at 2:1 on those
-slices (530.928 x 265.68 um, 141,057 um2), both with no overflow. Their
-detailed routes were not started, because setup after the repair at global
-route was -135.1 ps in the slice and -75.6 ps at the top; two changes since then (input buffers beside their pins, useful skew at late-capture registers) bring the slice to -52.8 ps at global route. The slice's
-`enq_ring` pins reach its ring state through the slow pipeline's next-enqueue
-compare before any register, hold cells from the tree step sit on setup
-paths, and 590 ps of clock insertion costs about 57 ps a path in derates.
-The hand-off views are those of runs 14 and 15, of the first freeze's RTL,
-and differ from the interface specification (`doc/integration.rst`, Known
-limits). The misses are listed with their causes in `signoff/pending` and the
-run records.
+missed (enqueues and dequeues 0.900 a cycle on slice 0, 2.888 bank accesses
+a cycle, at 9d86d8e): slice 0's dequeue port is held not ready in some
+cycles of the window while spill and fill stream. The last routed databases
+are still run 14's slice (48%, 20,978 um2) and run 15's top (149,320 um2),
+both of the first freeze's RTL, both OPEN in their whole sign-off runs and
+both above the die-area goals. The frozen RTL was laid out at both levels to
+global route in run 18: the slice at 54% starting utilization (114.912 x
+170.1 um, 19,546 um2) and the top at 2:1 on those slices (530.928 x 265.68
+um, 141,057 um2), both with no overflow. Their detailed routes were not
+started, because setup after the repair at global route was -135.1 ps in the
+slice and -75.6 ps at the top; two changes since then (input buffers beside
+their pins, useful skew at late-capture registers) bring the slice to -52.8
+ps at global route. The slice's `enq_ring` pins reach its ring state through
+the slow pipeline's next-enqueue compare before any register, hold cells
+from the tree step sit on setup paths, and 590 ps of clock insertion costs
+about 57 ps a path in derates. The hand-off views are those of runs 14 and
+15, of the first freeze's RTL, and differ from the interface specification
+(`doc/integration.rst`, Known limits). The misses are listed with their
+causes in `signoff/pending` and the run records.
 
 ## Targets
 
