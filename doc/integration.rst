@@ -406,32 +406,30 @@ Outlines
      - Frozen RTL, as planned
    * - Slice
      - 118.8 x 176.6 um at 48% starting utilization, routed (run 14)
-     - 114.912 x 170.1 um (19,546 um2) at 54% in 2:3, placed, not routed
+     - 114.912 x 170.1 um (19,546 um2) at 54% in 2:3, to global route (run 18)
    * - Top
      - 546.48 x 273.24 um (149,320 um2), routed (run 15)
-     - 530.928 x 265.68 um (141,057 um2) at 2:1, from the sizing script's
-       arithmetic, not laid out
+     - 530.928 x 265.68 um (141,057 um2) at 2:1, to global route (run 18)
 
 The slice is sized at 54% starting utilization in 2:3, every flop counted at
 its scan twin's area (``FLOORPLAN_UTILIZATION``, ``FLOORPLAN_ASPECT`` and
 ``FLOORPLAN_MARGIN`` in ``flow/vqm_slice/config.mk``). On the frozen RTL the
-floorplan of the CI dry run at 9d86d8e gives a core of 112.752 x 167.94 um
-and the die above, and that run stops after global placement. The late
-RTL's slice before the review fixes was laid out at 54% through its first
-detailed-route pass (run 17). No slice at 54% is routed.
+floorplan gives a core of 112.752 x 167.94 um and the die above. Run 18 laid
+it out to global route with no overflow; it was not routed, because its
+setup was not yet met there. No slice at 54% is routed.
 
 The top is held at 2:1 (``TOP_ASPECT`` in ``flow/vqm_top/config.mk``). Its
 width is the descriptor table's column with its 16.2 um channel, four slices
 and three 10.8 um channels, and its height follows from the width
 (``flow/scripts/floorplan_top_size.tcl``). On slices 114.912 um wide that
-gives the die in the table. Run 17 placed a top of 525.7 x 263.0 um on
-slices of the same width with the table's channel at 10.8 um, and its tree
-step stopped.
+gives the die in the table, which run 18 laid out to global route. Run 17
+placed a top of 525.7 x 263.0 um on slices of the same width with the
+table's channel at 10.8 um, and its tree step stopped.
 
 The pin sides are those of the views. The fabric pins are on the north edge,
 and the AXI4, AXI4-Lite, alarm, reset, clock, test and scan pins on the
 south edge with ``core_clk`` at its middle. Pin positions and the bump map
-follow the die, so both stay open until a top of the frozen RTL is laid out.
+follow the die, so both stay open until a top of the frozen RTL is routed.
 By the rule below the planned top would have its bump centres at
 x = 15.464 + 50i um and y = 32.84 + 50j um.
 
