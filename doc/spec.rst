@@ -951,10 +951,10 @@ starting utilization, in a 2:3 outline (width to height). Widths are whole
 multiples of 0.432 um and heights of two rows, so that each copy lands on the
 top's tracks. The tree, the hold cells and repair come on top of that, so the
 final utilization is higher; it is the project's own figure and is reported,
-not held. With the late RTL of run 17 (46,806 cells before the review's
-fixes, 7,457 um2 with scan twins, and 2,809 um2 of banks) this gives a core
-of 112.8 x 169.0 um and, with the 1.08 um margin, a die of 114.9 x 171.2 um
-(19,671 um2). That is above the goal of 19,000 um2 that the outline was
+not held. With the frozen RTL (46,596 cells, 7,410 um2 with scan twins, and
+2,809 um2 of banks, run 18) this gives a core of 112.752 x 167.94 um and,
+with the 1.08 um margin, a die of 114.912 x 170.1 um (19,546 um2). That is
+above the goal of 19,000 um2 that the outline was
 given at the first freeze (111.9 x 166.9 um for 6,940 um2 of cells). The
 margin can only be 0 or 1.08 um, since the die must keep both the track grid
 and whole row pairs. The floorplan check holds the starting utilization
