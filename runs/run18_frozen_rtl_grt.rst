@@ -89,7 +89,7 @@ Causes
 * **Ports used before a register.** The slow pipeline compares the
   ``enq_ring`` pins themselves with its stage-3 ring (``enq_next_hit`` in
   ``vqm_ring_slow.v``). The port's budget leaves 562 ps after the mean clock
-  arrival, and the path has about 13 levels into both ring-state copies.
+  arrival, and the path has about 13 cells into both ring-state copies.
   The placer had also pulled each input buffer to its loads, so the port
   drove the long wire itself: 30.8 fF, 95 ps and 228 ps of slew at the
   buffer (``enq_ring[1]``, ``input100``).
@@ -105,13 +105,15 @@ Causes
   leaf of the slice gate's register tree, and a ring-state gate, each with
   a tree of its own below it. Launch and capture share only the root, so the
   5% derates cost about 57 ps on every register-to-register path at 590 ps
-  of insertion::
+  of insertion. The launch and capture clocks of ``base``'s worst path (the
+  capture edge counts from 937 ps)::
 
-      delaybuf_61_core_clk ... delaybuf_74_core_clk      61.9 -> 387.5 ps
-      u_slice_gate.u_icg/GCLK                              1090.1 (capture edge)
-      g_group[1].u_group_gate.u_icg/GCLK                   1289.5
-      u_state_b/_12244_/GCLK                               1442.1
-      u_state_b/g_ring[13].rd1_n[3]/CLK                    1496.5
+      launch   delaybuf_61_core_clk ... delaybuf_74_core_clk     61.9 -> 387.5 ps
+      launch   deq_hot_q[10]/CLK                                  588.8
+      capture  u_slice_gate.u_icg/GCLK                           1090.1
+      capture  g_group[1].u_group_gate.u_icg/GCLK                1289.5
+      capture  u_state_b/_12244_/GCLK                            1442.1
+      capture  u_state_b/g_ring[13].rd1_n[3]/CLK                 1496.5
 
   In a trial session on ``base``'s tree database (not committed, placement
   estimate) we moved both group gates' clock pins onto the slice gate's
