@@ -142,8 +142,9 @@ VQM_ECO_STAGES := route final names gds
 
 # The slice's repair at global route keeps 20% of the slew limit and 25 ps of setup in hand: run 14's
 # routed setup came out 26.7 ps worse than its global-route estimate, and 104 pins over the slew limit.
-# Registers that miss setup with room on their own paths and hold are clocked later first (step skew; run
-# 18: -107.8 to -52.8 ps, 1,280 to 458 endpoints).
+# Registers that miss setup with room on their own paths and hold are clocked later first (step skew). In
+# run 18 one round in this order gave -96.5 ps (-107.8 without the step), and a second round with the step
+# on a repaired database -52.8 ps.
 VQM_SLICE_ECO_MARGINS := SLEW_MARGIN=20 SETUP_SLACK_MARGIN=25
 
 build-slice:

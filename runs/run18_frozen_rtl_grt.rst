@@ -16,8 +16,8 @@ the top at -75.6 ps. We then made four attempts on the slice's setup, each
 judged at global route: ``s18a`` moves the input buffers beside their pins
 before the tree, ``s18b`` takes hold cells off failing setup paths, ``s18c``
 leaves hold to the repair at global route, and ``s18d`` clocks late-capture
-registers later. The last brought the slice to -52.8 ps. Neither level was
-routed or signed off.
+registers later. The last brought the slice to -52.8 ps after a second
+round of repair. Neither level was routed or signed off.
 
 Slice
 -----
@@ -224,7 +224,14 @@ endpoints (41 minutes on 3 threads)::
 The ``enq_ring`` registers left are those whose D pins have the least hold
 (``clknet_leaf_47``: 33.8 ps, one buffer). The step is now part of the
 slice's repair at global route in ``make build-slice`` (after ``design``,
-ahead of ``setup``).
+ahead of ``setup``). Run in that order as one round on ``s18a`` (variant
+``s18e``, 992 registers, 589 buffers), it left -73.3 ps after the setup
+repair, and -96.5 ps (hold +4.5 ps) once the hold passes had put in their
+cells and the level was legalized and routed again (2,272 cells added).
+``s18d``'s -52.8 ps comes from a second round on a repaired database, in
+which the hold passes add few cells. Whether ``make build-slice`` should run
+two rounds was being measured (``s18f``, a second round on ``s18e``) when the
+session's runs ended.
 
 What is left on the slice is mostly the ``enq_ring`` class, which needs an
 RTL change: the slow pipeline's decision taken for both values of

@@ -385,6 +385,17 @@ empty until one is run.
      - 112.8 x 167.9
      - :doc:`run18_frozen_rtl_grt`
    * - 18
+     - vqm_slice
+     - ``s18e``: ``s18a``'s repair at global route in ``make build-slice``'s order with useful skew (992 registers, 589 tree buffers)
+     - 46,596 synth
+     - -73.3 (after the setup repair), -96.5 (after the hold passes and the new routes)
+     -
+     - +4.5 after the repair
+     - 0
+     - not routed
+     - 112.8 x 167.9
+     - :doc:`run18_frozen_rtl_grt`
+   * - 18
      - vqm_top
      - 2:1 on the slice's global-route views, table channel 16.2 um, repair at global route in three sessions; detailed route stopped at its start
      - 23,758 synth; 30,203 placed instances after the tree
