@@ -229,9 +229,10 @@ ahead of ``setup``). Run in that order as one round on ``s18a`` (variant
 repair, and -96.5 ps (hold +4.5 ps) once the hold passes had put in their
 cells and the level was legalized and routed again (2,272 cells added).
 ``s18d``'s -52.8 ps comes from a second round on a repaired database, in
-which the hold passes add few cells. Whether ``make build-slice`` should run
-two rounds was being measured (``s18f``, a second round on ``s18e``) when the
-session's runs ended.
+which the hold passes add few cells. A second round on ``s18e`` in the same
+order (variant ``s18f``: 524 registers, 261 buffers, 585 cells added) gave
+-67.4 ps with hold +5.0 ps, so ``make build-slice`` still makes one round
+and a second is a choice for the next run.
 
 What is left on the slice is mostly the ``enq_ring`` class, which needs an
 RTL change: the slow pipeline's decision taken for both values of

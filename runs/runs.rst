@@ -396,6 +396,17 @@ empty until one is run.
      - 112.8 x 167.9
      - :doc:`run18_frozen_rtl_grt`
    * - 18
+     - vqm_slice
+     - ``s18f``: a second round on ``s18e`` (skew, setup, hold)
+     - 46,596 synth
+     - -67.4 (after its repair)
+     -
+     - +5.0 after the repair
+     - 0
+     - not routed
+     - 112.8 x 167.9
+     - :doc:`run18_frozen_rtl_grt`
+   * - 18
      - vqm_top
      - 2:1 on the slice's global-route views, table channel 16.2 um, repair at global route in three sessions; detailed route stopped at its start
      - 23,758 synth; 30,203 placed instances after the tree

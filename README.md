@@ -61,7 +61,7 @@ causes in `signoff/pending` and the run records.
 | Top die area | at most 137,000 um2 | 141,057 um2 at 2:1 on run 18's slices with 16.2 um table channels (global route; 138,260 um2 with 10.8 um channels stopped in run 17's tree step); run 15's routed top is 149,320 um2 | run 18, runs 17 and 15 |
 | Placed WNS at SS, slice | better than about -47 ps | -21.7 (TNS -449.8) current RTL; -10.8 at ffc3454 | runs 9, 5 |
 | Placed WNS at SS, top | better than about -47 ps | +5.6 (run 6 floorplan); -32.2 on the upright-memory floorplan | runs 6, 10 |
-| Global-route WNS / hold, frozen RTL | | slice -52.8 / +3.8 ps after two rounds of its repair at global route, the second with useful skew at 947 late-capture registers (458 endpoints, TNS -5.9 ns); one round in `make build-slice`'s order with the skew gives -96.5 ps, without it -107.8 ps, and -135.1 ps also without the input buffers at their pins; top -75.6 / +5.4 ps at SS on the slice's views with placement parasitics (-95.8 ps on views with the global routes' parasitics), hold -16.8 ps at FF before its fast session (estimates) | run 18 |
+| Global-route WNS / hold, frozen RTL | | slice -52.8 / +3.8 ps after two rounds of its repair at global route, the second with useful skew at 947 late-capture registers (458 endpoints, TNS -5.9 ns); one round in `make build-slice`'s order with the skew gives -96.5 ps and a second -67.4 ps, without the skew -107.8 ps, and -135.1 ps also without the input buffers at their pins; top -75.6 / +5.4 ps at SS on the slice's views with placement parasitics (-95.8 ps on views with the global routes' parasitics), hold -16.8 ps at FF before its fast session (estimates) | run 18 |
 | Global-route WNS / hold at SS / FF, first freeze | | slice -24.5 / -4.9 ps at the 48% floorplan with the old guides (run 12, r12a; -40.5 / -64.2 in run 11); top after its repair at global route -0.2 / +0.6 ps at SS and hold -10.2 ps at FF (global-route estimate, one-corner sessions; -187.4 / -86.0 before) | runs 11, 12, 13 |
 | Routed top, sign-off WNS / hold | at least 0 | setup met in both modes (+18.5 ps, on the slice's timing models, which read optimistic by up to 46 ps); hold -17.7 / -24.9 ps at SS / FF on the AXI4 response counters; shift hold -74.4 ps at SS on the AXI4-Lite registers' D pins | run 15, whole `signoff run` and `--only slack` |
 | Routed slice, sign-off WNS / hold | at least 0 | setup -69.3 ps at SS (455 endpoints); hold -30.9 ps at FF, -11.8 ps at TT on bank write data, SS hold met; 0 route markers; DRC clean on the 44 of 216 windows that sign-off checks, LVS clean without device extraction; 104 pins over the 320 ps slew limit | run 14, whole `signoff run` |
