@@ -39,7 +39,8 @@ check-floorplan-ci:
 model:
 	$(MAKE) -C model
 
-# A ring takes exactly its share of spills; the slice without the share check must fail its assertion
+# A ring takes exactly its share of spills; the slice without the share check must fail its assertion, and so
+# must one whose configuration requests decode the wrong ring
 SHARE_DIR = build/share
 SHARE_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/vqm_slice.json'))['files']))") \
     models/fakeram_256x64.v tests/cases/share_full_slice_tb.v
@@ -47,7 +48,7 @@ share_sim = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --a
     --top-module share_full_slice_tb -Mdir $(SHARE_DIR)/$(1) -o sim
 
 share-check:
-	mkdir -p $(SHARE_DIR)
+	mkdir -p $(SHARE_DIR)/decode
 	$(call share_sim,good) $(SHARE_SOURCES) > $(SHARE_DIR)/good_build.log 2>&1
 	$(SHARE_DIR)/good/sim > $(SHARE_DIR)/good.log 2>&1; grep -q '^PASS share_full_slice' $(SHARE_DIR)/good.log \
 	    || { tail -5 $(SHARE_DIR)/good.log; exit 1; }
@@ -57,7 +58,14 @@ share-check:
 	    > $(SHARE_DIR)/bad_build.log 2>&1
 	! $(SHARE_DIR)/bad/sim > $(SHARE_DIR)/bad.log 2>&1
 	grep -q 'spill accepted for ring 0 with its share full' $(SHARE_DIR)/bad.log
+	sed -f tests/cases/decoded_ring_shifted.sed rtl/vqm_ring_slow.v > $(SHARE_DIR)/decode/vqm_ring_slow.v
+	! cmp -s rtl/vqm_ring_slow.v $(SHARE_DIR)/decode/vqm_ring_slow.v
+	$(call share_sim,decode) $(filter-out rtl/vqm_ring_slow.v,$(SHARE_SOURCES)) $(SHARE_DIR)/decode/vqm_ring_slow.v \
+	    > $(SHARE_DIR)/decode_build.log 2>&1
+	! $(SHARE_DIR)/decode/sim > $(SHARE_DIR)/decode.log 2>&1
+	grep -q 'geometry write for ring' $(SHARE_DIR)/decode.log
 	@grep -h 'spills accepted' $(SHARE_DIR)/good.log; echo "share-check: the slice without the share check fails as it must"
+	@echo "share-check: a decoded ring one off its number fails the decoded ring check"
 
 # The engine holds a staging segment and a read ID for every request from its send; each copy without
 # one of its reservations must fail its assertion. Arguments: name, engine, sed file, plusarg, message.

@@ -5,6 +5,7 @@ module vqm_deq_skid (
     in_valid,
     in_ring,
     in_hot,
+    in_entry_hot,
     out_valid,
     out_ring,
     out_hot,
@@ -24,6 +25,7 @@ module vqm_deq_skid (
     input  wire                       in_valid;
     input  wire [5:0]                 in_ring;
     input  wire [RINGS_PER_SLICE-1:0] in_hot;
+    input  wire [RINGS_PER_SLICE-1:0] in_entry_hot;  // in_hot from a register of its own, for the entries
 
     output wire                       out_valid;
     output wire [5:0]                 out_ring;
@@ -79,18 +81,18 @@ module vqm_deq_skid (
     always @(posedge clk) begin
         if (pop) begin
             entry0_q     <= (count_q == 2'd2) ? entry1_q : in_ring;
-            entry0_hot_q <= (count_q == 2'd2) ? entry1_hot_q : in_hot;
+            entry0_hot_q <= (count_q == 2'd2) ? entry1_hot_q : in_entry_hot;
             if (count_q == 2'd2 && push) begin
                 entry1_q     <= in_ring;
-                entry1_hot_q <= in_hot;
+                entry1_hot_q <= in_entry_hot;
             end
         end else if (push) begin
             if (count_q == 2'd0) begin
                 entry0_q     <= in_ring;
-                entry0_hot_q <= in_hot;
+                entry0_hot_q <= in_entry_hot;
             end else begin
                 entry1_q     <= in_ring;
-                entry1_hot_q <= in_hot;
+                entry1_hot_q <= in_entry_hot;
             end
         end
     end

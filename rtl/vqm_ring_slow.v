@@ -68,6 +68,7 @@ module vqm_ring_slow (
     write_next,
     write_next_ring,
     write_next_go,
+    write_next_geometry,
     write_next_fields,
     write_next_hot,
     spill_ack_valid,
@@ -169,7 +170,8 @@ module vqm_ring_slow (
     // Ring written at the end of the next cycle and its fields, for the clock gates
     output wire                          write_next;
     output wire [5:0]                    write_next_ring;
-    output wire                          write_next_go;
+    output wire                          write_next_go;        // without a geometry write
+    output wire                          write_next_geometry;  // geometry write, unless its ring enqueues at the pins
     output wire [4:0]                    write_next_fields;  // {seg, vis1, vis0, wr, rd} that it updates
     output wire [RINGS_PER_SLICE-1:0]    write_next_hot;
 
@@ -631,11 +633,13 @@ module vqm_ring_slow (
     // The enqueue at the pins arrives late in the cycle, so it is applied last
     wire geometry_reg = s3_reg_q <= 3'd2;
     wire cfg_refused  = ~in_range | (s3_reg_q == 3'd6) | (s3_write_q & (s3_reg_q == 3'd5));
-    wire cfg_error    = cfg_refused | (s3_write_q & geometry_reg & busy);
+    wire cfg_error    = cfg_refused | (s3_write_q & geometry_reg & busy_inside) |
+                        (s3_write_q & geometry_reg & enq_next_hit);
     wire config_ready = is_cfg & s3_write_q & ~cfg_refused & (s3_reg_q <= 3'd4) &
                         ~(geometry_reg & busy_inside);
+    wire geometry_go  = config_ready & geometry_reg;
     wire cfg_config   = config_ready & ~(geometry_reg & enq_next_hit);
-    wire cfg_geometry = config_ready & geometry_reg & ~enq_next_hit;
+    wire cfg_geometry = geometry_go & ~enq_next_hit;
     wire cfg_inject   = is_cfg & s3_write_q & ~cfg_refused & (s3_reg_q == 3'd7);
 
     wire spill_ok = is_spill & in_range & s3_spill_cond_q;
@@ -653,8 +657,9 @@ module vqm_ring_slow (
         endcase
     end
 
-    wire decide_go = spill_ok | fill_ok | cfg_geometry | cfg_inject |
-                     (s3_real_q & (s3_kind_q == KIND_SPILL_DONE || s3_kind_q == KIND_FILL_DONE));
+    wire decide_other = spill_ok | fill_ok | cfg_inject |
+                        (s3_real_q & (s3_kind_q == KIND_SPILL_DONE || s3_kind_q == KIND_FILL_DONE));
+    wire decide_go    = decide_other | cfg_geometry;
 
     reg        s4_lock_q;  // spill in its write stage
 
@@ -740,7 +745,8 @@ module vqm_ring_slow (
                             (write_hot & {RINGS_PER_SLICE{s4_lock_q}});
     assign write_next        = s3_real_q;
     assign write_next_ring   = s3_ring_q;
-    assign write_next_go     = decide_go;
+    assign write_next_go       = decide_other;
+    assign write_next_geometry = geometry_go;
     assign write_next_hot    = s3_hot_q;
 
     wire next_clear  = decide_op == OP_GEOMETRY;
@@ -875,6 +881,15 @@ module vqm_ring_slow (
             end
             assert (!(spill_ok && s3_share_full_q)) else $error("spill accepted for ring %0d with its share full", s3_ring_q);
         end
+    end
+
+    // DECODED RING CHECK
+    // The slice takes a geometry write's veto by the enqueue at the pins ring
+    // by ring from s3_hot_q, which must then decode s3_ring_q.
+    always @(posedge clk) begin
+        if (rst_n & reset_seen)
+            assert (!geometry_go || s3_hot_q == {{(RINGS_PER_SLICE-1){1'b0}}, 1'b1} << s3_ring_q)
+                else $error("geometry write for ring %0d with decoded ring %h", s3_ring_q, s3_hot_q);
     end
 
 endmodule

@@ -184,6 +184,7 @@ module vqm_slice (
     reg [RINGS_PER_SLICE-1:0] enq_hot_a_n;
     reg [RINGS_PER_SLICE-1:0] enq_hot_b;
     reg [RINGS_PER_SLICE-1:0] deq_hot_q;
+    reg [RINGS_PER_SLICE-1:0] deq_hot_entry_n;
     reg [RINGS_PER_SLICE-1:0] enq_pin_hot;  // transfers at the pins, decoded
     reg [RINGS_PER_SLICE-1:0] deq_pin_hot;
 
@@ -195,11 +196,16 @@ module vqm_slice (
         end
     end
 
+    // The skid buffer's entries, on the gated clock, need hold delay from
+    // the decoded dequeue ring. They take a copy of their own, inverted so that
+    // synthesis keeps it apart, to keep that delay off the direct path into
+    // the ring state.
     always @(posedge core_clk) begin
         for (h = 0; h < RINGS_PER_SLICE; h = h + 1) begin
             enq_hot_q[h]   <= enq_ring == h[5:0];
             enq_hot_a_n[h] <= enq_ring != h[5:0];
             deq_hot_q[h]   <= deq_ring == h[5:0];
+            deq_hot_entry_n[h] <= deq_ring != h[5:0];
         end
         enq_hot_b <= enq_pin_hot;
     end
@@ -488,6 +494,7 @@ module vqm_slice (
         .in_valid   (deq_xfer),
         .in_ring    (deq_ring_q),
         .in_hot     (deq_hot_q),
+        .in_entry_hot (~deq_hot_entry_n),
         .out_valid  (skid_valid),
         .out_ring   (skid_ring),
         .out_hot    (skid_hot),
@@ -640,6 +647,7 @@ module vqm_slice (
     wire       slow_write_next;
     wire [5:0] slow_write_next_ring;
     wire       slow_write_next_go;
+    wire       slow_write_next_geometry;
     wire [4:0] next_fields;  // {seg, vis1, vis0, wr, rd} of the ring written next
     wire [RINGS_PER_SLICE-1:0] slow_write_next_hot;
     wire       slow_pending;
@@ -713,6 +721,7 @@ module vqm_slice (
         .write_next        (slow_write_next),
         .write_next_ring   (slow_write_next_ring),
         .write_next_go     (slow_write_next_go),
+        .write_next_geometry (slow_write_next_geometry),
         .write_next_fields (next_fields),
         .write_next_hot    (slow_write_next_hot),
         .spill_ack_valid   (spill_ack_valid),
@@ -853,7 +862,11 @@ module vqm_slice (
     // open for every ring that the lookups may reach in the next cycle,
     // because the lookup decides from the state it updates, and the strobes
     // then pick the new or the old value in the data path.
-    wire [RINGS_PER_SLICE-1:0] next_write = slow_write_next_hot & {RINGS_PER_SLICE{slow_write_next_go}};
+    // The enqueue at the pins arrives late, so a geometry write's veto by it
+    // is taken from the decoded pins at the last gate, ring by ring.
+    wire [RINGS_PER_SLICE-1:0] next_write = slow_write_next_hot &
+                                            ({RINGS_PER_SLICE{slow_write_next_go}} |
+                                             ({RINGS_PER_SLICE{slow_write_next_geometry}} & ~enq_pin_hot));
     wire [RINGS_PER_SLICE-1:0] next_vis   = vis_next_hot & {RINGS_PER_SLICE{vis_next_valid}};
 
     assign gate_events = {~core_rst_n, vis_next_area, next_fields, next_vis, next_write,
