@@ -328,6 +328,76 @@ again had a ring to dequeue in every cycle, and the trace holds 273
 stretches of one cycle, 20 of two, 5 of three, 4 of four and 1 of five. The
 cause stands.
 
+We traced slice 0 cycle by cycle in the same run on the RTL of c06499a, which
+gives the same figures (0.900, 0.900 and 2.888, window of 3222 cycles). The
+trace came from a monitor bound into a bench build of our own, because the
+sign-off bench must not reach inside ``dut``. Each of the 322 cycles with
+``deq_ready`` low follows a cycle in which the lookup did not fire because
+the lookup queue held two entries, and the queue filled in each case because
+the head's read was not granted. The skid buffer never held ready low for
+another reason. A lost grant costs exactly one dequeue, because the queue
+lets at most one entry leave a cycle and the fabric sends one a cycle. The
+window holds 321 lost grants (the stall in its first cycle comes from grants
+lost before it), by the requester that took the head's bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head's bank taken by
+     - Slot
+     - Head on time
+     - Head late
+   * - Fill write
+     - reserved
+     - 178
+     - 0
+   * - Fill write, owed a slot
+     - reserved
+     - 4
+     - 2
+   * - Spill read
+     - reserved
+     - 37
+     - 0
+   * - Aged write
+     - reserved
+     - 2
+     - 7
+   * - Aged write
+     - unreserved
+     - 41
+     - 50
+
+The 321 lost grants form 276 runs. A run starts with the fill in the
+reserved slot in 178 of them, the spill in 37, an aged write in 55 and an
+owed fill in 6. The late heads that then lose to aged writes are mostly the
+same dequeues a cycle or two later. The fill writes its words in index
+order, so in its bank's reserved slot it asks whatever the dequeue does. The
+spill sequencer moves away from the head's bank in that slot, but it passes
+over at most one reserved slot between grants, so the 37 are spills that had
+already passed one. In all, 221 lost grants come from the reserved-slot rule
+and 100 from aged writes.
+
+We tried two changes in bench builds of the same kind. Neither was kept,
+and the RTL is unchanged:
+
+* A head dequeue keeps its bank's reserved slot whether or not it is late,
+  and only an owed spill or fill takes it. This is the arbiter that the
+  ``late`` task of ``make formal`` already allows, since that task leaves
+  ``deq_late`` free. Over the 3500 traced cycles 97 head grants were lost
+  (77 to aged writes, 20 to owed sequencers), about one dequeue in 36.
+  The run then failed its own check, because slice 0 never held the same
+  words 2000 cycles apart (958 to 995 words).
+* The same change with writes aged at 8 cycles rather than 4. Only 28 head
+  grants were lost, all to owed sequencers, but the run failed the same check
+  (957 to 848 words). This change would also move the write buffer's proved
+  age bound of 14 cycles.
+
+So the reserved-slot rule alone cannot bring the dequeue rate to 1.0, because
+aged writes still take about 2% of the head's cycles at this mix, and neither
+change gives a steady window for the figures. No small change meets the
+full-load goals, and they remain unmet.
+
 The earlier ``full_load`` run streamed every word of slice 0 through DRAM
 and reported enq 0.665, deq 0.965 and bank 2.672 over a fixed 2000-cycle
 window (run 15's sign-off bench). Its log gives the counts of slice 0:
