@@ -2,10 +2,12 @@
 # Both levels' views for integration, into build/handoff/, from the final databases that 'make signoff'
 # leaves. Name the run that made them: 'make handoff HANDOFF_RUN=run16', or HANDOFF_SLICE_RUN and
 # HANDOFF_TOP_RUN when the levels come from different runs. 'make check-handoff' then compares each
-# Liberty model with flat timing of its database.
+# Liberty model with flat timing of its database. build/handoff/ holds only what MANIFEST.csv lists;
+# logs, session SDCs and check results go to build/handoff-work/.
 VQM_HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 VQM_HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 HANDOFF_DIR       = $(VQM_HANDOFF_ROOT)/build/handoff
+HANDOFF_WORK      = $(VQM_HANDOFF_ROOT)/build/handoff-work
 HANDOFF_RUN       ?=
 HANDOFF_SLICE_RUN ?= $(HANDOFF_RUN)
 HANDOFF_TOP_RUN   ?= $(HANDOFF_RUN)
@@ -16,7 +18,7 @@ HANDOFF_MODES     := func shift
 HANDOFF_SLICE_RESULTS = $(VQM_HANDOFF_ROOT)/build/vqm_slice/results/asap7/vqm_slice/eco
 HANDOFF_TOP_RESULTS   = $(VQM_HANDOFF_ROOT)/build/vqm_top/results/asap7/vqm_top/eco
 HANDOFF_SLICE_VIEWS   = $(VQM_HANDOFF_ROOT)/build/vqm_slice/views
-HANDOFF_LOGS          = $(HANDOFF_DIR)/logs
+HANDOFF_LOGS          = $(HANDOFF_WORK)/logs
 HANDOFF_OPENROAD      = timeout 3600 openroad -threads $(HANDOFF_THREADS) -exit -no_init -no_splash
 
 .PHONY: handoff check-handoff check-handoff-selftest
@@ -25,7 +27,8 @@ handoff:
 	@if [ -z "$(HANDOFF_SLICE_RUN)" ] || [ -z "$(HANDOFF_TOP_RUN)" ]; then \
 	    echo "handoff: name the run that made the databases, e.g. make handoff HANDOFF_RUN=run16"; exit 1; \
 	fi
-	rm -rf $(HANDOFF_DIR)/vqm_slice $(HANDOFF_DIR)/vqm_top $(HANDOFF_LOGS) $(HANDOFF_DIR)/MANIFEST.csv
+	$(VQM_HANDOFF_PYTHON) $(VQM_HANDOFF_ROOT)/scripts/handoff_manifest.py --checkout-only
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS) $(HANDOFF_CHECK_DIR)
 	mkdir -p $(HANDOFF_DIR)/vqm_slice $(HANDOFF_DIR)/vqm_top $(HANDOFF_LOGS)
 	# The slice's views as the top was built on them; each was written in its own session without input drivers
 	for corner in $(HANDOFF_CORNERS); do \
@@ -70,7 +73,7 @@ handoff:
 # One sta session per level and corner; 'make -k -j2 check-handoff HANDOFF_THREADS=1' runs two at a time.
 # The top is checked on every 16th bit of each bus and its last bit, and on every scalar port.
 HANDOFF_CHECKS = $(foreach level,vqm_slice vqm_top,$(addprefix check-handoff-$(level)-,$(HANDOFF_CORNERS)))
-HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
+HANDOFF_CHECK_DIR = $(HANDOFF_WORK)/check
 .PHONY: $(HANDOFF_CHECKS)
 
 check-handoff: $(HANDOFF_CHECKS)
@@ -89,9 +92,10 @@ $(addprefix check-handoff-vqm_top-,$(HANDOFF_CORNERS)): check-handoff-vqm_top-%:
 	    --top-netlist $(HANDOFF_DIR)/vqm_top/vqm_top.v --top-spef $(HANDOFF_DIR)/vqm_top/vqm_top.spef
 
 # The comparison alone, on small hand-written models: a sound one passes; one arc moved by 12 ps, a port
-# without its arcs and a file cut short fail. The SDC copy refuses a command it does not know.
+# without its arcs and a file cut short fail. The SDC copy refuses a command it does not know, and the
+# manifest a folder that holds a file it does not list (a hand-off folder of placeholder files).
 HANDOFF_CASES = $(VQM_HANDOFF_ROOT)/tests/cases/liberty_model
-HANDOFF_SELFTEST = $(HANDOFF_DIR)/selftest
+HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
 handoff_case = $(VQM_HANDOFF_PYTHON) $(VQM_HANDOFF_ROOT)/scripts/check_liberty_model.py --level vqm_slice --corner slow \
     --model-sdc $(HANDOFF_CASES)/model.sdc --figures $(HANDOFF_CASES)/flat.figures --out $(HANDOFF_SELFTEST) --model
 
@@ -109,3 +113,10 @@ check-handoff-selftest:
 	    $(VQM_HANDOFF_PYTHON) $(VQM_HANDOFF_ROOT)/scripts/handoff_sdc.py \
 	    --sdc $(VQM_HANDOFF_ROOT)/tests/cases/handoff_sdc/unknown_command.sdc \
 	    --resolved $(VQM_HANDOFF_ROOT)/tests/cases/handoff_sdc/resolved.sdc --out $(HANDOFF_SELFTEST)/unknown.sdc)
+	rm -rf $(HANDOFF_SELFTEST)/unlisted
+	while read -r name; do \
+	    mkdir -p $(HANDOFF_SELFTEST)/unlisted/$$(dirname $$name) && echo placeholder > $(HANDOFF_SELFTEST)/unlisted/$$name; \
+	done < $(VQM_HANDOFF_ROOT)/tests/cases/handoff_manifest/unlisted.txt
+	$(call vqm_must_fail,handoff_manifest_unlisted,$(HANDOFF_SELFTEST)/manifest_unlisted.log,does not list: logs/gds.log,\
+	    $(VQM_HANDOFF_PYTHON) $(VQM_HANDOFF_ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_SELFTEST)/unlisted \
+	    --slice-run case --top-run case)

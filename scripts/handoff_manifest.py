@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""List the hand-off views with their level, corner, mode and the run that made them."""
+"""List the hand-off views with their level, corner, mode, run and commit, from a clean checkout only."""
 import argparse
 import csv
 import hashlib
@@ -9,30 +9,45 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+# The sources of every delivered view; a change to any of them not yet committed refuses the hand-off
+SOURCES = ("rtl", "flow", "constraints", "scripts")
+MANIFEST = "MANIFEST.csv"
+
+
+def fail(message):
+    print(f"handoff_manifest: FAIL: {message}")
+    sys.exit(1)
 
 
 def expected():
     rows = []
     for level in ("vqm_slice", "vqm_top"):
-        rows += [(f"{level}/{level}.gds", level, "layout", "", ""),
-                 (f"{level}/{level}.lef", level, "abstract", "", ""),
-                 (f"{level}/{level}.v", level, "netlist", "", ""),
-                 (f"{level}/{level}.phys.v", level, "netlist with physical cells and supplies", "", ""),
-                 (f"{level}/{level}.spef", level, "parasitics", "", "")]
+        rows += [(f"{level}/{level}.gds", level, "layout", "all", "all"),
+                 (f"{level}/{level}.lef", level, "abstract", "all", "all"),
+                 (f"{level}/{level}.v", level, "netlist", "all", "all"),
+                 (f"{level}/{level}.phys.v", level, "netlist with physical cells and supplies", "all", "all"),
+                 (f"{level}/{level}.spef", level, "parasitics", "all", "all")]
         rows += [(f"{level}/{level}_{corner}.lib", level, "timing model", tag, "func")
                  for corner, tag in CORNERS.items()]
-    rows += [(f"vqm_top/vqm_top.{mode}.sdc", "vqm_top", "constraints", "", mode) for mode in ("func", "shift")]
+    rows += [(f"vqm_top/vqm_top.{mode}.sdc", "vqm_top", "constraints", "all", mode) for mode in ("func", "shift")]
     return rows
 
 
-def commit():
-    head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True)
-    if head.returncode != 0:
-        print("handoff_manifest: FAIL: cannot read the commit")
-        sys.exit(1)
-    changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no"],
-                             capture_output=True, text=True).stdout.strip()
-    return head.stdout.strip() + ("-modified" if changed else "")
+def git(*arguments):
+    result = subprocess.run(["git", "-C", str(ROOT), *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"git {' '.join(arguments)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def clean_commit():
+    """The checkout's commit, or a refusal naming every uncommitted or untracked file under SOURCES."""
+    changed = [line[3:] for line in git("status", "--porcelain", "--", *SOURCES).splitlines()]
+    if changed:
+        shown = ", ".join(changed[:8]) + (f" and {len(changed) - 8} more" if len(changed) > 8 else "")
+        fail(f"the checkout has uncommitted changes in {', '.join(SOURCES)}: {shown}; "
+             "commit them so that the manifest's commit can rebuild every view")
+    return git("rev-parse", "HEAD").strip()
 
 
 def digest(path):
@@ -45,32 +60,37 @@ def digest(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--dir", required=True)
-    parser.add_argument("--slice-run", required=True)
-    parser.add_argument("--top-run", required=True)
+    parser.add_argument("--dir", help="the hand-off folder")
+    parser.add_argument("--slice-run")
+    parser.add_argument("--top-run")
+    parser.add_argument("--checkout-only", action="store_true", help="only refuse a checkout with uncommitted sources")
     args = parser.parse_args()
+    if args.checkout_only:
+        print(f"handoff_manifest: checkout clean at {clean_commit()}")
+        return
     runs = {"vqm_slice": args.slice_run, "vqm_top": args.top_run}
-    if not all(runs.values()):
-        print("handoff_manifest: FAIL: name the runs (HANDOFF_RUN, or HANDOFF_SLICE_RUN and HANDOFF_TOP_RUN)")
-        sys.exit(1)
+    if not args.dir or not all(runs.values()):
+        fail("name the folder and the runs (HANDOFF_RUN, or HANDOFF_SLICE_RUN and HANDOFF_TOP_RUN)")
     folder = Path(args.dir)
-    revision = commit()
-    rows = []
-    missing = []
-    for name, level, view, corner, mode in expected():
-        path = folder / name
-        if not path.is_file() or path.stat().st_size == 0:
-            missing.append(name)
-            continue
-        rows.append([name, level, view, corner, mode, runs[level], revision, path.stat().st_size, digest(path)])
+
+    # Contents against the list
+    listed = {row[0] for row in expected()}
+    present = {path.relative_to(folder).as_posix() for path in folder.rglob("*") if path.is_file()} - {MANIFEST}
+    unlisted = sorted(present - listed)
+    if unlisted:
+        fail(f"{folder} holds files the manifest does not list: {', '.join(unlisted)}")
+    missing = sorted(name for name in listed if not (folder / name).is_file() or (folder / name).stat().st_size == 0)
     if missing:
-        print(f"handoff_manifest: FAIL: missing or empty {', '.join(missing)}")
-        sys.exit(1)
-    with open(folder / "MANIFEST.csv", "w", newline="") as handle:
+        fail(f"missing or empty {', '.join(missing)}")
+
+    revision = clean_commit()
+    rows = [[name, level, view, corner, mode, runs[level], revision, (folder / name).stat().st_size,
+             digest(folder / name)] for name, level, view, corner, mode in expected()]
+    with open(folder / MANIFEST, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["file", "level", "view", "corner", "mode", "run", "commit", "bytes", "sha256"])
         writer.writerows(rows)
-    print(f"handoff_manifest: {len(rows)} files listed in {folder / 'MANIFEST.csv'}")
+    print(f"handoff_manifest: {len(rows)} files listed in {folder / MANIFEST} at {revision}")
 
 
 if __name__ == "__main__":
