@@ -22,24 +22,26 @@ class LibertyError(Exception):
 
 def tokens(text):
     position = 0
+    line = 1
     while True:
         match = TOKEN.match(text, position)
         if match is None:
             rest = text[position:].strip()
             if rest:
-                line = text.count("\n", 0, position) + 1
                 raise LibertyError(f"unparsed text at line {line}: {rest[:40]!r}")
             return
+        # Lines counted as the text is read; counting from the start for each token took minutes on the top
+        line += text.count("\n", position, match.end())
         position = match.end()
         comment, quoted, symbol, continuation, word = match.groups()
         if comment or continuation:
             continue
         if quoted is not None:
-            yield ("string", quoted[1:-1], text.count("\n", 0, position) + 1)
+            yield ("string", quoted[1:-1], line)
         elif symbol is not None:
-            yield (symbol, symbol, text.count("\n", 0, position) + 1)
+            yield (symbol, symbol, line)
         elif word is not None:
-            yield ("word", word, text.count("\n", 0, position) + 1)
+            yield ("word", word, line)
         else:
             return
 

@@ -20,6 +20,8 @@ HANDOFF_TOP_RESULTS   = $(VQM_HANDOFF_ROOT)/build/vqm_top/results/asap7/vqm_top/
 HANDOFF_SLICE_VIEWS   = $(VQM_HANDOFF_ROOT)/build/vqm_slice/views
 HANDOFF_LOGS          = $(HANDOFF_WORK)/logs
 HANDOFF_OPENROAD      = timeout 3600 openroad -threads $(HANDOFF_THREADS) -exit -no_init -no_splash
+handoff_supplies      = $(VQM_HANDOFF_PYTHON) $(VQM_HANDOFF_ROOT)/scripts/handoff_supplies.py \
+    --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: handoff check-handoff check-handoff-selftest
 
@@ -66,6 +68,11 @@ handoff:
 	    $(VQM_HANDOFF_PYTHON) $(VQM_HANDOFF_ROOT)/scripts/handoff_sdc.py --sdc $(VQM_HANDOFF_ROOT)/constraints/vqm_top.$$mode.sdc \
 	        --resolved $(HANDOFF_LOGS)/vqm_top.$$mode.resolved.sdc --out $(HANDOFF_DIR)/vqm_top/vqm_top.$$mode.sdc || exit 1; \
 	done
+	# Supply pins in the models and the clock's use in the abstracts, which OpenROAD does not write
+	for level in vqm_slice vqm_top; do \
+	    $(handoff_supplies) --lef $(HANDOFF_DIR)/$$level/$$level.lef \
+	        $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(HANDOFF_DIR)/$$level/$${level}_$(corner).lib) || exit 1; \
+	done
 	$(VQM_HANDOFF_PYTHON) $(VQM_HANDOFF_ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) \
 	    --slice-run "$(HANDOFF_SLICE_RUN)" --top-run "$(HANDOFF_TOP_RUN)"
 
@@ -93,9 +100,12 @@ $(addprefix check-handoff-vqm_top-,$(HANDOFF_CORNERS)): check-handoff-vqm_top-%:
 
 # The comparison alone, on small hand-written models: a sound one passes; one arc moved by 12 ps, a port
 # without its arcs and a file cut short fail. The SDC copy refuses a command it does not know, and the
-# manifest a folder that holds a file it does not list (a hand-off folder of placeholder files).
+# manifest a folder that holds a file it does not list (a hand-off folder of placeholder files). The supply
+# check passes a model and abstract with supplies and clock use, and fails the sound model without its
+# supplies and an abstract with core_clk as a signal.
 HANDOFF_CASES = $(VQM_HANDOFF_ROOT)/tests/cases/liberty_model
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
+HANDOFF_SUPPLY_CASES = $(VQM_HANDOFF_ROOT)/tests/cases/handoff_supplies
 handoff_case = $(VQM_HANDOFF_PYTHON) $(VQM_HANDOFF_ROOT)/scripts/check_liberty_model.py --level vqm_slice --corner slow \
     --model-sdc $(HANDOFF_CASES)/model.sdc --figures $(HANDOFF_CASES)/flat.figures --out $(HANDOFF_SELFTEST) --model
 
@@ -120,3 +130,11 @@ check-handoff-selftest:
 	$(call vqm_must_fail,handoff_manifest_unlisted,$(HANDOFF_SELFTEST)/manifest_unlisted.log,does not list: logs/gds.log,\
 	    $(VQM_HANDOFF_PYTHON) $(VQM_HANDOFF_ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_SELFTEST)/unlisted \
 	    --slice-run case --top-run case)
+	$(handoff_supplies) --check --lef $(HANDOFF_SUPPLY_CASES)/sound.lef --model slow=$(HANDOFF_SUPPLY_CASES)/sound.lib \
+	    > $(HANDOFF_SELFTEST)/supplies_sound.log 2>&1 || { cat $(HANDOFF_SELFTEST)/supplies_sound.log; exit 1; }
+	echo "handoff_supplies_sound: passes as it must"
+	$(call vqm_must_fail,handoff_supplies_missing,$(HANDOFF_SELFTEST)/supplies_missing.log,no pg_pin VDD,\
+	    $(handoff_supplies) --check --lef $(HANDOFF_SUPPLY_CASES)/sound.lef --model slow=$(HANDOFF_CASES)/sound.lib)
+	$(call vqm_must_fail,handoff_supplies_clock_as_signal,$(HANDOFF_SELFTEST)/supplies_clock.log,core_clk is USE SIGNAL,\
+	    $(handoff_supplies) --check --lef $(HANDOFF_SUPPLY_CASES)/clock_as_signal.lef \
+	    --model slow=$(HANDOFF_SUPPLY_CASES)/sound.lib)
