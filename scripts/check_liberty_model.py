@@ -198,7 +198,7 @@ def sdc_loads(path):
     return loads
 
 
-def flat_figures(path):
+def flat_figures(path, clock_pins):
     found = defaultdict(list)
     ports = {"core_clk"}
     through = []
@@ -214,7 +214,8 @@ def flat_figures(path):
         elif len(fields) == 4 and fields[0].startswith("tree_"):
             found[(fields[0], fields[1], fields[2], "core_clk")].append(float(fields[3]))
         elif len(fields) == 5 and fields[0] in ("setup", "hold", "output_max", "output_min"):
-            found[(fields[0], fields[1], fields[2], fields[4])].append(float(fields[3]))
+            clock = clock_pins.get(fields[4], fields[4])
+            found[(fields[0], fields[1], fields[2], clock)].append(float(fields[3]))
         else:
             raise LibertyError(f"{path} line {number}: cannot read {line!r}")
     if annotation is None:
@@ -293,6 +294,8 @@ def main():
     parser.add_argument("--top-netlist")
     parser.add_argument("--top-spef")
     parser.add_argument("--stride", type=int, default=1, help="check every stride-th bit of each bus and its last")
+    parser.add_argument("--clock-pin", action="append", default=[], metavar="CLOCK=PIN",
+                        help="a clock generated inside the level whose arcs the model relates to a clock pin")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=5400)
     args = parser.parse_args()
@@ -325,9 +328,12 @@ def main():
             fail(problem)
     if not figures.is_file():
         fail(f"missing {figures}")
+    clock_pins = dict(item.partition("=")[::2] for item in args.clock_pin)
+    if not all(clock_pins.values()):
+        fail(f"cannot read --clock-pin {' '.join(args.clock_pin)}")
     try:
         model = model_figures(args.model, sdc_loads(args.model_sdc))
-        flat, ports, through, annotation = flat_figures(figures)
+        flat, ports, through, annotation = flat_figures(figures, clock_pins)
     except LibertyError as error:
         fail(str(error))
     if annotation:

@@ -78,7 +78,8 @@ handoff:
 
 # LIBERTY MODEL CHECKS
 # One sta session per level and corner; 'make -k -j2 check-handoff HANDOFF_THREADS=1' runs two at a time.
-# The top is checked on every 16th bit of each bus and its last bit, and on every scalar port.
+# The top is checked on every 16th bit of each bus and its last bit, and on every scalar port. Its flat
+# figures on ctl_clk stand for the model's arcs on the core_clk pin (handoff_top_model.tcl).
 HANDOFF_CHECKS = $(foreach level,vqm_slice vqm_top,$(addprefix check-handoff-$(level)-,$(HANDOFF_CORNERS)))
 HANDOFF_CHECK_DIR = $(HANDOFF_WORK)/check
 .PHONY: $(HANDOFF_CHECKS)
@@ -95,7 +96,7 @@ $(addprefix check-handoff-vqm_slice-,$(HANDOFF_CORNERS)): check-handoff-vqm_slic
 
 $(addprefix check-handoff-vqm_top-,$(HANDOFF_CORNERS)): check-handoff-vqm_top-%:
 	$(handoff_check) --level vqm_top --corner $* --model $(HANDOFF_DIR)/vqm_top/vqm_top_$*.lib \
-	    --model-sdc $(HANDOFF_LOGS)/vqm_top_$*.sdc --stride 16 \
+	    --model-sdc $(HANDOFF_LOGS)/vqm_top_$*.sdc --stride 16 --clock-pin ctl_clk=core_clk \
 	    --top-netlist $(HANDOFF_DIR)/vqm_top/vqm_top.v --top-spef $(HANDOFF_DIR)/vqm_top/vqm_top.spef
 
 # The comparison alone, on small hand-written models: a sound one passes; one arc moved by 12 ps, a port

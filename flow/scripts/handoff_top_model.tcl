@@ -16,8 +16,18 @@ read_spef $::env(VQM_SPEF)
 source $::env(VQM_ROOT)/flow/scripts/model_views.tcl
 check_view_sdc $work/vqm_top_$corner.sdc
 report_clock_latency -include_internal_latency > $work/vqm_top_$corner.latency.rpt
+set slice_lib [string map [list CORNER $corner] $::env(VQM_SLICE_LIB)]
+set tree_path [model_tree_path [dict create vqm_slice [read_tree_path $slice_lib]]]
+
+# AXI4-LITE ARCS
+# write_timing_model relates a check or an output only to a clock defined on a port, so it left out every
+# arc on ctl_clk, which is defined on the divider gate's output. With ctl_clk deleted, core_clk reaches the
+# same registers through the gate with the same delay, and ctl_clk rises with core_clk (-edges {1 2 5}), so
+# those arcs come out on the core_clk pin at its rising edge.
+# Nothing is timed after the delete: the AXI4-Lite budgets keep the deleted clock's reference pins, and
+# the next arrival search stopped OpenROAD (ORD-2018). write_timing_model sets port delays aside first.
+delete_generated_clock [get_clocks ctl_clk]
 
 set model_file $::env(VQM_HANDOFF_DIR)/vqm_top_$corner.lib
 write_timing_model -library_name vqm_top_$corner -cell_name vqm_top $model_file
-set slice_lib [string map [list CORNER $corner] $::env(VQM_SLICE_LIB)]
-set_tree_path $model_file [model_tree_path [dict create vqm_slice [read_tree_path $slice_lib]]]
+set_tree_path $model_file $tree_path
