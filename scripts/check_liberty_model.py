@@ -143,21 +143,32 @@ def table_value(group, load, where):
     return values[lower] + slope * (load - index[lower])
 
 
-def model_figures(path, loads):
-    """{(figure, port, transition, clock): ps} from the model, as the flat figures name them."""
-    library = parse(Path(path).read_text())
-    libraries = [group for group in library["groups"] if group["kind"] == "library"]
+def model_cell(text):
+    """The library group of a model and its single cell."""
+    libraries = [group for group in parse(text)["groups"] if group["kind"] == "library"]
     if len(libraries) != 1:
         raise LibertyError(f"{len(libraries)} library groups")
     cells = [group for group in libraries[0]["groups"] if group["kind"] == "cell"]
     if len(cells) != 1:
         raise LibertyError(f"{len(cells)} cells")
-    units = libraries[0]["attrs"].get("time_unit", [""])[0]
+    return libraries[0], cells[0]
+
+
+def cell_pins(cell):
+    """Every pin group of a cell, the members of its buses included."""
+    pins = [group for group in cell["groups"] if group["kind"] == "pin"]
+    for bus in (group for group in cell["groups"] if group["kind"] == "bus"):
+        pins += [group for group in bus["groups"] if group["kind"] == "pin"]
+    return pins
+
+
+def model_figures(path, loads):
+    """{(figure, port, transition, clock): ps} from the model, as the flat figures name them."""
+    library, cell = model_cell(Path(path).read_text())
+    units = library["attrs"].get("time_unit", [""])[0]
     if units != "1ps":
         raise LibertyError(f"time unit {units!r}, not 1ps")
-    pins = [group for group in cells[0]["groups"] if group["kind"] == "pin"]
-    for bus in (group for group in cells[0]["groups"] if group["kind"] == "bus"):
-        pins += [group for group in bus["groups"] if group["kind"] == "pin"]
+    pins = cell_pins(cell)
     found = {}
     kinds = {"setup_rising": "setup", "hold_rising": "hold", "min_clock_tree_path": "tree_min",
              "max_clock_tree_path": "tree_max", "rising_edge": "output"}

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_liberty_model import LibertyError, parse  # noqa: E402
+from check_liberty_model import LibertyError, cell_pins, model_cell  # noqa: E402
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 NOMINAL = re.compile(r"^\s*nom_voltage\s*:\s*([-\d.eE]+)\s*;", re.M)
@@ -61,26 +61,8 @@ def supplies(pins):
     return power[0], ground[0]
 
 
-def model_cell(text):
-    library = parse(text)
-    libraries = [group for group in library["groups"] if group["kind"] == "library"]
-    if len(libraries) != 1:
-        raise SupplyError(f"{len(libraries)} library groups")
-    cells = [group for group in libraries[0]["groups"] if group["kind"] == "cell"]
-    if len(cells) != 1:
-        raise SupplyError(f"{len(cells)} cells")
-    return libraries[0], cells[0]
-
-
-def signal_pins(cell):
-    pins = [group for group in cell["groups"] if group["kind"] == "pin"]
-    for bus in (group for group in cell["groups"] if group["kind"] == "bus"):
-        pins += [group for group in bus["groups"] if group["kind"] == "pin"]
-    return pins
-
-
 def clock_pins(text):
-    return {pin["args"][0] for pin in signal_pins(model_cell(text)[1]) if pin["attrs"].get("clock") == ["true"]}
+    return {pin["args"][0] for pin in cell_pins(model_cell(text)[1]) if pin["attrs"].get("clock") == ["true"]}
 
 
 def check_model(text, power, ground, voltage):
@@ -106,7 +88,7 @@ def check_model(text, power, ground, voltage):
         attrs = pg_pins[name]["attrs"]
         if attrs.get("pg_type") != [kind] or attrs.get("voltage_name") != [name]:
             problems.append(f"pg_pin {name} is not {kind} on voltage {name}")
-    unrelated = [pin["args"][0] for pin in signal_pins(cell)
+    unrelated = [pin["args"][0] for pin in cell_pins(cell)
                  if pin["attrs"].get("related_power_pin") != [power] or pin["attrs"].get("related_ground_pin") != [ground]]
     if unrelated:
         problems.append(f"{len(unrelated)} signal pins without related_power_pin {power} and related_ground_pin {ground} "
