@@ -380,9 +380,11 @@ still needed.
        models, and did not say that the top's models are unfit for
        sign-off.
      - high
-     - fixed in the documents; open: top models with AXI4-Lite arcs
-       (``ctl_clk`` from a port clock), slice models with the tree's derate,
-       and the README and manifest marking the top's models unfit
+     - fixed in the documents; the top's models carry the AXI4-Lite and
+       ``ctl_rst_n`` arcs on ``core_clk`` (ctl_clk deleted in the model
+       session, runs 14 and 15); open: slice models with the tree's derate,
+       the top's models within the check's tolerance, and the README and
+       manifest marking the top's models unfit
    * - H3
      - "Setup met on every port" rests on the slice's optimistic models.
      - medium
@@ -402,9 +404,12 @@ still needed.
      - The manifest gives a modified checkout's commit for every file, and
        the hand-off folder holds unlisted files.
      - medium
-     - open: the manifest script must record each file's run and RTL commit
-       from a clean checkout, and ``make handoff`` must deliver only the
-       listed files
+     - fixed: the manifest gives each file's level, corner, mode, run and
+       the checkout's full commit, and refuses a checkout with uncommitted
+       ``rtl/``, ``flow/``, ``constraints/`` or ``scripts/``; logs and check
+       results go to ``build/handoff-work/``, and the manifest fails on an
+       unlisted file (runs 14 and 15); open: the RTL commit of each run,
+       which only the integration notes give
    * - H7
      - "DRC and LVS clean" without their bounds, and no rule for the
        replacement memories.
@@ -445,8 +450,10 @@ still needed.
      - The Liberty models have no supply pin declarations, and the LEF marks
        ``core_clk`` as a signal pin.
      - low
-     - open: the model and abstract scripts must write ``pg_pin`` and
-       ``voltage_map`` entries and ``USE CLOCK`` on ``core_clk``
+     - fixed: ``make handoff`` adds ``voltage_map``, ``pg_pin`` and each
+       pin's related supplies to every model and ``USE CLOCK`` on
+       ``core_clk`` to both abstracts, and refuses files without them
+       (runs 14 and 15)
    * - H15
      - The pending list's hold row quotes run 11 for the slice.
      - low

@@ -580,7 +580,10 @@ Hand-off views
 ``build/handoff/`` from the final databases that ``make signoff`` leaves
 (``eco`` variant of each level). When the levels come from different runs,
 ``HANDOFF_SLICE_RUN`` and ``HANDOFF_TOP_RUN`` name them. Nothing in that
-folder is committed.
+folder is committed, and it holds only the files in the table below. The
+session logs, the SDCs each model was written with, the resolved SDCs and the
+results of ``make check-handoff`` and its self-test are written to
+``build/handoff-work/`` instead.
 
 .. list-table::
    :header-rows: 1
@@ -590,10 +593,11 @@ folder is committed.
      - Made by
    * - ``vqm_slice/vqm_slice.lef``
      - abstract of the slice, occupied layers bloated
-     - the slice's views (``make views-vqm_slice``), copied
+     - the slice's views (``make views-vqm_slice``), copied, clock pin
+       marked (Supplies and clock pins)
    * - ``vqm_slice/vqm_slice_{slow,typical,fast}.lib``
      - timing model at SS, TT and FF, functional mode
-     - the slice's views, copied
+     - the slice's views, copied, supplies added
    * - ``vqm_slice/vqm_slice.gds``, ``.spef``
      - layout and extracted parasitics
      - the slice's final database, copied
@@ -602,11 +606,11 @@ folder is committed.
      - the top's final GDS, copied once checked
    * - ``vqm_top/vqm_top.lef``
      - abstract of the top
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - ``write_abstract_lef -bloat_occupied_layers``, clock pin marked
    * - ``vqm_top/vqm_top_{slow,typical,fast}.lib``
      - timing model of the top at SS, TT and FF, functional mode, not fit
        for sign-off (Model check)
-     - ``write_timing_model`` on the slices' models
+     - ``write_timing_model`` on the slices' models, supplies added
    * - ``<level>/<level>.v``
      - logical netlist, without filler, tap and decap cells
      - ``write_verilog -remove_cells``
@@ -624,6 +628,26 @@ folder is committed.
        size and SHA-256
      - ``scripts/handoff_manifest.py``
 
+The manifest gives each file's corner as SS, TT or FF, or ``all`` for a file
+that serves every corner, and its mode as ``func``, ``shift`` or ``all``.
+The run is the one that made the level's database, and the commit is the
+full hash of the checkout that ran ``make handoff``. That commit is not the
+RTL the databases were laid out from, which the run records give (252c5e4
+for runs 14 and 15). The slice's models and abstract were written earlier by
+``make views-vqm_slice`` and are only copied and edited here, so for them
+the commit names the checkout that delivered them, not the one that wrote
+them.
+
+``make handoff`` refuses to start, and the manifest script refuses to write
+the manifest, while the checkout has a modified or untracked file under
+``rtl/``, ``flow/``, ``constraints/`` or ``scripts/``. We chose a refusal
+over a column that flags such a set, because a view that no commit can
+rebuild is of no use to the chip team, and a flag in one column of a CSV is
+easily missed. The script also fails if the hand-off folder holds a file
+that the manifest does not list, or lacks one that it does.
+``make check-handoff-selftest`` shows this failing on a folder of placeholder
+files with a stray log (``tests/cases/handoff_manifest/unlisted.txt``).
+
 Each timing model is written in an OpenROAD session of its own corner, from
 the level's flow SDC (``flow/vqm_top/flow.sdc``, ``flow/vqm_slice/flow.sdc``)
 and without input drivers, so that no driver is folded into an arc. That SDC
@@ -635,6 +659,45 @@ mode, and no model of the shift mode exists. The slice's views made by
 ``make views-vqm_slice`` are copied, and ``make handoff`` stops if one of
 their SDCs sets a driving cell. The memories have typical views only, so
 every model rests on them and is an estimate in its memory paths.
+
+``write_timing_model`` relates a setup, hold or clock-to-output arc only to
+a clock whose source is a port of the block. In a session of the top at SS
+on run 15's database, with the tool's ``make_timing_model`` debug trace on,
+it measured every AXI4-Lite input against ctl_clk and then wrote the pin
+without any arc, because ctl_clk's source is the divider gate's output. The
+model sessions' logs say nothing about the dropped arcs. From the trace::
+
+    make_timing_model: s_axil_awaddr[3] ^ hold -> clock ctl_clk ^ 767.445
+    make_timing_model: s_axil_awaddr[3] ^ setup -> clock ctl_clk ^ -728.612
+    make_timing_model: ctl_rst_n ^ setup -> clock ctl_clk ^ -715.597
+
+The top's model session therefore deletes ctl_clk
+(``flow/scripts/handoff_top_model.tcl``) once the SDC and parasitics are read
+and the clock tree path is taken. core_clk then reaches the AXI4-Lite
+registers through the divider gate with the gate's own delay, and because
+ctl_clk rises with core_clk (``-edges {1 2 5}``), the arcs are written on the
+``core_clk`` pin at its rising edge with the values the trace shows
+(``s_axil_awaddr[3]`` rise: setup -728.6 ps, hold 767.4 ps). No timing may
+follow the delete, because the AXI4-Lite budgets keep reference pins of the
+deleted clock and the next arrival search stopped OpenROAD
+(``[ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm``).
+``write_timing_model`` sets the port delays aside while it runs, so it is
+not affected.
+
+On runs 14 and 15 each of the top's models gained setup and hold arcs on 70
+inputs (every AXI4-Lite input and ``ctl_rst_n``) and clock-to-output arcs on
+the 41 AXI4-Lite outputs. Every other arc and the clock tree path are the
+same as in the models written without the delete, to 0.1 ps at all three
+corners. Four of the 114 AXI4-Lite pins
+have no arc: ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not
+connected in the netlist.
+
+The block samples and drives the AXI4-Lite pins only at ctl_clk's rising
+edges, every second ``core_clk`` edge, but the models relate them to every
+``core_clk`` edge. A chip-level analysis with the models therefore gives an
+AXI4-Lite path one ``core_clk`` period (937 ps) where the block's SDC gives
+it ctl_clk's 1,874 ps. Setup is pessimistic by one ``core_clk`` period, and
+hold is checked at the same edge as in the SDC.
 
 The clock tree path of each model spans the least and the greatest clock
 arrival at a sink of the level, with the session's derates. At the top the
@@ -709,8 +772,49 @@ slice's models with the slice's. The slice's models still leave out the
 derates on the slice's own clock tree (Model check).
 
 ctl_clk stays a generated clock on the block's internal gate output, so the
-copies need the netlist. With the timing models there is no ctl_clk pin and
-no AXI4-Lite arc (below).
+copies need the netlist. The timing models have no ctl_clk pin, and their
+AXI4-Lite arcs are related to ``core_clk`` (above).
+
+Supplies and clock pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's ``write_timing_model`` writes no supply pins, and
+``write_abstract_lef`` marks every signal pin ``USE SIGNAL``. Once the tool
+sessions have ended, ``make handoff`` edits the delivered models and
+abstracts of both levels with ``scripts/handoff_supplies.py``:
+
+* each model gets a ``voltage_map`` for ``VDD`` and ``VSS``, the names of the
+  abstract's power and ground pins, with ``VDD`` at the kit's nominal
+  voltage of the model's corner and ``VSS`` at 0 V,
+* the cell gets a ``pg_pin`` group for each (``primary_power`` and
+  ``primary_ground``), and every signal pin names them in
+  ``related_power_pin`` and ``related_ground_pin``,
+* every pin that a model of the level marks as a clock (``core_clk`` at both
+  levels) is changed to ``USE CLOCK`` in the level's abstract.
+
+.. list-table:: Supply voltage of the models
+   :header-rows: 1
+
+   * - Corner
+     - ``VDD`` (V)
+   * - SS
+     - 0.63
+   * - TT
+     - 0.70
+   * - FF
+     - 0.77
+
+The voltage is read from the ``nom_voltage`` of the kit's standard-cell
+libraries of that corner, which all agree, and must equal the model's own
+``nom_voltage``. The script then reads every file back and fails on a model
+without these entries or with another voltage, and on an abstract whose clock
+pin is not ``USE CLOCK``, so that ``make handoff`` stops.
+``make check-handoff-selftest`` shows the check failing on a model without
+supplies (the sound model of ``tests/cases/liberty_model/``) and on an
+abstract with ``core_clk`` as a signal
+(``tests/cases/handoff_supplies/clock_as_signal.lef``), and passing on their
+sound twins. The models have no power tables. The top's model sessions read
+the slice's models before they are edited.
 
 Model check
 ~~~~~~~~~~~
@@ -734,7 +838,9 @@ session computes each figure the way ``write_timing_model`` does:
 The tolerance is 5 ps, under the 8 ps hold uncertainty of every clock of the
 block, so that a model error can't exceed the margin meant to cover it.
 The slice is checked on every port. The top is checked on every scalar port
-and on every 16th bit and the last bit of each bus. A figure outside the
+and on every 16th bit and the last bit of each bus. At the top a flat figure
+on ctl_clk is compared with the model's arc on ``core_clk``, where the model
+session put it (Hand-off views). A figure outside the
 tolerance, an arc without a flat path, a flat path without an arc, a path
 through the block, a driver with loads but no parasitics, an unreadable line
 of the model or of the figures and a session that fails are all failures.
@@ -743,9 +849,10 @@ of the model or of the figures and a session that fails are all failures.
 arcs, a file cut short) and passing on their sound twin.
 
 We ran both targets on run 14's slice and run 15's top (``make handoff
-HANDOFF_SLICE_RUN=run14 HANDOFF_TOP_RUN=run15``, 5 min 26 s on 2 threads,
-18 files in the manifest). The slice's models fail the check at every
-corner. Worst difference, model less flat, in ps:
+HANDOFF_SLICE_RUN=run14 HANDOFF_TOP_RUN=run15``, 5 min 25 s on 2 threads,
+18 files in the manifest, at commit d9ea045). The slice's models fail the
+check at every corner, with the same figures as before their supplies were
+added (about 4 min 30 s a corner). Worst difference, model less flat, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -782,16 +889,83 @@ capturing clock latency sits midway between the early and the late arrival
 the model leaves out the cell and net derates on the slice's own tree.
 Clock to output misses more on long output wires (``spill_word_data[1]``),
 because the model's load axis drops the wire inside the slice, and its
-single table stands for the earliest arrival as well. The top's model has no
-arc on any AXI4-Lite port or on ``ctl_rst_n``, because ``write_timing_model``
-relates checks only to a clock defined on a port and ctl_clk is defined on
-the divider gate. The top's check sessions were stopped before they gave
-figures, so the top's model is unchecked.
+single table stands for the earliest arrival as well.
+
+The top's models, with their AXI4-Lite arcs, were checked on the same runs
+(``make check-handoff-vqm_top-slow HANDOFF_THREADS=2``, 13 min 33 s, and the
+same at TT and FF). They fail at every corner. Of 582 figures compared on
+179 ports, all but the four tree-path figures are outside the tolerance, every
+one of them in the optimistic direction. Worst difference, model less flat,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Ports
+     - Tree path
+     - Setup
+     - Hold
+     - Clock to output, latest
+     - Clock to output, earliest
+   * - SS
+     - all
+     - -2.0
+     - -60.1
+     - -112.0
+     - -75.8
+     - +201.0
+   * -
+     - AXI4-Lite and ``ctl_rst_n``
+     -
+     - -50.1
+     - -50.5
+     - -60.3
+     - +101.1
+   * - TT
+     - all
+     - -1.2
+     - -45.4
+     - -106.1
+     - -53.7
+     - +142.4
+   * -
+     - AXI4-Lite and ``ctl_rst_n``
+     -
+     - -37.3
+     - -37.0
+     - -43.6
+     - +71.1
+   * - FF
+     - all
+     - -0.9
+     - -37.0
+     - -101.6
+     - -41.5
+     - +110.2
+   * -
+     - AXI4-Lite and ``ctl_rst_n``
+     -
+     - -30.1
+     - -29.5
+     - -34.3
+     - +54.1
+
+The AXI4-Lite arcs miss by about as much as the ``core_clk`` arcs (at SS,
+median setup -48.4 ps against -49.7 ps, hold -48.3 ps against -51.5 ps), so
+relating them to ``core_clk`` adds no error of its own. The worst hold is
+``scan_in[0]``, whose path ends inside a slice's model. At each corner six
+figures have no counterpart: the model has clock-to-output arcs on
+``scan_out[0]``, ``[16]`` and ``[19]``, whose setup the functional SDC cuts.
+The same check at SS of the models written before the AXI4-Lite arcs (same
+flat figures) found 108 figures without a counterpart: these six, the 100 of
+the AXI4-Lite pins and ``ctl_rst_n``, and the hold of ``scan_en`` at ctl_clk
+registers (2).
 
 The top's models are therefore not fit for sign-off. They rest on the
-slice's optimistic models, they have no arc on any of the 114 AXI4-Lite pins
-or on ``ctl_rst_n``, and they cover the functional mode only. Chip-level
-timing of the block must use the netlists and SPEF with the SDC copies.
+slice's optimistic models, they fail their check by up to 112 ps (hold at
+SS), and they cover the functional mode only. Chip-level timing of the block must use
+the netlists and SPEF with the SDC copies.
 
 Known limits
 ------------
@@ -838,8 +1012,10 @@ Known limits
   estimate, the hand-off timing models included.
 * The slice's timing models fail their check against flat timing at every
   corner, and they are optimistic (Model check, above). The top's models
-  were not checked, have no AXI4-Lite arc and cover the functional mode
-  only. They are not fit for sign-off.
+  fail theirs at every corner as well, and cover the functional mode only.
+  They are not fit for sign-off. Their AXI4-Lite arcs are related to
+  ``core_clk``, which times those pins in one ``core_clk`` period instead
+  of two.
 * Sign-off's equivalence check compared the netlists with ``scan_en`` and
   ``test_mode`` at 0 only. The chains are covered by the project's scan shift
   simulation, and capture is not timed (Test mode and scan chains).
