@@ -22,24 +22,26 @@ class LibertyError(Exception):
 
 def tokens(text):
     position = 0
+    line = 1
     while True:
         match = TOKEN.match(text, position)
         if match is None:
             rest = text[position:].strip()
             if rest:
-                line = text.count("\n", 0, position) + 1
                 raise LibertyError(f"unparsed text at line {line}: {rest[:40]!r}")
             return
+        # Lines counted as the text is read; counting from the start for each token took minutes on the top
+        line += text.count("\n", position, match.end())
         position = match.end()
         comment, quoted, symbol, continuation, word = match.groups()
         if comment or continuation:
             continue
         if quoted is not None:
-            yield ("string", quoted[1:-1], text.count("\n", 0, position) + 1)
+            yield ("string", quoted[1:-1], line)
         elif symbol is not None:
-            yield (symbol, symbol, text.count("\n", 0, position) + 1)
+            yield (symbol, symbol, line)
         elif word is not None:
-            yield ("word", word, text.count("\n", 0, position) + 1)
+            yield ("word", word, line)
         else:
             return
 
@@ -141,21 +143,32 @@ def table_value(group, load, where):
     return values[lower] + slope * (load - index[lower])
 
 
-def model_figures(path, loads):
-    """{(figure, port, transition, clock): ps} from the model, as the flat figures name them."""
-    library = parse(Path(path).read_text())
-    libraries = [group for group in library["groups"] if group["kind"] == "library"]
+def model_cell(text):
+    """The library group of a model and its single cell."""
+    libraries = [group for group in parse(text)["groups"] if group["kind"] == "library"]
     if len(libraries) != 1:
         raise LibertyError(f"{len(libraries)} library groups")
     cells = [group for group in libraries[0]["groups"] if group["kind"] == "cell"]
     if len(cells) != 1:
         raise LibertyError(f"{len(cells)} cells")
-    units = libraries[0]["attrs"].get("time_unit", [""])[0]
+    return libraries[0], cells[0]
+
+
+def cell_pins(cell):
+    """Every pin group of a cell, the members of its buses included."""
+    pins = [group for group in cell["groups"] if group["kind"] == "pin"]
+    for bus in (group for group in cell["groups"] if group["kind"] == "bus"):
+        pins += [group for group in bus["groups"] if group["kind"] == "pin"]
+    return pins
+
+
+def model_figures(path, loads):
+    """{(figure, port, transition, clock): ps} from the model, as the flat figures name them."""
+    library, cell = model_cell(Path(path).read_text())
+    units = library["attrs"].get("time_unit", [""])[0]
     if units != "1ps":
         raise LibertyError(f"time unit {units!r}, not 1ps")
-    pins = [group for group in cells[0]["groups"] if group["kind"] == "pin"]
-    for bus in (group for group in cells[0]["groups"] if group["kind"] == "bus"):
-        pins += [group for group in bus["groups"] if group["kind"] == "pin"]
+    pins = cell_pins(cell)
     found = {}
     kinds = {"setup_rising": "setup", "hold_rising": "hold", "min_clock_tree_path": "tree_min",
              "max_clock_tree_path": "tree_max", "rising_edge": "output"}
@@ -196,7 +209,7 @@ def sdc_loads(path):
     return loads
 
 
-def flat_figures(path):
+def flat_figures(path, clock_pins):
     found = defaultdict(list)
     ports = {"core_clk"}
     through = []
@@ -212,7 +225,8 @@ def flat_figures(path):
         elif len(fields) == 4 and fields[0].startswith("tree_"):
             found[(fields[0], fields[1], fields[2], "core_clk")].append(float(fields[3]))
         elif len(fields) == 5 and fields[0] in ("setup", "hold", "output_max", "output_min"):
-            found[(fields[0], fields[1], fields[2], fields[4])].append(float(fields[3]))
+            clock = clock_pins.get(fields[4], fields[4])
+            found[(fields[0], fields[1], fields[2], clock)].append(float(fields[3]))
         else:
             raise LibertyError(f"{path} line {number}: cannot read {line!r}")
     if annotation is None:
@@ -291,6 +305,8 @@ def main():
     parser.add_argument("--top-netlist")
     parser.add_argument("--top-spef")
     parser.add_argument("--stride", type=int, default=1, help="check every stride-th bit of each bus and its last")
+    parser.add_argument("--clock-pin", action="append", default=[], metavar="CLOCK=PIN",
+                        help="a clock generated inside the level whose arcs the model relates to a clock pin")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=5400)
     args = parser.parse_args()
@@ -323,9 +339,12 @@ def main():
             fail(problem)
     if not figures.is_file():
         fail(f"missing {figures}")
+    clock_pins = dict(item.partition("=")[::2] for item in args.clock_pin)
+    if not all(clock_pins.values()):
+        fail(f"cannot read --clock-pin {' '.join(args.clock_pin)}")
     try:
         model = model_figures(args.model, sdc_loads(args.model_sdc))
-        flat, ports, through, annotation = flat_figures(figures)
+        flat, ports, through, annotation = flat_figures(figures, clock_pins)
     except LibertyError as error:
         fail(str(error))
     if annotation:
