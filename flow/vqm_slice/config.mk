@@ -61,11 +61,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL  = $(VQM_ROOT)/flow/scripts/pins_sides.tcl
 export PINS_NORTH            = enq_ deq_
 export PINS_SOUTH            = spill_ fill_ cfg_ alarm_ core_clk core_rst_n scan_
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VQM_ROOT)/flow/scripts/bank_corners.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(VQM_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL  = $(VQM_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL        = $(VQM_ROOT)/flow/scripts/connect_supplies.tcl
-export PRE_DETAIL_PLACE_TCL   = $(VQM_ROOT)/flow/scripts/bank_corners_remove.tcl
 export POST_DETAIL_PLACE_TCL  = $(VQM_ROOT)/flow/scripts/connect_supplies.tcl
 export SCAN_CHAINS           = 4
 
