@@ -1099,9 +1099,9 @@ Verification plan
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 252c5e4 and is frozen again at commit
-5007ca0, the last change to ``rtl/``. Between the two it changed for these
-reasons, each given in its commit:
+The RTL was first frozen at commit 252c5e4 and frozen again at commit
+5007ca0. Between the two it changed for these reasons, each given in its
+commit:
 
 .. list-table::
    :header-rows: 1
@@ -1133,3 +1133,22 @@ ready in about one cycle in ten while spill and fill stream (test plan,
 Throughput figures). They stand in the sign-off pending list. From here on
 an RTL change needs a reason from a report, a review row or a failing test,
 given in its commit, and CI measures line and branch coverage as well.
+
+After the freeze one change was made for timing, with no change in
+behavior, at commit c06499a, now the last change to ``rtl/`` (reasons in its
+commit, from run 18 at global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - a geometry write's veto by the enqueue at the pins taken ring by ring
+       from the pins' decode at the ring-state gate enables, with an
+       assertion that the decision's decoded ring matches its number
+     - slice setup from ``enq_ring`` through the slow pipeline's ring
+       compare into 160 ring-state gate enables (-52.1 ps at SS)
+   * - the skid buffer's entries load from a dequeue-ring register of their
+       own
+     - hold cells (175 ps at SS) for those entries on the gated slice clock
+       sat on the dequeue select into the ring state (-46.8 ps at SS)

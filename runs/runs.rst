@@ -417,3 +417,47 @@ empty until one is run.
      - not routed
      - 528.8 x 263.5
      - :doc:`run18_frozen_rtl_grt`
+   * - 19
+     - vqm_slice
+     - ``base`` at c06499a (late select of the ``enq_ring`` veto, the skid entries' own dequeue-ring register) to the tree; global route stopped after three rounds of 30 overflow iterations
+     - 46,667 synth
+     - -74.6 (after the tree, placement estimate)
+     - -21,000 (after the tree)
+     - 250 + 1,838 hold cells after the tree
+     - not converged (180 after 17 rounds of 5 iterations)
+     - not routed
+     - 112.8 x 168.5
+     - :doc:`run19_slice_late_select`
+   * - 19
+     - vqm_slice
+     - ``cb``: ``base`` with partial blockages at the bank columns' corners; stopped in global route
+     - 46,667 synth
+     - -78.0 (after the tree)
+     - -37,096 (after the tree)
+     - 408 + 2,735 hold cells after the tree
+     - 1,012 after 5 iterations
+     - not routed
+     - 112.8 x 168.5
+     - :doc:`run19_slice_late_select`
+   * - 19
+     - vqm_slice
+     - ``cs``: ``base`` with partial blockages along the bank columns' pin edges; stopped in the tree step
+     - 46,667 synth
+     - -142.6 (after the tree step's setup repair)
+     - -104,037
+     -
+     -
+     - not routed
+     - 112.8 x 168.5
+     - :doc:`run19_slice_late_select`
+   * - 19
+     - vqm_slice
+     - detailed route of run 18's ``s18d`` (5007ca0) on 11 threads
+     - 46,596 synth
+     -
+     -
+     -
+     - 0
+     - 80 after pass 5
+     - 112.8 x 167.9
+     - :doc:`run19_slice_late_select`

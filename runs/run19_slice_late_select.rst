@@ -1,0 +1,163 @@
+Run 19: the slice's late select, congestion at 54%, and the frozen RTL's first detailed route
+==========================================================================================
+
+Run 18 left the slice 52.8 ps short of setup at SS after two rounds of
+repair at global route. Two of its classes had causes in the RTL, so we
+changed the RTL once more (commit c06499a, no change in behavior) and laid
+the slice out again to the tree and to global route with the same flow on 3
+threads. In parallel the best database of run 18 (``s18d``) went through
+detailed routing on 11 threads, to measure the route of the 54% slice.
+
+RTL change
+----------
+
+* **Enqueue pins into the ring state.** A geometry write is vetoed when an
+  enqueue of its ring is at the pins. The slow pipeline compared the pins'
+  ring with its stage-3 ring and fed the result through its busy term and
+  decision into every ring-state gate enable (160 registers in two copies).
+  The veto is now applied ring by ring at the last gate, from the pins'
+  decode ``enq_pin_hot``, where the decoded stage-3 ring selects anyway
+  (``write_next_geometry`` next to ``write_next_go``). An assertion in
+  ``vqm_ring_slow.v`` states that the decoded ring matches its number at
+  every geometry decision, and ``make share-check`` now also builds a slice
+  whose configuration requests decode one ring off and requires that
+  assertion to fire (``tests/cases/decoded_ring_shifted.sed``).
+* **Hold cells behind the dequeue ring.** The skid buffer's entries are
+  clocked by the gated slice clock and need hold delay from ``deq_hot_q``.
+  Hold repair put it at the driver, in front of the direct path into the
+  ring state as well (175 ps of BUFx4, BUFx4 and HB4 on ``deq_hot_q[13]``
+  in ``s18d``). The entries now load from a copy of their own
+  (``deq_hot_entry_n``, inverted so that synthesis keeps it apart).
+
+``make bench-slice`` gives the same figures as before (0.900, 0.900 and
+2.888 at full load, 6 cycles of latency), and a CI run of ``scripts/ci.sh``
+from a clean clone passed all 14 steps (52 minutes on the busy machine),
+with the top's mutants at 27 of 30 (15 of 20 control) and the same survivors.
+
+Slice to the tree
+-----------------
+
+Synthesis gives 9,458 um2 with the banks (9,450 in run 18). The core came out
+one row pair taller::
+
+    [INFO FLW-0910] Cells 7419 um2 (scan flops counted), macros 2809 um2, core 112.752 x 168.480 um at 53.8%.
+
+so the die is 114.912 x 170.64 um (19,609 um2).
+
+.. list-table:: Slice after the tree at SS (placement estimate)
+   :header-rows: 1
+
+   * - Figure
+     - Run 18, ``s18a``
+     - Run 19, ``base``
+   * - Setup after the tree step's repair
+     - -94.4 ps, 874 endpoints
+     - -74.6 ps, 995 endpoints, TNS -21.0 ns
+   * - Hold cells
+     - 1,143 + 2,723 on scan inputs
+     - 250 + 1,838 on scan inputs
+
+On the tree database the worst classes are now::
+
+    u_deq_skid.count_q to u_state_a/u_state_b      567 endpoints  -47.7 ps
+    write buffers to write buffers                  144            -32.1
+    enq_ring pins to u_state_a/u_state_b             93            -61.2
+    write buffers to the dequeue pipeline            27            -75.0
+
+The ``enq_ring`` class now has 7 cells where it had about 13, and its
+worst path loses most of its time at the input buffer, a BUFx2 driving
+31.9 fF with 170 ps of slew into the pins' decoders, and to a capture clock
+125 ps earlier than the port's reference (``open_vis1_q``, a gate-enable
+register). The dequeue paths carry no hold cells now and start at the skid
+buffer's count, which selects between the pins' ring and the entries'.
+
+Global route
+------------
+
+.. image:: images/slice-run19-cts.png
+   :width: 400
+
+The slice of ``base`` after the tree (``make image-vqm_slice
+FLOW_VARIANT=base VQM_IMAGE_STAGE=4_cts VQM_IMAGE_RESOLUTION=0.2``), the bank
+columns at the west and east edges with their pins facing the spine.
+
+
+Global route of this placement did not converge. Three rounds of 30
+overflow iterations took 55 minutes, each round ending by taking the
+non-default rule off one clock net, and we stopped it. Run 18's placement
+had no overflow after 6 iterations. The overflow sat above the west bank
+column's pin-side corner (x 0 to 20 um, y 120 to 127 um), where only M5 runs
+vertically over the banks. Cell density in 6 x 4 um bins there was 77 to 83%,
+against about 52% in run 18.
+
+Two placement trials, each judged at the tree step or global route, were
+taken out again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - Partial blockages at both columns' top and bottom pin-side corners,
+       40% over 24.72 x 8 um, made after the tap cells and removed before
+       detailed placement
+     - the corners emptied, but 1,012 overflowing cells after 5 iterations
+       at the middle of the west column's pin edge (x 20 to 45 um, y 85 to
+       110 um); stopped
+   * - Strips along both columns' pin edges, 30% over 5 um
+     - setup after the tree -142.6 ps, TNS -104.0 ns, since the logic was
+       pushed away from the banks; stopped before global route
+
+Note that the detailed placer treats a partial blockage as hard (its row
+check failed on 154 tap and end cells), and tapcell cuts the rows under any
+blockage, so such blockages can only live between the two.
+
+A global route of ``base`` with 5 iterations a round and congestion allowed
+ended after 17 such rounds (26 minutes) with 180 overflowing cells (M5 137,
+M3 41), and the flow then stopped on the incremental route after power
+recovery, which does not allow congestion (GRT-0116).
+
+Detailed route of run 18's ``s18d``
+-----------------------------------
+
+``make route-vqm_slice FLOW_VARIANT=s18d`` on 11 threads, the frozen RTL at
+54% after two rounds of repair at global route (-52.8 ps there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Time
+   * - 0
+     - 30,708
+     - 38 min
+   * - 1
+     - 6,713
+     - 72 min
+   * - 2
+     - 5,908
+     - 65 min
+   * - 3
+     - 631
+     - 42 min
+   * - 4
+     - 236
+     - 13 min
+   * - 5
+     - 80
+     - 11 min
+
+The first pass left most markers on M2 (end-of-line keep-out 6,594, shorts
+1,811) and M3 (metal spacing 2,868). Against run 14's slice at 48% (26,785,
+5,478, 4,277, 380 in 41, 77, 65 and 49 minutes) the passes take about as long
+and end higher.
+
+Open
+----
+
+* The slice of c06499a has no global route without overflow, so its setup
+  at global route and after the repair there is not measured.
+* The die grows to 19,609 um2 with the extra row pair, 3.2% over the goal.
+* The dequeue class from the skid buffer's count and the ``enq_ring``
+  class at the input buffers and the early gate-enable registers remain.

@@ -30,16 +30,18 @@ both of the first freeze's RTL, both OPEN in their whole sign-off runs and
 both above the die-area goals. The frozen RTL was laid out at both levels to
 global route in run 18: the slice at 54% starting utilization (114.912 x
 170.1 um, 19,546 um2) and the top at 2:1 on those slices (530.928 x 265.68
-um, 141,057 um2), both with no overflow. Their detailed routes were not
-started, because setup after the repair at global route was -135.1 ps in the
-slice and -75.6 ps at the top; two changes since then (input buffers beside
-their pins, useful skew at late-capture registers) bring the slice to -52.8
-ps at global route after two rounds of repair there (-96.5 ps after one). The slice's `enq_ring` pins reach its ring state through
-the slow pipeline's next-enqueue compare before any register, hold cells
-from the tree step sit on setup paths, and 590 ps of clock insertion costs
-about 57 ps a path in derates. The hand-off views are those of runs 14 and
-15, of the first freeze's RTL, and differ from the interface specification
-(`doc/integration.rst`, Known limits). The misses are listed with their
+um, 141,057 um2), both with no overflow. Setup after the repair at global
+route was -52.8 ps in the slice after two rounds and -75.6 ps at the top.
+One RTL change followed for timing, with no change in behavior (commit
+c06499a, design specification, RTL freeze): the `enq_ring` pins' veto of a
+geometry write is applied at the last gate, and the skid buffer's entries
+take a dequeue-ring register of their own, so that their hold cells leave
+the dequeue path. In run 19 that slice reads -74.6 ps after the tree
+(placement estimate; -94.4 ps in run 18), but its placement does not route
+globally without overflow. Run 18's best slice was detailed-routed to 80
+markers in six passes (4 hours on 11 threads, run 19). The hand-off views
+are those of runs 14 and 15, of the first freeze's RTL, and differ from the
+interface specification (`doc/integration.rst`, Known limits). The misses are listed with their
 causes in `signoff/pending` and the run records.
 
 ## Targets
@@ -53,11 +55,11 @@ causes in `signoff/pending` and the run records.
 | Slice 0 capacity, every word through DRAM | no goal | 0.641 enqueues and dequeues, 0.662 spilled and 0.642 filled words, 2.586 bank accesses a cycle | bench `streaming`, 9d86d8e |
 | Lockstep bank pattern, per slice | 1 enqueue and 1 dequeue a cycle | 1.000 / 1.000 | bench `lockstep` |
 | Bank grant | every cycle with a request | proved; spill and fill within 8 cycles with on-time dequeues, 12 with late ones, write within 14 | `make formal` |
-| Mutants caught | at least 85% (control 70%) | 27 of 30 (15 of 20) at the top; 27 of 30 (16 of 20) in the slice | signoff mutants: top at 1225c84 (CI dry run, the same survivors as at 9d86d8e), slice at 62b4817 before the last RTL merges |
-| Line and branch coverage | at least 90% | top 99.4% / 99.5%, slice 99.6% / 99.8% | `make bench-coverage`, CI dry run at 1225c84 |
-| Slice cells | about 42,900 (corrected estimate; the limits plan 48,000, ceiling 72,000 logic) | 46,714 synthesized with the late changes (42,857 at the first freeze) | run 17 (`fixl`), run 11 |
+| Mutants caught | at least 85% (control 70%) | 27 of 30 (15 of 20) at the top; 27 of 30 (16 of 20) in the slice | signoff mutants: top at 4ee8e3d (CI dry run on the RTL of c06499a, the same survivors as at 9d86d8e), slice at 62b4817 before the last RTL merges |
+| Line and branch coverage | at least 90% | top 99.4% / 99.5%, slice 99.6% / 99.8% | `make bench-coverage`, CI dry run at 4ee8e3d |
+| Slice cells | about 42,900 (corrected estimate; the limits plan 48,000, ceiling 72,000 logic) | 46,667 synthesized at c06499a (46,596 at 5007ca0, 42,857 at the first freeze) | runs 19, 18, 11 |
 | Top cells of its own | about 21,100 (corrected estimate; the limits plan 30,000, ceiling 45,000 logic) | 23,758 synthesized with the late changes (21,072 at the first freeze) | run 17 (`t16`), run 11 |
-| Slice die area | at most 19,000 um2 | 19,546 um2 at 54% on the frozen RTL (114.912 x 170.1 um, global route); run 14's routed slice is 20,978 um2 at 48% | run 18, run 14 |
+| Slice die area | at most 19,000 um2 | 19,609 um2 at 54% at c06499a (114.912 x 170.64 um, one row pair more than at 5007ca0's 19,546 um2); run 14's routed slice is 20,978 um2 at 48% | runs 19, 18, 14 |
 | Top die area | at most 137,000 um2 | 141,057 um2 at 2:1 on run 18's slices with 16.2 um table channels (global route; 138,260 um2 with 10.8 um channels stopped in run 17's tree step); run 15's routed top is 149,320 um2 | run 18, runs 17 and 15 |
 | Placed WNS at SS, slice | better than about -47 ps | -21.7 (TNS -449.8) current RTL; -10.8 at ffc3454 | runs 9, 5 |
 | Placed WNS at SS, top | better than about -47 ps | +5.6 (run 6 floorplan); -32.2 on the upright-memory floorplan | runs 6, 10 |
@@ -144,17 +146,21 @@ The misses with their figures stand in `signoff/pending`. The main ones:
 - Throughput at full load (bench `full_load`, 10 of slice 0's 16 rings
   spilling): enqueues and dequeues 0.900 a cycle on slice 0, 2.888 bank accesses a cycle, at 9d86d8e against 1.0, 1.0 and 3.0. Slices 1 to 3 reach
   1.000. The bench traces slice 0's shortfall to its dequeue port held not
-  ready while spill and fill stream (`doc/testplan.rst`, Throughput figures).
+  ready while spill and fill stream, and a cycle trace of 3,222 cycles to
+  321 lost head grants at the banks: 221 to spill and fill in the reserved
+  slot and 100 to aged writes. Two arbiter trials did not reach 1.0 or a
+  steady window (`doc/testplan.rst`, Full-load shortfall).
   The `streaming` run, in which every word of slice 0 passes through DRAM,
   reports slice 0's capacity without a goal (0.641 enqueues and dequeues, 0.662 spilled and 0.642 filled words, 2.586 bank accesses a cycle).
 - Die area: the frozen RTL's slice at 54% is 19,546 um2 against 19,000
   (run 18). The top at 2:1 follows the slices' width and meets its goal
   only on slices of 113.0 um or less (141,057 um2 in run 18).
-- Slice route time: the first detailed-route pass at 54% took as much CPU
-  time as run 14's whole-route first pass at 48% (run 17), so a full route
-  would still take about 6 hours on 11 threads, too long for `make signoff`
-  within a session. Its markers are M2 end-of-line keep-out, M2 and M3
-  recheck, M3 spacing and M2 shorts between cells' pins, as in run 14.
+- Slice route time: the frozen RTL's slice at 54% (run 18's `s18d`) took
+  38, 72, 65, 42, 13 and 11 minutes for its first six detailed-route passes
+  on 11 threads (30,708, 6,713, 5,908, 631, 236 and 80 markers, run 19), as
+  long as run 14's slice at 48%, so `make signoff` can't finish within 6
+  hours. The markers are M2 end-of-line keep-out, M2 and M3 recheck, M3
+  spacing and M2 shorts between cells' pins, as in run 14.
 - Slice clock tree: the builder balances the clock gates' own insertion with
   chains of BUFx12 delay cells ahead of the register and gate trees (14 ahead
   of the free registers in run 18, about 350 ps, for three gates in series),
@@ -163,14 +169,16 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   the clock slew (97.6 ps at TT against 60) and the scan hops' hold cells
   follow from it. The scan inputs now have a hold margin of their own, which
   took the slice's hold cells from 11% to 7.1%.
-- Slice timing on the frozen RTL: -52.8 ps at SS after two rounds of repair
-  at global route (run 18, `s18d`, 458 endpoints, estimate; -96.5 ps after
-  the one round that `make build-slice` makes). The `enq_ring` pins feed
-  the slow pipeline's next-enqueue compare before any register, and the
-  registers they reach can be clocked later only as far as their D pins'
-  hold allows; hold cells from the tree step sit on the `deq_hot_q` paths.
-  Input buffers beside their pins gained 28 ps and useful skew up to 55 ps. The
-  routed run 14 slice read -69.3 ps.
+- Slice timing: -52.8 ps at SS after two rounds of repair at global route
+  on the RTL of 5007ca0 (run 18, `s18d`, 458 endpoints, estimate; -96.5 ps
+  after the one round that `make build-slice` makes). Commit c06499a takes
+  the two RTL causes out (the `enq_ring` pins' veto applied last, the skid
+  entries' hold cells off the dequeue path): after the tree the slice reads
+  -74.6 ps against -94.4 ps (placement estimate), with 2,088 hold cells
+  against 3,866 (run 19). Its placement does not route globally without
+  overflow (above and beside the west bank column's pin edge), and two
+  blockage trials there made it worse, so its setup at global route is not
+  measured. The routed run 14 slice read -69.3 ps.
 - Slew: 104 slice pins (worst 379.6 ps) and 5 top pins (worst 332.5 ps)
   over the 320 ps limit at SS in runs 14 and 15.
 - Slice IR: the banks' own M5 straps bring the banks' estimate from 0.313% to
@@ -191,12 +199,14 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   pins in a turned orientation, with or without the via-in-pin layers
   (run 16). At 2:1 the south strip is about 88 um high and can't hold the
   166.6 um macro upright.
-- Hand-off views (`make handoff`): the slice's Liberty models miss the flat
-  timing of the same database by 24 to 118 ps (the models leave out the
-  derate on the slice's own tree and the wires inside it, `doc/integration.rst`);
-  the top's models were not checked and have no arcs on the AXI4-Lite
-  ports, so they are not fit for sign-off. The views are of the first
+- Hand-off views (`make handoff`): the Liberty models of both levels miss
+  the flat timing of the same database (slice by 24 to 118 ps; top by up to
+  60.1 ps in setup and 112.0 ps in hold at SS), all on the optimistic side,
+  so they are not fit for sign-off (`doc/integration.rst`). The top's models
+  now carry the AXI4-Lite arcs, on `core_clk`. The views are of the first
   freeze's RTL (runs 14 and 15). A hand-off review found 16 faults
-  (`doc/design_review.rst`, Hand-off review); the manifest's commits and the
-  views' supply and clock pin types are still open.
+  (`doc/design_review.rst`, Hand-off review). The manifest records each
+  file's run and the checkout's commit and refuses a modified checkout, and
+  the models and abstracts carry supply pins and `USE CLOCK`; the manifest
+  has no column for the RTL commit of the databases.
 - Mutant survivors: listed with their reasons in `doc/testplan.rst`.
