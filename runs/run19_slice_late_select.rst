@@ -115,7 +115,79 @@ blockage, so such blockages can only live between the two.
 A global route of ``base`` with 5 iterations a round and congestion allowed
 ended after 17 such rounds (26 minutes) with 180 overflowing cells (M5 137,
 M3 41), and the flow then stopped on the incremental route after power
-recovery, which does not allow congestion (GRT-0116).
+recovery, which does not allow congestion (GRT-0116). For a timing read we
+routed the tree database in a session of our own with 2 iterations a round
+(33 rounds, 411 overflowing cells: M5 273, M3 137) and took the global
+routes' parasitics at SS, before any repair:
+
+.. list-table:: Setup at global route before the repair (estimates)
+   :header-rows: 1
+
+   * - From, to
+     - Run 18, ``s18a`` (no overflow)
+     - Run 19, ``base`` (411 overflowing cells)
+   * - Dequeue ring or skid count to the ring state
+     - 667, -136.2 ps (from ``deq_hot_q``)
+     - 699, -116.5 ps (from ``u_deq_skid.count_q``)
+   * - ``enq_ring`` pins to the ring state
+     - 160, -106.5 ps
+     - 122, -97.8 ps
+   * - Write buffers to write buffers
+     - 288, -119.4 ps
+     - 223, -62.5 ps
+   * - All
+     - 1,390, -136.2 ps, TNS -85.6 ns
+     - 1,450, -116.5 ps, TNS -80.0 ns
+
+The ``enq_ring`` class gained only 9 ps, although its logic went from about
+13 cells to 5. Its worst path now spends 57 ps in the input buffer, a BUFx2
+driving 41.4 fF with 232 ps of slew, and 218 ps in the AND5 of the pins'
+decode that this slew drives. Its capture register, a ring-state gate
+enable (``u_state_b/open_rd_q[12]``), is clocked 138 ps before the port's
+reference, because the tree step moves the gate-enable registers early for
+their own paths into the gates' enables::
+
+    input101/Y (BUFx2)   fanout 11   41.4 fF   slew 232.3   57.3 ps
+    _2461_/Y (AND5x1)                          slew  68.0  218.1 ps
+    clock network delay: launch reference 601.2 ps, capture 463.0 ps
+
+The dequeue class starts at the skid buffer's count, whose select fans out
+to 34 loads and reaches the ring state through a chain of four buffers (a
+BUFx2 on a long wire takes 160.6 ps) and ten cells of the read and advance.
+
+The repair at global route then ran on that database in ``make
+build-slice``'s order, one round (``design skew setup hold holdpins``, 20%
+slew and 25 ps setup margins, 4 threads, 25 minutes). Its incremental route
+needs ``VQM_ECO_ALLOW_CONGESTION=1`` (``flow/scripts/eco.tcl``) to end on an
+overflowing route, so the database is for a timing read only::
+
+    ECO: 996 registers clocked later by 629 tree buffers in 323 groups
+    ECO: 2088 cells added
+    worst slack max -69.6
+    worst slack min 2.6
+
+.. list-table:: Misses after one round of repair at global route (estimates)
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints, worst
+   * - Write buffers to write buffers
+     - 197, -39.0 ps
+   * - Write buffers to the fill sequencer
+     - 74, -61.5 ps
+   * - Write buffers to the dequeue pipeline
+     - 22, -69.6 ps
+   * - Fill sequencer to the banks
+     - 18, -66.6 ps
+   * - All
+     - 337, -69.6 ps, TNS -7.85 ns; hold +2.6 ps
+
+Run 18's one round in the same order (``s18e``) ended at -96.5 ps. With the
+two RTL causes gone, 7 paths into the ring state miss after the repair, by
+at most 11.7 ps, and what is left starts at the write buffers, whose classes stood at -32.0
+to -46.7 ps after run 18's two rounds (``s18d``). These figures stand on a
+route with 411 overflowing cells, which will not hold once the placement
+routes without overflow.
 
 Detailed route of run 18's ``s18d``
 -----------------------------------
@@ -156,8 +228,10 @@ and end higher.
 Open
 ----
 
-* The slice of c06499a has no global route without overflow, so its setup
-  at global route and after the repair there is not measured.
+* The slice of c06499a has no global route without overflow. Its setup
+  after one round of repair, -69.6 ps on 337 endpoints, is read on a route
+  with 411 overflowing cells.
 * The die grows to 19,609 um2 with the extra row pair, 3.2% over the goal.
-* The dequeue class from the skid buffer's count and the ``enq_ring``
-  class at the input buffers and the early gate-enable registers remain.
+* After the repair the write buffers' paths remain (to each other, to the
+  fill sequencer and the dequeue pipeline, and the fill sequencer to the
+  banks).

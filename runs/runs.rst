@@ -430,6 +430,17 @@ empty until one is run.
      - :doc:`run19_slice_late_select`
    * - 19
      - vqm_slice
+     - ``eco``: ``base``'s tree database routed globally with overflow allowed (2 iterations a round), then one round of repair at global route in ``make build-slice``'s order
+     - 46,667 synth
+     - -116.5 (global route), -69.6 (after its repair)
+     - -80,033 (global route), -7,851 (after its repair)
+     - +2.6 after the repair
+     - 411
+     - not routed
+     - 112.8 x 168.5
+     - :doc:`run19_slice_late_select`
+   * - 19
+     - vqm_slice
      - ``cb``: ``base`` with partial blockages at the bank columns' corners; stopped in global route
      - 46,667 synth
      - -78.0 (after the tree)

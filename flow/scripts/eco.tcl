@@ -349,7 +349,10 @@ if {$vqm_eco_stage eq "grt"} {
 }
 vqm_eco_legalize $before $locked
 if {$vqm_eco_stage eq "grt"} {
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    # VQM_ECO_ALLOW_CONGESTION reads the repair's timing on a placement that does not route globally
+    # without overflow (run 19); such a database is not for detailed routing.
+    set congestion [expr {[env_var_equals VQM_ECO_ALLOW_CONGESTION 1] ? "-allow_congestion" : ""}]
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$congestion
     set added 0
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} {
