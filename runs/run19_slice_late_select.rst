@@ -219,11 +219,18 @@ Detailed route of run 18's ``s18d``
    * - 5
      - 80
      - 11 min
+   * - 6
+     - 23
+     - 55 min
+   * - 7
+     - 12
+     - 14 min
 
 The first pass left most markers on M2 (end-of-line keep-out 6,594, shorts
 1,811) and M3 (metal spacing 2,868). Against run 14's slice at 48% (26,785,
 5,478, 4,277, 380 in 41, 77, 65 and 49 minutes) the passes take about as long
-and end higher.
+and end higher. From pass 6 on the router works tile by tile on few markers
+and its CPU time equals its elapsed time, so the threads no longer help.
 
 Open
 ----

@@ -469,6 +469,6 @@ empty until one is run.
      -
      -
      - 0
-     - 80 after pass 5
+     - 12 after pass 7
      - 112.8 x 167.9
      - :doc:`run19_slice_late_select`

@@ -39,8 +39,8 @@ take a dequeue-ring register of their own, so that their hold cells leave
 the dequeue path. In run 19 that slice reads -69.6 ps after one round of
 repair at global route (-96.5 ps in run 18), with no miss left on either
 class, but on a global route with 411 overflowing cells: its placement does
-not route globally without overflow. Run 18's best slice was detailed-routed to 80
-markers in six passes (4 hours on 11 threads, run 19). The hand-off views
+not route globally without overflow. Run 18's best slice was detailed-routed to 12
+markers in eight passes (5 hours on 11 threads, run 19). The hand-off views
 are those of runs 14 and 15, of the first freeze's RTL, and differ from the
 interface specification (`doc/integration.rst`, Known limits). The misses are listed with their
 causes in `signoff/pending` and the run records.
@@ -158,10 +158,11 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   (run 18). The top at 2:1 follows the slices' width and meets its goal
   only on slices of 113.0 um or less (141,057 um2 in run 18).
 - Slice route time: the frozen RTL's slice at 54% (run 18's `s18d`) took
-  38, 72, 65, 42, 13 and 11 minutes for its first six detailed-route passes
-  on 11 threads (30,708, 6,713, 5,908, 631, 236 and 80 markers, run 19), as
-  long as run 14's slice at 48%, so `make signoff` can't finish within 6
-  hours. The markers are M2 end-of-line keep-out, M2 and M3 recheck, M3
+  38, 72, 65, 42, 13, 11, 55 and 14 minutes for its first eight
+  detailed-route passes on 11 threads (30,708, 6,713, 5,908, 631, 236, 80,
+  23 and 12 markers, run 19), as long as run 14's slice at 48%, so `make
+  signoff` can't finish within 6 hours. From the seventh pass on the router
+  works on one tile at a time. The markers are M2 end-of-line keep-out, M2 and M3 recheck, M3
   spacing and M2 shorts between cells' pins, as in run 14.
 - Slice clock tree: the builder balances the clock gates' own insertion with
   chains of BUFx12 delay cells ahead of the register and gate trees (14 ahead
