@@ -225,12 +225,38 @@ Detailed route of run 18's ``s18d``
    * - 7
      - 12
      - 14 min
+   * - 8, 9, 10
+     - 6, 6, 1 (an M3 short)
+     - about 40 min together
 
 The first pass left most markers on M2 (end-of-line keep-out 6,594, shorts
 1,811) and M3 (metal spacing 2,868). Against run 14's slice at 48% (26,785,
 5,478, 4,277, 380 in 41, 77, 65 and 49 minutes) the passes take about as long
 and end higher. From pass 6 on the router works tile by tile on few markers
 and its CPU time equals its elapsed time, so the threads no longer help.
+The route stopped after pass 10, as ``DETAILED_ROUTE_ARGS`` sets, with one
+M3 short left, after 5 h 34 min (40 h 26 min of CPU time), and the flow
+wrote the filled and routed database. Its final report, extraction and
+sign-off were not run.
+
+Top on the slice of c06499a
+---------------------------
+
+The slice's views came from ``eco``'s global-route database with the global
+routes' parasitics (``make views-vqm_slice FLOW_VARIANT=eco
+VQM_VIEWS_FROM=5_1_grt``), so they carry that route's overflow. The top was
+laid out on them to global route on 8 threads (``make build-top``'s stages
+and its slow-corner session, 48 minutes): the die is unchanged at 530.928 x
+265.68 um, global route has no overflow (5.99% of the resources used), and
+the slow-corner repair at global route gives::
+
+    ECO: 21 buffers at the slices' clock pins
+    ECO: 195 cells added
+    worst slack max -68.5
+    worst slack min 2.4
+
+against -95.8 ps on run 18's views with global-route parasitics. The top's
+fast-corner sessions, its worst paths and its detailed route were not run.
 
 Open
 ----

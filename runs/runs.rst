@@ -440,6 +440,17 @@ empty until one is run.
      - 112.8 x 168.5
      - :doc:`run19_slice_late_select`
    * - 19
+     - vqm_top
+     - 2:1 on the c06499a slice's global-route views (with overflow), slow-corner repair at global route only
+     - 23,758 synth
+     - -176.3 (global route), -68.5 (after its repair)
+     -
+     - +2.4 at SS
+     - 0
+     - not routed
+     - 528.8 x 263.5
+     - :doc:`run19_slice_late_select`
+   * - 19
      - vqm_slice
      - ``cb``: ``base`` with partial blockages at the bank columns' corners; stopped in global route
      - 46,667 synth
@@ -469,6 +480,6 @@ empty until one is run.
      -
      -
      - 0
-     - 12 after pass 7
+     - 1 after pass 10 (an M3 short), 5 h 34 min
      - 112.8 x 167.9
      - :doc:`run19_slice_late_select`

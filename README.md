@@ -39,8 +39,10 @@ take a dequeue-ring register of their own, so that their hold cells leave
 the dequeue path. In run 19 that slice reads -69.6 ps after one round of
 repair at global route (-96.5 ps in run 18), with no miss left on either
 class, but on a global route with 411 overflowing cells: its placement does
-not route globally without overflow. Run 18's best slice was detailed-routed to 12
-markers in eight passes (5 hours on 11 threads, run 19). The hand-off views
+not route globally without overflow. The top on that slice's views reads -68.5 ps
+after its slow-corner repair at global route (-95.8 ps in run 18). Run 18's
+best slice was detailed-routed to one marker in ten passes (5 h 34 min on 11
+threads, run 19). The hand-off views
 are those of runs 14 and 15, of the first freeze's RTL, and differ from the
 interface specification (`doc/integration.rst`, Known limits). The misses are listed with their
 causes in `signoff/pending` and the run records.
@@ -158,11 +160,10 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   (run 18). The top at 2:1 follows the slices' width and meets its goal
   only on slices of 113.0 um or less (141,057 um2 in run 18).
 - Slice route time: the frozen RTL's slice at 54% (run 18's `s18d`) took
-  38, 72, 65, 42, 13, 11, 55 and 14 minutes for its first eight
-  detailed-route passes on 11 threads (30,708, 6,713, 5,908, 631, 236, 80,
-  23 and 12 markers, run 19), as long as run 14's slice at 48%, so `make
-  signoff` can't finish within 6 hours. From the seventh pass on the router
-  works on one tile at a time. The markers are M2 end-of-line keep-out, M2 and M3 recheck, M3
+  5 h 34 min for ten detailed-route passes on 11 threads and left one M3
+  short (30,708 markers after the first pass, 12 after the eighth, run 19),
+  as long as run 14's slice at 48%, so `make signoff` can't finish within 6
+  hours. From the seventh pass on the router works on one tile at a time. The markers are M2 end-of-line keep-out, M2 and M3 recheck, M3
   spacing and M2 shorts between cells' pins, as in run 14.
 - Slice clock tree: the builder balances the clock gates' own insertion with
   chains of BUFx12 delay cells ahead of the register and gate trees (14 ahead
@@ -193,7 +194,8 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   still fail on the rows.
 - Top: on the frozen RTL (run 18, 16.2 um table channels) the tree step
   passed and the repair at global route left -75.6 ps at SS on a top input
-  into a slice's `enq_ring`, the slice's own class; hold at FF was -16.8 ps
+  into a slice's `enq_ring`, the slice's own class (-68.5 ps on the views of
+  c06499a's slice, run 19, with only the slow-corner session run); hold at FF was -16.8 ps
   before the fast session, which left 7 endpoints for setup. With 10.8 um
   channels the tree step stopped on two clock-wire buffers placed inside a
   slice (run 17).
