@@ -37,11 +37,47 @@ global_route -end_incremental
 # (DETAILED_ROUTE_ARGS), so that it always gives a database.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     {*}[expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) : "-verbose 1"}]]
+#
+# The route can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not touch,
+# whose old wires keep the router away from the pin (run 20, u_config/g_ring[6].derived_n[17]/SE after the
+# ECO's placement). The pins come from the route's own output; their nets lose their wires too, keeping
+# their guides, and the route runs again, at most VQM_ECO_ACCESS_RETRIES times. Any other error stops.
+proc vqm_eco_detailed_route {route_args} {
+    set block [ord::get_db_block]
+    set retries [expr {[info exists ::env(VQM_ECO_ACCESS_RETRIES)] ? $::env(VQM_ECO_ACCESS_RETRIES) : 3}]
+    for {set attempt 0} {1} {incr attempt} {
+        set output ""
+        if {![catch {tee -variable output [list detailed_route {*}$route_args]} message]} {
+            return
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= $retries} {
+            error $message
+        }
+        foreach {- pin} $pins {
+            set cut [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 995 "DRT-1231 names $pin, whose instance is not in the database"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                utl::error FLW 996 "DRT-1231 names $pin, which is not a connected pin"
+            }
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            utl::info FLW 997 "ECO route [expr {$attempt + 1}]: [$net getName] at $pin loses its wires"
+        }
+    }
+}
+
 if {[dict size $touched] > 0} {
-    detailed_route {*}$route_args
+    vqm_eco_detailed_route $route_args
     set rounds 0
     while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
-        detailed_route {*}$route_args
+        vqm_eco_detailed_route $route_args
         incr rounds
     }
 }
