@@ -6,9 +6,13 @@ compute fabric and the memory NoC. The behaviour at the ports is in the
 interface specification; this page covers what the surroundings must
 provide.
 
-The physical figures come from the last routed databases, run 15's top on
-run 14's slice. Both runs predate the RTL freeze at commit 5007ca0, so they
-describe the RTL of the first freeze (see Known limits).
+The physical figures and the hand-off views come from run 20's routed
+databases, the slice ``s18d`` (114.912 x 170.1 um) and the top ``t20``
+(530.928 x 265.68 um), both synthesized from the RTL frozen at commit
+5007ca0. The RTL has since moved to c06499a, which changes the slice's
+logic but not its behaviour, and neither level is signed off (Known
+limits). A figure that run 20 does not have is marked with the run it
+comes from.
 
 Clocks
 ------
@@ -44,24 +48,30 @@ should treat the ``core_clk`` pin as a sink with that insertion delay, so
 that the flops on the far side of each port are clocked at the block's mean
 arrival. Any difference moves the port budgets by the same amount.
 
-The figure to balance to is the mean at SS, 862.9 ps from the ``core_clk``
+The figure to balance to is the mean at SS, 877.9 ps from the ``core_clk``
 pin, because setup is signed off at SS. The chip's clock tree tool should
 take it as the insertion delay of the ``core_clk`` pin. The clock tree path
 in the Liberty models is not this figure (Hand-off views), and a tool that
-balances to it moves the budgets. At TT and FF the mean is 642.2 and
-518.2 ps. Where the chip's tree lands away from these at a corner, the
+balances to it moves the budgets. At TT and FF the mean is 652.8 and
+525.6 ps. Where the chip's tree lands away from these at a corner, the
 budgets at that corner move by the difference.
 
-The means below are sign-off's own figures from run 15's whole run (its
-``clocks`` check). The ranges were read in an OpenROAD session on run 15's
-final database and SPEF with ``constraints/vqm_top.func.sdc``, one corner a
-session on one thread, as the arrival of the rising edge at each clock pin.
-The session's own mean of the top's registers agrees with sign-off's to
-0.1 ps. Nominal ranges have the SDC's derates unset. Derated ranges keep
-them (0.95 early and 1.05 late, 0.90 and 1.10 on the memories). Times are in
-ps from the ``core_clk`` pin, driven by the BUFx4 that the SDC sets.
+The means below are sign-off's own figures from run 20's whole runs (its
+``clocks`` check on ``t20`` and ``s18d``). The ranges at the top were read
+in OpenSTA sessions on the hand-off netlist and SPEF of ``t20``, with the
+delivered ``vqm_top.func.sdc`` and ``set_propagated_clock``, the slices as
+their delivered models, one corner a session on one thread (about 30 s and
+580 MB each), as the arrival of the rising edge at each clock pin. No
+report of the flow or of sign-off gives these ranges. A nominal range runs
+from the earliest early arrival to the latest late arrival with no derate
+set. The two arrivals of a register differ even so, by 12 ps at FF to
+25 ps at SS on average, because the kit's Liberty pins carry capacitance
+ranges and the early analysis takes their lower ends. Derated ranges add
+the derates of ``constraints/vqm_top.func.sdc`` (0.95 early and 1.05 late,
+0.90 and 1.10 on the memories). Times are in ps from the ``core_clk`` pin,
+driven by the BUFx4 that the SDC sets.
 
-.. list-table:: Clock arrival, run 15's top on run 14's slice (ps)
+.. list-table:: Clock arrival, run 20 (ps)
    :header-rows: 1
 
    * - Sinks
@@ -70,68 +80,77 @@ ps from the ``core_clk`` pin, driven by the BUFx4 that the SDC sets.
      - TT
      - FF
    * - Top's registers on ``core_clk``, mean
-     - 4,150
-     - 862.9
-     - 642.2
-     - 518.2
+     - 4,675
+     - 877.9
+     - 652.8
+     - 525.6
    * - the same, nominal
      -
-     - 791.5 to 924.2
-     - 589.2 to 685.9
-     - 475.8 to 551.9
+     - 799.6 to 1,024.7
+     - 594.4 to 761.6
+     - 478.5 to 613.2
    * - the same, derated
      -
-     - 751.9 to 970.4
-     - 559.7 to 720.2
-     - 452.0 to 579.5
+     - 759.7 to 1,075.9
+     - 564.7 to 799.7
+     - 454.6 to 643.8
    * - Top's registers on ``ctl_clk``, mean
-     - 124
-     - 871.7
-     - 648.6
-     - 523.4
+     - 199
+     - 875.7
+     - 650.5
+     - 523.9
    * - the same, nominal
      -
-     - 849.6 to 890.4
-     - 632.7 to 661.8
-     - 511.0 to 533.3
+     - 856.3 to 906.5
+     - 637.4 to 673.1
+     - 514.3 to 541.7
    * - Memory clock pins, nominal
      - 5
-     - 981.3 to 1024.6
-     - 732.2 to 764.5
-     - 592.0 to 618.2
+     - 976.4 to 1,010.0
+     - 728.2 to 752.6
+     - 588.4 to 607.4
    * - Slice clock pins, nominal
      - 4
-     - 266.4 to 313.6
-     - 195.7 to 232.6
-     - 156.2 to 186.9
-   * - Slice's own tree, mean (run 14)
-     - 9,270 a slice
-     - 565.5
-     - 423.4
-     - 344.0
-   * - Slice's own tree, derated (run 14)
+     - 283.6 to 347.6
+     - 210.9 to 256.6
+     - 169.9 to 205.4
+   * - Slice's own tree, mean
+     - 9,763 a slice
+     - 587.5
+     - 435.9
+     - 350.7
+   * - Slice's own tree, derated
      -
-     - 471.3 to 676.3
-     - 353.2 to 510.6
-     - 286.6 to 418.4
+     - 466.1 to 715.9
+     - 348.5 to 530.4
+     - 281.8 to 429.2
 
 The slice's own tree is measured from its ``core_clk`` pin. Its mean is from
-run 14's whole sign-off run of the slice, and its derated range is the clock
-tree path of run 14's slice timing models (``make views-vqm_slice``). A slice
-register therefore arrives at about 858 ps at SS (292.2 ps to the pin on
-average, then 565.5 ps), 640 ps at TT and 518 ps at FF, close to the top's
-own mean.
+the whole sign-off run of ``s18d``, and its derated range is the clock tree
+path of the slice's delivered timing models, from the latency reports of
+its views (``build/vqm_slice/views-s18d-ho/vqm_slice_<corner>.latency.rpt``).
+A slice register therefore arrives at about 900 ps at SS (312 ps to the pin
+on average, then 587.5 ps), 668 ps at TT and 537 ps at FF, 12 to 22 ps
+after the top's own mean.
 
-* Without derates the top's ``core_clk`` registers spread over 132.7 ps at
-  SS, 96.7 ps at TT and 76.1 ps at FF. The earliest are the AXI4 read
+* Without derates the top's ``core_clk`` registers spread over 225.1 ps at
+  SS, 167.2 ps at TT and 134.7 ps at FF. The earliest are the AXI4 read
   channel's registers, which are clocked ahead on purpose (Port budgets).
-  Without them the spread is 125.3, 90.4 and 70.6 ps.
-* Sign-off held every port register within 13.7 ps of the mean at SS on
-  ``core_clk`` (242 registers) and within 10.0 ps on ``ctl_clk`` (107),
-  against 46.9 and 93.7 ps. The worst clock slew at TT was 45.2 ps against
-  60 ps.
+  Without them the spread is 213.6, 157.0 and 124.5 ps. The latest at SS
+  are two registers well after the rest, the descriptor decoder's
+  ``u_desc_table/u_dec.corrected`` (1,024.7 ps) and
+  ``u_engine_fill/lookup_slot[5]`` (990.9 ps). Every other register arrives
+  by 948.2 ps.
+* Sign-off held the top's port registers on ``core_clk`` within 46.85 ps of
+  the mean at TT and FF (219 registers, worst 42.7 and 32.7 ps), but at SS
+  3 of them are further off, the worst ``u_regs/alarm_bus_error`` 58.9 ps
+  early. On ``ctl_clk`` all 111 lie within 9.6 ps, against 93.7 ps. The 135
+  AXI4 read channel registers are not held to the mean. In the slice 181
+  of 917 port registers are more than 46.85 ps off at SS (``enq_ring_q[2]``
+  85.2 ps early), 27 at TT and 21 at FF. The worst clock slew at TT is
+  39.3 ps at the top and 54.4 ps in the slice, against 60 ps.
 * ``ctl_clk`` is balanced as a branch of the ``core_clk`` tree. Its registers'
-  mean is 8.8 ps after the ``core_clk`` mean at SS.
+  mean is 2.2 ps before the ``core_clk`` mean at SS.
 
 Resets
 ------
@@ -263,16 +282,25 @@ whole shift mode at half a period.
   ``r_resp_q``, ``read_done_id``) are clocked ahead of the mean on purpose,
   so that their hold at the ``m_axi_r*`` pins can be met at FF. Their budget
   still counts from the mean (``[[timing.offset]]`` in
-  ``signoff/vqm_top.toml``). In run 15 the earliest of them arrives 42.1 ps
-  ahead of the mean at FF without derates.
-* Run 15's sign-off met setup on every port in both modes. On the fabric ports
-  and the scan ports of chains 0 to 15 the path starts or ends inside a slice,
-  where sign-off timed the slice's Liberty model as the flow writes it,
-  without derates. That model is optimistic by up to 46.3 ps in setup,
-  41.2 ps in hold and 44.5 ps in clock to output at SS (Model check), so
-  those ports are not shown to meet. ``make flat-timing``
-  reports only the worst path of each check, which lies inside the slice, not
-  each port. The hold misses at ports are listed under Known limits.
+  ``signoff/vqm_top.toml``). In run 20 the earliest of them
+  (``r_data_q[29]``) arrives 47.1 ps ahead of the mean at FF without
+  derates, by its early arrival (Insertion delay and skew).
+* Run 20's sign-off of the top missed setup at SS on 26 endpoints. Twenty
+  are fabric inputs into a slice's ``enq_ring`` and ``enq_valid`` pins, the
+  worst ``enq_ring[14]`` into ``u_slice_2`` at -56.6 ps. Four are AXI4 read
+  and response inputs into their pin registers, by at most 2.3 ps
+  (``m_axi_rdata[51]``), and two are internal clock-gate enables. Setup is
+  met at TT and FF and in the shift mode. On the fabric ports and the scan
+  ports of chains 0 to 15 the path starts or ends inside a slice, where
+  sign-off timed the slice's Liberty model as the flow writes it, without
+  derates. On run 20's slice that
+  model is optimistic by up to 50.7 ps in setup, 43.0 ps in hold and
+  36.1 ps in clock to output at SS (the amounts by which ``make handoff``
+  moved its arcs, Model check), so those ports are not shown to meet even
+  where sign-off passed them. Run 20's ``make flat-timing`` reads
+  -128.1 ps on the same ``enq_ring[14]`` path, but it reports only the
+  worst path of each check, not each port. The hold misses at ports are
+  listed under Known limits.
 
 AXI4 port
 ---------
@@ -312,10 +340,11 @@ Software sequence
    then clear the status by writing ones. A ring with stopped fills is
    recovered by a geometry write, which discards its contents.
 
-The register map is the interface specification's, for the frozen RTL. The
-delivered netlists hold the map of the first freeze, which differs in
-``PARAMS`` and ``STATUS`` (Known limits). Both read the same ``VERSION``, so
-software can tell them apart only by ``PARAMS`` [15:8].
+The register map is the interface specification's, and run 20's netlists
+hold it. The views delivered earlier from runs 14 and 15 hold the map of
+the first freeze, which differs in ``PARAMS`` and ``STATUS``. Both read the
+same ``VERSION``, so software can tell them apart only by ``PARAMS``
+[15:8] (32 slots a ring in run 20, 16 in the first freeze).
 
 Test mode and scan chains
 -------------------------
@@ -334,7 +363,7 @@ members and order therefore change with each layout, and test patterns must
 be made from the delivered netlist. Every stage inverts (``SDFH`` has only
 ``QN``), so a chain of odd length delivers its data inverted.
 
-.. list-table:: Scan chains, run 15's top on run 14's slice
+.. list-table:: Scan chains, run 20
    :header-rows: 1
 
    * - Chains
@@ -345,50 +374,51 @@ be made from the delivered netlist. Every stage inverts (``SDFH`` has only
    * - 0, 4, 8, 12
      - ``scan_in[4s]``, ``scan_out[4s]``
      - slice ``s``
-     - 2,317
-     - inverted
+     - 2,440
+     - true
    * - 1, 5, 9, 13
      - ``scan_in[4s+1]``, ``scan_out[4s+1]``
      - slice ``s``
-     - 2,318
-     - true
+     - 2,441
+     - inverted
    * - 2, 6, 10, 14
      - ``scan_in[4s+2]``, ``scan_out[4s+2]``
      - slice ``s``
-     - 2,317
+     - 2,441
      - inverted
    * - 3, 7, 11, 15
      - ``scan_in[4s+3]``, ``scan_out[4s+3]``
      - slice ``s``
-     - 2,318
-     - true
+     - 2,441
+     - inverted
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - top
-     - 1,068
+     - 1,218
      - true
    * - 17
      - ``scan_in[17]``, ``scan_out[17]``
      - top
-     - 1,069
+     - 1,219
      - inverted
    * - 18
      - ``scan_in[18]``, ``scan_out[18]``
      - top
-     - 1,068
+     - 1,218
      - true
    * - 19
      - ``scan_in[19]``, ``scan_out[19]``
      - top
-     - 1,069
+     - 1,219
      - inverted
 
-That is 41,354 flops, 9,270 in each slice and 4,274 in the top, and a load
-takes 2,318 shift cycles. The lengths were traced from ``scan_in`` to
-``scan_out`` on the final netlists by ``make scan-shift-vqm_top`` in run 15's
-project checks, which then shifted 10,126 bits through all 20 chains with
-no error. The flow's stitch reports of both runs (``scan_chains.rpt``) give
-the same lengths.
+That is 43,926 flops, 9,763 in each slice and 4,874 in the top, and a load
+takes 2,441 shift cycles. The lengths were traced from ``scan_in`` to
+``scan_out`` on run 20's final netlists (``s18d`` and ``t20``) by
+``make scan-shift``, which found no flop off a chain and then shifted
+10,014 bits through all 20 chains with no error. The top's stitch report
+(``scan_chains.rpt`` of ``t20base``, the placement that ``t20`` was
+repaired from) gives the same lengths.
 
 * The memories have no test port and are not on any chain.
 * No mode of its own constrains capture (``scan_en`` at 0 with
@@ -403,36 +433,40 @@ Outlines
    :header-rows: 1
 
    * - Level
-     - Delivered views
-     - Frozen RTL, as planned
+     - Delivered views (run 20, RTL of 5007ca0)
+     - Earlier views (first freeze)
    * - Slice
-     - 118.8 x 176.6 um at 48% starting utilization, routed (run 14)
-     - 114.912 x 170.1 um (19,546 um2) at 54% in 2:3, to global route (run 18)
+     - 114.912 x 170.1 um (19,547 um2) at 54% starting utilization in
+       2:3, routed (``s18d``)
+     - 118.8 x 176.6 um at 48%, routed (run 14)
    * - Top
+     - 530.928 x 265.68 um (141,057 um2) at 2:1, routed (``t20``)
      - 546.48 x 273.24 um (149,320 um2), routed (run 15)
-     - 530.928 x 265.68 um (141,057 um2) at 2:1, to global route (run 18)
 
 The slice is sized at 54% starting utilization in 2:3, every flop counted at
 its scan twin's area (``FLOORPLAN_UTILIZATION``, ``FLOORPLAN_ASPECT`` and
 ``FLOORPLAN_MARGIN`` in ``flow/vqm_slice/config.mk``). On the frozen RTL the
-floorplan gives a core of 112.752 x 167.94 um and the die above. Run 18 laid
-it out to global route with no overflow; it was not routed, because its
-setup was not yet met there. No slice at 54% is routed.
+floorplan gives a core of 112.752 x 167.94 um and the die above. Run 20
+routed it to one marker, an M3 short between ``VDD`` and a signal (Known
+limits).
 
 The top is held at 2:1 (``TOP_ASPECT`` in ``flow/vqm_top/config.mk``). Its
 width is the descriptor table's column with its 16.2 um channel, four slices
 and three 10.8 um channels, and its height follows from the width
 (``flow/scripts/floorplan_top_size.tcl``). On slices 114.912 um wide that
-gives the die in the table, which run 18 laid out to global route. Run 17
-placed a top of 525.7 x 263.0 um on slices of the same width with the
-table's channel at 10.8 um, and its tree step stopped.
+gives the die in the table, with a core of 528.768 x 263.52 um. Run 20
+routed it with no router marker, but its supply straps short into the
+slices' die margin (Known limits). Both dies are over their area targets,
+the slice's 19,000 um2 by 2.9% and the top's 137,000 um2 by 3.0%, and the
+outlines move again when a slice of the current RTL is laid out.
 
-The pin sides are those of the views. The fabric pins are on the north edge,
-and the AXI4, AXI4-Lite, alarm, reset, clock, test and scan pins on the
-south edge with ``core_clk`` at its middle. Pin positions and the bump map
-follow the die, so both stay open until a top of the frozen RTL is routed.
-By the rule below the planned top would have its bump centres at
-x = 15.464 + 50i um and y = 32.84 + 50j um.
+The pin sides are those of the earlier views. The top has 1,439 signal
+pins, all on M5: 864 on the north edge (the fabric pins, x = 59.148 to
+528.732 um) and 575 on the south edge (the AXI4, AXI4-Lite, alarm, reset,
+clock, test and scan pins, x = 190.092 to 417.228 um). ``core_clk`` is at
+x = 265.452 um, at the middle of the south edge, and the test and scan pins
+lie east of it. Pin positions are read from run 20's abstract and change
+with each layout of the top.
 
 Supplies, bumps and layers
 --------------------------
@@ -442,7 +476,7 @@ top's grid takes the bump current on an M8 and M9 mesh over the whole die
 and passes it down through M7 to the slices' M6 supply pins and to the top's
 own straps and rails.
 
-.. list-table:: Supply pins of the top's abstract (run 15)
+.. list-table:: Supply pins of the top's abstract (run 20)
    :header-rows: 1
 
    * - Pin
@@ -452,38 +486,40 @@ own straps and rails.
    * - ``VDD``
      - POWER
      - M9
-     - 86 straps, 1.6 um wide, centres from x = 9.178 to 540.428 um, from
-       y = 1.071 to 272.169 um
+     - 84 straps, 1.6 um wide, centres from x = 7.652 to 526.402 um, from
+       y = 1.071 to 264.609 um
    * - ``VSS``
      - GROUND
      - M9
-     - 87 straps, 1.6 um wide, centres from x = 6.053 to 543.553 um, from
-       y = 1.071 to 272.169 um
+     - 85 straps, 1.6 um wide, centres from x = 4.527 to 529.527 um, from
+       y = 1.071 to 264.609 um
 
 The M9 straps run north to south, ``VDD`` and ``VSS`` alternating every
 3.125 um (6.25 um a pair), and the M8 straps run east to west at the same
 pitch (``flow/scripts/pdn_top.tcl``). The abstract is the one that
-``make handoff`` wrote from run 15's final database. Its die is
-546.48 x 273.24 um (149,320 um2).
+``make handoff`` wrote from ``t20``'s final database, on a die of
+530.928 x 265.68 um.
 
 Bumps stand on a 50 um checkerboard centred on the die, each on a 16 um pad
-(``flow/scripts/bump_grid.tcl``). On run 15's die the bump centres are at
-x = 23.24 + 50i um (i = 0 to 10) and y = 36.62 + 50j um (j = 0 to 4),
+(``flow/scripts/bump_grid.tcl``). On run 20's die the bump centres are at
+x = 15.464 + 50i um (i = 0 to 10) and y = 32.84 + 50j um (j = 0 to 4),
 counted from the die's south-west corner. A bump is ``VDD`` where i + j is
 even, so the south-west bump is ``VDD``, and there are 28 ``VDD`` and 27
 ``VSS`` bumps. Each pad spans three M9 straps of its own net, two of them
 fully and the third in part. Sign-off feeds each bump at four points on the
 centre line of each of the three (336 ``VDD`` and 324 ``VSS`` points under
-``[power]`` in ``signoff/vqm_top.toml``, written by ``make bump-sources``).
-The map follows the die, so a die of another size moves every bump, and
-``make bump-sources`` must be run again on it.
+``[power]`` in ``signoff/vqm_top.toml``, written by ``make bump-sources``
+from run 20's floorplan). The south-west ``VDD`` bump, for example, is fed on
+the straps at x = 7.652, 13.902 and 20.152 um, at y = 26.84, 30.84, 34.84
+and 38.84 um. The map follows the die, so a die of another size moves every
+bump, and ``make bump-sources`` must be run again on it.
 
 The bumps and their pads belong to the chip. The block's views contain no
 bump, pad or redistribution layer, and its supply pins are the M9 straps
 alone. The block's mesh and its sign-off drop assume a feed at every bump
 position above, so the block must be placed with that map on the chip's
-50 um bump grid (for run 15's die, its south-west corner 23.24 um west and
-36.62 um south of a ``VDD`` bump). A feed at other points needs the drop
+50 um bump grid (for run 20's die, its south-west corner 15.464 um west and
+32.84 um south of a ``VDD`` bump). A feed at other points needs the drop
 to be analysed again.
 
 .. list-table:: Layers of the top
@@ -519,8 +555,8 @@ to be analysed again.
      - mesh, north to south, the supply pins
 
 The top's signals are routed up to M7 (``MAX_ROUTING_LAYER`` in
-``flow/vqm_top/config.mk``), and sign-off found no net above M7 in run 15.
-The abstract obstructs M1 to M9 from x = 1.08 to 545.424 um over the full
+``flow/vqm_top/config.mk``), and run 20's sign-off found no net above M7.
+The abstract obstructs M1 to M9 from x = 1.08 to 530.327 um over the full
 height, so the block leaves no routing layer free above it. Chip-level
 signals must go around it, and the chip reaches it only through its 1,439
 signal pins on the north and south edges and its bumps.
@@ -528,19 +564,25 @@ signal pins on the north and south edges and its bumps.
 Static drop
 ~~~~~~~~~~~
 
-In run 15's whole sign-off run the static drop at full load was 2.004% on
-``VDD`` and 1.795% on ``VSS`` (14.0 and 12.6 mV at the staging buffers)
-against the top's share of 2.1%, at the 210.7 mW that sign-off's power
-check gives for the full-load run at TT. The slice's own drop (run 14:
-0.397% on ``VDD``, 0.363% on ``VSS``, against 0.3%) is still open. All of
-these figures are estimates, because the memories have typical-only models
-and count at their specified power.
+Run 20's top drops 2.191% on ``VDD`` and 2.183% on ``VSS`` (15.3 mV on
+each) at full load, against its share of 2.1%. Both peaks lie over
+``u_slice_0``, the slice that spill and fill stream to, and their cause was
+not looked into further. The figure comes from ``signoff run --only ir``
+on ``t20`` (``build/signoff/top_ir``) after ``make bump-sources`` had
+written the feed points above, because the whole sign-off run had stopped
+its ``ir`` check on run 15's feed points, which lie on no strap of this
+die. The slice's own
+drop in run 20 is 0.483% on ``VDD`` and 0.357% on ``VSS`` against 0.3%,
+peaking at the bank clock buffers beside ``g_bank[0]``. All of these
+figures are estimates, because the memories have typical-only models and
+count at their specified power. Run 15's larger die met the top's share
+(2.004% and 1.795%).
 
-Two full-load figures stand for the same window of run 15's ``full_load``
-run (10,418.2 to 12,292.2 ns, the old workload, which sent every word of
-slice 0 through DRAM), both at TT:
+Two full-load figures stand for the same window of the ``full_load`` run
+(11,642.8 to 14,661.8 ns, 3,222 cycles, 60% of slice 0's words through
+DRAM), both on run 20's final netlists and extracted parasitics at TT:
 
-.. list-table:: Full-load power of run 15's top on run 14's slice, TT
+.. list-table:: Full-load power, run 20, TT
    :header-rows: 1
 
    * - Figure
@@ -548,31 +590,31 @@ slice 0 through DRAM), both at TT:
      - Memories
      - Block
    * - Sign-off's ``power`` check
-     - every copy at the slice's own sign-off figure, 43.3 mW, which is
+     - every copy at the slice's own sign-off figure, 47.8 mW, which is
        ``u_slice_0``'s power with 3.5 mW added to each bank
      - the model's power plus the specified 3.5, 5 and 3 mW
-     - 210.7 mW
+     - 229.0 mW
    * - Power notes, Results
-     - every copy at the activity of its own instance, 33.2 to 33.8 mW with
-       its banks
+     - every copy at the activity of its own instance
      - the model's power only
-     - 160.6 mW (97.4 standard cells, 63.1 memories)
+     - 172.5 mW (109.4 standard cells, 63.1 memories)
 
 Sign-off thus counts slices 1 to 3, which stay on chip in the run, at the
-power of the slice that spill and fill stream to, so 173.0 mW of its
-210.7 mW are the four slices. We give 210.7 mW for the chip's supply
-budget, because it is the larger and the drop was checked at it. Both
-figures rest on the first freeze and its old workload. The full-load run of
-the frozen RTL (bench ``full_load`` at 9d86d8e, 60% of slice 0's words
-through DRAM) has not been measured for power.
+power of the slice that spill and fill stream to, so 191.1 mW of its
+229.0 mW are the four slices. We give 229.0 mW for the chip's supply
+budget, because it is the larger and the drop was checked at it. The
+power notes break the lower figure down by level and group, and give the
+idle and one-slice runs. On runs 14 and 15, with the old full-load run that
+sent every word of slice 0 through DRAM, the two figures were 210.7 and
+160.6 mW.
 
 The requirement limits the drop to 3% per rail at 1.25 times full-load
 power. Static drop is proportional to the current, so sign-off checks it at
 full-load power against 2.4% (3% / 1.25), shared as 2.1% for the top and
 0.3% for the slice, and no run was made at 1.25 times the power. Added as
-the shares are, the two levels drop 2.401% on ``VDD`` and 2.158% on ``VSS``
-at full load, which is 3.001% and 2.698% at 1.25 times. ``VDD`` is just
-over the limit because the slice misses its share.
+the shares are, run 20's two levels drop 2.674% on ``VDD`` and 2.540% on
+``VSS`` at full load, which is 3.343% and 3.175% at 1.25 times. Both rails
+are over the limit, because both levels miss their shares.
 
 Hand-off views
 --------------
@@ -650,18 +692,35 @@ level's results folder, and ``make handoff`` stops before any work when the
 record is missing or unreadable, names a commit that is not in the
 repository, or says that ``rtl/`` was modified.
 
-Databases synthesized before the record was added have none, runs 14 and 15
-among them. Their RTL commit is then named by hand, and the manifest's
-``rtl_record`` column says ``by hand`` instead of ``synthesis``::
+Databases synthesized before the record was added have none, runs 14, 15
+and 20 among them. Their RTL commit is then named by hand, and the
+manifest's ``rtl_record`` column says ``by hand`` instead of ``synthesis``.
+Run 20's views were made from databases outside the ``eco`` variants, so
+the results folders and the slice's views are named as well::
 
-   make handoff HANDOFF_SLICE_RUN=run14 HANDOFF_TOP_RUN=run15 \
-       HANDOFF_SLICE_RTL_COMMIT=252c5e4 HANDOFF_TOP_RTL_COMMIT=252c5e4
+   make handoff HANDOFF_RUN=run20 \
+       HANDOFF_SLICE_RESULTS=build/vqm_slice/results/asap7/vqm_slice/s18d \
+       HANDOFF_TOP_RESULTS=build/vqm_top/results/asap7/vqm_top/t20 \
+       HANDOFF_SLICE_VIEWS=build/vqm_slice/views-s18d-ho \
+       HANDOFF_SLICE_RTL_COMMIT=5007ca0 HANDOFF_TOP_RTL_COMMIT=5007ca0
 
 A commit given by hand is expanded to its full hash, and it must agree with
 the record where one exists. ``make check-handoff-selftest`` shows the
 manifest failing on a results folder without a record and on one whose
 record says the RTL was modified
 (``tests/cases/handoff_manifest/rtl_modified/``).
+
+Run 20's ``make handoff`` took 27 min 30 s on 2 threads at commit 35b1150,
+the top's three model sessions taking most of it. The manifest lists 18
+files, every one with run ``run20``, commit 35b1150 and RTL commit 5007ca0
+(``by hand``). The slice's
+views in ``views-s18d-ho`` were written for it from ``s18d``'s final
+database by ``make views-vqm_slice FLOW_VARIANT=s18d
+VQM_VIEWS_DIR=build/vqm_slice/views-s18d-ho NUM_CORES=2``. Their nominal
+models are the same as those of ``views_s18d``, on which ``t20`` was laid
+out and signed off, but for the file dates. Their abstract obstructs the
+slice's whole outline (0 to 114.912 um), where the one under ``t20``
+stopped at 0.037 and 114.755 um (Known limits).
 
 ``make handoff`` refuses to start, and the manifest script refuses to write
 the manifest, while the checkout has a modified or untracked file under
@@ -711,13 +770,14 @@ deleted clock and the next arrival search stopped OpenROAD
 ``write_timing_model`` sets the port delays aside while it runs, so it is
 not affected.
 
-On runs 14 and 15 each of the top's models gained setup and hold arcs on 70
-inputs (every AXI4-Lite input and ``ctl_rst_n``) and clock-to-output arcs on
-the 41 AXI4-Lite outputs. Every other arc and the clock tree path are the
-same as in the models written without the delete, to 0.1 ps at all three
-corners. Four of the 114 AXI4-Lite pins
-have no arc: ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not
-connected in the netlist.
+Each of run 20's top models has setup and hold arcs on 70 inputs (every
+AXI4-Lite input and ``ctl_rst_n``) and clock-to-output arcs on the 41
+AXI4-Lite outputs, as on runs 14 and 15, where every other arc and the
+clock tree path were also compared with models written without the delete
+and agreed to 0.1 ps at all three corners. That comparison was not made
+again on run 20. Four of the 114 AXI4-Lite pins have no arc:
+``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not connected in the
+netlist.
 
 The block samples and drives the AXI4-Lite pins only at ctl_clk's rising
 edges, every second ``core_clk`` edge, but the models relate them to every
@@ -727,16 +787,23 @@ it ctl_clk's 1,874 ps. Setup is pessimistic by one ``core_clk`` period, and
 hold is checked at the same edge as in the SDC.
 
 The clock tree path of each model spans the least and the greatest clock
-arrival at a sink of the level, with the session's derates. At the top the
-least is a slice register counted through the slice's own model (709.4 ps
-at SS, 238.2 ps to ``u_slice_3``'s clock pin and 471.3 ps inside it). The
-greatest is the clock pin of the descriptor table ``u_desc_ram/u_ram``
-(1,058.0 ps at SS), a memory and not a register. The span is 529.8 to
-791.7 ps at TT and 428.5 to 641.3 ps at FF. Neither end is the figure to
-balance to (Insertion delay and skew).
+arrival at a sink of the level, with the session's derates. In run 20's
+top models both ends of the rising edge are slice registers counted
+through the slice's own model. The least is 723.2 ps at SS (257.0 ps to
+``u_slice_2``'s clock pin and 466.1 ps inside it), the greatest 1,066.1 ps
+(350.1 ps to ``u_slice_3``'s pin and 715.9 ps inside). The span is 541.1 to
+790.6 ps at TT and 437.7 to 638.3 ps at FF. The falling edge reaches
+1,194.4 ps at SS and 845.6 ps at TT at the descriptor table's decoder
+register ``u_desc_table/u_dec.corrected``. The model sessions drive the
+``core_clk`` pin with no cell, so at the slice pins these arrivals are 5
+to 15 ps earlier than the derated ones of the sessions behind the clock
+arrival table, which have the SDC's BUFx4 in front. Neither end is the figure to balance to (Insertion delay
+and skew). The figures are those of the model sessions' latency reports
+(``build/handoff-work/logs/vqm_top_<corner>.latency.rpt``).
 
 The top's GDS is checked with KLayout before it is copied: the slice cell
-must hold its own layout and be placed four times. The memories
+must hold its own layout and be placed four times. In run 20 it held
+733,124 shapes of its own and 222 child cells, placed four times. The memories
 (``fakeram_256x64`` in the slice, ``fakeram7_2048x39`` and
 ``fakeregfile_128x64`` in the top, 19 instances) are empty cells, because
 the kit has no layout for them. The memory vendor's cells replace them at
@@ -767,20 +834,25 @@ OpenROAD session that read all three corners together
      - Reference register
    * - ``vqm_top.func.sdc``
      - ``core_clk``
-     - ``u_axi_manager/m_axi_wdata[114]``
+     - ``u_desc_table/g_ring[78].g_used.alloc_q[1]``
    * - ``vqm_top.func.sdc``
      - ``ctl_clk``
-     - ``u_axil.req_addr[7]``
+     - ``u_axil.s_axil_rdata[8]``
    * - ``vqm_top.shift.sdc``
      - ``scan_clk``
-     - ``u_engine_wake.enable``
+     - ``u_reset.core_busy_ctl``
 
-How far each of them lies from the corner's mean was not measured. The model
-sessions, one corner each, picked other registers
-(``u_engine_fill/lookup_segment[1]`` and ``u_axil.ar_have`` at SS and TT,
-``u_axi_manager/low_held`` and ``u_axil.ar_addr[0]`` at FF), so the pick
-moves with the corner. An integration that times the netlists with the
-copies must add:
+These are run 20's picks. In the arrival sessions of Insertion delay and
+skew, the early and late nominal arrivals of both functional references
+straddle sign-off's mean at every corner, and their midpoint lies within
+0.7 ps of it. The shift reference arrives 33.6, 23.7 and 17.5 ps before the
+mean at SS, TT and FF by the same measure, which is small against the
+5,000 ps shift budgets. The model sessions, one corner each, picked other
+registers (``_3291_`` and ``u_axil.req_wdata[10]`` at SS,
+``u_desc_table/g_ring[10].g_used.alloc_q[1]`` and ``u_axil.w_in_data[0]``
+at TT, ``u_desc_table/g_ring[10].g_used.freed_q[2]`` and
+``u_axil.w_in_data[10]`` at FF), so the pick moves with the corner. An
+integration that times the netlists with the copies must add:
 
 * ``set_propagated_clock [all_clocks]`` once the netlist and SPEF are read.
   The copies have none, and every figure here was made with propagated
@@ -900,10 +972,11 @@ the final database with its SPEF and the slice's flow SDC:
 
 The clock-to-output tables also depend on the session. In a session that had
 already timed the design, as the views session has, the model's input pins
-kept the SDC's ``set_load`` in their capacitance (``cfg_req_valid`` 17.88 fF
-against 7.88 fF, the SDC setting 10 fF on every ``cfg_*`` port), and its
-clock-to-output tables were about 27 ps later at SS than in a fresh
-session. The delivered slice models therefore give the ``cfg_*`` inputs
+kept the SDC's ``set_load`` in their capacitance (run 14's ``cfg_req_valid``
+17.88 fF against 7.88 fF, the SDC setting 10 fF on every ``cfg_*`` port),
+and its clock-to-output tables were about 27 ps later at SS than in a fresh
+session. Run 20's delivered SS model gives ``cfg_req_valid`` 10.87 fF, and
+no fresh session was compared with it. The delivered slice models therefore give the ``cfg_*`` inputs
 10 fF more than the pins load, which is pessimistic for their drivers in
 the top.
 
@@ -960,26 +1033,23 @@ to the sound flat figures, after which the model passes the comparison, and
 refusing figures with an unreadable line and figures without the path of an
 arc.
 
-Results on runs 14 and 15
-^^^^^^^^^^^^^^^^^^^^^^^^^
+Results on run 20
+^^^^^^^^^^^^^^^^^
 
-The slice's views were written again from run 14's final database
-(``make views-vqm_slice FLOW_VARIANT=eco NUM_CORES=2``, 21 min 54 s, of which
-about 5 min a corner are the figures). Their models equal run 14's own views
-but for the scan arcs of ``scan_in[2]`` and ``scan_out[2]``, which differ by
-up to 0.6 ps, and the abstract is the same. ``make handoff`` then took
-20 min 10 s on 2 threads at commit 75a4686, about 6 min a corner being the
-top's model sessions, with the RTL commit of both levels given by hand
-(252c5e4). ``make check-handoff`` ran two checks at a time on one thread
-each, about 7 min 30 s for a corner of the slice and 20 min for a corner of
-the top, which needs up to 4.4 GB.
+The slice's views were written again from ``s18d``'s final database for
+the hand-off (Hand-off views), ``make handoff`` followed at commit 35b1150,
+and ``make check-handoff`` then ran one check at a time on 2 threads. A
+corner of the slice took about 6 min, and a corner of the top 18 to 20 min
+with up to 4.8 GB.
 
-Worst difference, model less flat, in ps. The rows "before" are the models
-as ``write_timing_model`` wrote them (run 14's own views, and the top's
-models that ``make handoff`` wrote at 00b947d), compared with the same flat
-figures by the corrected check.
+Worst difference, model less flat, in ps. The rows "before" are the nominal
+models as ``write_timing_model`` wrote them, taken as the negative of the
+largest amount by which ``scripts/derate_model.py`` moved their arcs. That
+holds for the slice because its delivered arcs agree with the check's flat
+figures to 0.0 ps. The nominal models' tree path is already the derated one
+of their sessions.
 
-.. list-table:: Slice (run 14), every port
+.. list-table:: Slice (run 20, ``s18d``), every port
    :header-rows: 1
 
    * - Corner
@@ -992,71 +1062,73 @@ figures by the corrected check.
    * - SS
      - before
      - 0.0
-     - -46.3
-     - -41.2
-     - -44.5
-     - +94.9
+     - -50.7
+     - -43.0
+     - -36.1
+     -
    * -
      - delivered
      - 0.0
      - 0.0
      - 0.0
      - 0.0
-     - +118.1
+     - +117.8
    * - TT
      - before
      - 0.0
-     - -35.7
-     - -29.6
-     - -33.9
-     - +65.8
+     - -39.4
+     - -32.0
+     - -27.1
+     -
    * -
      - delivered
      - 0.0
      - 0.0
      - 0.0
      - 0.0
-     - +88.1
+     - +84.3
    * - FF
      - before
      - 0.0
-     - -30.0
-     - -24.0
-     - -28.1
-     - +49.8
+     - -34.5
+     - -25.4
+     - -22.0
+     -
    * -
      - delivered
      - 0.0
      - 0.0
      - 0.0
      - 0.0
-     - +71.8
+     - +65.7
 
-The slice passes at every corner, with 1,250 figures judged and 472 earliest
+The slice passes at every corner, with 1,252 figures judged and 474 earliest
 arrivals reported on 439 ports. Its model session and the check's session
 gave the same figure on every port. The largest spread between the latest
-and the earliest arrival is at ``deq_rsp_data[26]``, whose far end is a
-response register of the top. OpenSTA reading the delivered SS model in a
-wrapper netlist, with ``set_load 10`` on ``spill_word_data[63]`` and the
-clock propagated, gave 825.333 ps (rise) and 818.259 ps (fall) for both the
-latest and the earliest arrival, which are the session's latest arrivals.
+and the earliest arrival is at ``scan_out[2]`` at every corner. On run 14's
+slice, OpenSTA reading the delivered SS model in a wrapper netlist, with
+``set_load 10`` on ``spill_word_data[63]`` and the clock propagated, gave the
+session's latest arrival for both the latest and the earliest, as a single
+table must. This was not repeated on run 20.
 
-The clock-to-output misses published before this change (-117.7, -79.7
-and -59.1 ps) were partly the check's own. Its pattern for ``set_load``
-stopped at the bracket of a bus bit, so it read every bus output's table at
-no load, and it left out the pin's own capacitance, which a timer adds to
-the load. Both are corrected, and a ``set_load`` line that the check cannot
-read now fails it (``tests/cases/liberty_model/unread_load.sdc``).
+The clock-to-output misses that the check reported on runs 14 and 15
+before it was changed (-117.7, -79.7 and -59.1 ps) were partly its own. Its
+pattern for ``set_load`` stopped at the bracket of a bus bit, so it read
+every bus output's table at no load, and it left out the pin's own
+capacitance, which a timer adds to the load. Both are corrected, and a
+``set_load`` line that the check cannot read now fails it
+(``tests/cases/liberty_model/unread_load.sdc``).
 
 The top's models fail their check at every corner, with 128 setup, 136 hold
-and 154 clock-to-output figures compared on 179 ports, and 84, 78 and 76 of
-them outside the tolerance at SS, TT and FF (from 418 at SS before).
+and 154 clock-to-output figures compared on 179 ports, and 47, 46 and 46 of
+them outside the tolerance at SS, TT and FF. The first TT check was stopped
+from outside before it wrote its report, and the figures given here are
+those of its second run.
 
-.. list-table:: Top (run 15 on run 14's slice), every scalar port and every 16th bit
+.. list-table:: Top (run 20, ``t20`` on ``s18d``), every scalar port and every 16th bit
    :header-rows: 1
 
    * - Corner
-     - Models
      - Tree path
      - Setup
      - Hold
@@ -1064,144 +1136,171 @@ them outside the tolerance at SS, TT and FF (from 418 at SS before).
      - Clock to output, earliest at ``scan_out``
      - Clock to output, earliest elsewhere (reported)
    * - SS
-     - before
-     - -2.0
-     - -60.1
-     - -112.0
-     - -34.1
-     - +230.2
-     - +139.0
-   * -
-     - delivered
-     - -2.0
-     - +18.4
-     - -59.2
-     - +31.6
-     - +186.7
-     - +176.0
-   * - TT
-     - before
-     - -1.2
-     - -45.4
-     - -106.1
-     - -25.8
-     - +161.5
-     - +96.7
-   * -
-     - delivered
-     - -1.2
-     - +13.9
-     - -66.0
-     - +21.6
-     - +133.4
-     - +125.5
-   * - FF
-     - before
-     - -0.9
-     - -37.0
-     - -101.6
-     - -21.5
+     - -1.4
+     - +2.3
+     - -77.7
      - +123.1
-     - +73.2
-   * -
-     - delivered
-     - -0.9
-     - +11.1
-     - -68.5
-     - +16.1
-     - +104.7
-     - +97.2
+     - +138.4
+     - +265.2
+   * - TT
+     - -0.6
+     - +1.4
+     - -90.1
+     - +93.4
+     - +97.9
+     - +196.6
+   * - FF
+     - -0.8
+     - +1.1
+     - -101.2
+     - +80.3
+     - +75.7
+     - +161.1
 
 Every judged figure of a port whose paths stay in the top agrees to 0.0 ps:
 the AXI4 and AXI4-Lite ports, the alarms, the resets, the test pins and the
 scan ports of chains 16 to 19. The tree path's least arrival counts through
-the slice's model, as before, and is within the tolerance. Every miss is on a fabric port or a scan port of
-chains 0 to 15, whose paths enter or leave a slice. There the top's model
-session times the slice through the slice's model, and the check times it
-through the slice's netlist. The slice's arcs hold only where its own
-session measured them. Its setup and hold are scalars taken with no
-transition at the slice's pins, its clock pin included, and each output has
-one table, so the top's session gives the latest arrival through a slice
-output for the earliest as well (``scan_out[0]``). How much of each miss
-comes from which of these was not measured. Setup and the latest clock to
-output now miss on the pessimistic side, and hold on the optimistic side
-(``scan_in[0]`` at every corner).
+the slice's model and is within the tolerance. Setup is within the
+tolerance on every port. Every miss is on a fabric port or a scan port of
+chains 0 to 15, whose paths enter or leave a slice:
+
+* the latest clock to output of 42 fabric outputs, pessimistic, from
+  +9.8 ps on ``deq_avail[96]`` to +123.1 ps on ``enq_ready[3]`` at SS, with
+  ``enq_ready``, ``deq_ready`` and ``deq_rsp_data`` the largest,
+* the hold of ``scan_in[0]``, optimistic (-77.7, -90.1 and -101.2 ps at SS,
+  TT and FF), and at SS the hold of ``enq_data[208]`` (-6.3 ps),
+* the earliest arrival at ``scan_out[0]``, pessimistic (+138.4 ps at SS).
+
+There the top's model session times the slice through the slice's model,
+and the check times it through the slice's netlist. The slice's arcs hold
+only where its own session measured them. Its setup and hold are scalars
+taken with no transition at the slice's pins, its clock pin included, and
+each output has one table, so the top's session gives the latest arrival
+through a slice output for the earliest as well (``scan_out[0]``). How much
+of each miss comes from which of these was not measured.
+
+On runs 14 and 15, of the first freeze, the slice's models also passed
+everywhere, and the top's missed 84, 78 and 76 figures at SS, TT and FF, by
+up to +18.4 ps in setup, -68.5 ps in hold and +31.6 ps in the latest clock
+to output. Run 20's top models meet setup but miss further in hold and in
+the latest clock to output.
 
 The top's models are therefore not fit for sign-off. They fail their check
-on the ports through a slice, by up to 68.5 ps in hold, and they cover the
-functional mode only. Chip-level timing of the block must use the netlists
-and SPEF with the SDC copies. Setting the top's arcs from flat timing of
-the whole hierarchy, as the check times it, would remove the misses through
-the slices, but one corner takes about an hour on every port at 2.35 s a
-port, and it was not tried.
+on the ports through a slice, by up to 101.2 ps in hold and 123.1 ps in
+clock to output, and they cover the functional mode only. Chip-level timing
+of the block must use the netlists and SPEF with the SDC copies. Setting
+the top's arcs from flat timing of the whole hierarchy, as the check times
+it, would remove the misses through the slices, but one corner takes about
+an hour on every port at 2.35 s a port (run 15), and it was not tried.
 
 Known limits
 ------------
 
 * Neither level is signed off. The misses stand in ``signoff/pending`` with
-  their figures, and the main ones are in the README's open items.
-* Run 14's slice and run 15's top were laid out from the RTL of the first
-  freeze (252c5e4), before the RTL was frozen again at 5007ca0 with 32
-  descriptor slots a ring, two requests out per slice and every AXI4 and
-  AXI4-Lite input registered at the pin. Every physical figure on this page
-  (clock arrivals, chain lengths, die size and bump map, pins, views)
-  describes that earlier RTL. Run 20 routed both levels of the RTL of 5007ca0 (the
-  slice at 54%, the top at 2:1), but ``make handoff`` was not run on those
-  databases, and their sign-off runs fail (the top's grid is shorted into
-  the slices' die margin), so no view of the frozen RTL is delivered. The
-  delivered views differ from the interface specification as listed in the
-  table below.
-* In run 15 the paths from ``m_axi_awready`` to the AXI4 response counters
-  missed hold by 17.7, 21.0 and 24.9 ps at SS, TT and FF, and in the shift
-  mode ``s_axil_wdata`` to the AXI4-Lite registers' ``D`` pins missed by
-  74.4, 57.1 and 50.2 ps. On run 20's top of the frozen RTL, with its pin
-  registers, the worst functional hold is 13.3 ps at FF (``m_axi_wready``
-  into ``m_axi_wvalid``'s register) and the worst shift-mode hold 32.0 ps at
-  FF (``s_axil_arvalid`` into the pin register ``ar_in_valid``).
+  their figures, and the main ones are in the README's open items. Run 20's
+  whole sign-off runs fail at both levels.
+* The views are made from run 20's databases, synthesized from the RTL of
+  5007ca0, while the RTL is now at c06499a. That commit changes the slice
+  only, with no change in behaviour: the ``enq_ring`` pins' veto of a
+  geometry write is applied ring by ring at the last gate, and the skid
+  buffer's entries take a dequeue-ring register of their own. Sign-off's
+  ``rtl`` check therefore fails on the delivered slice (491 of 9,771
+  registers' next states differ, 24 RTL registers have no partner), and its
+  ``equiv`` check against its own synthesized netlist passes. A slice of
+  c06499a is not yet routed (run 21), and its views will differ in timing,
+  flop names and chain order.
+* The top's timing models fail their check on the outputs whose paths
+  leave a slice (up to +123.1 ps on ``enq_ready[3]`` at SS) and on the hold
+  of ``scan_in[0]`` (-77.7, -90.1 and -101.2 ps at SS, TT and FF), and they
+  cover the functional mode only (Model check). They are not fit for
+  sign-off. Their AXI4-Lite arcs are related to ``core_clk``, which times
+  those pins in one ``core_clk`` period instead of two. The slice's models
+  meet their check at every corner.
+* The top's supply straps enter the slices' die margin. ``t20``'s grid was
+  drawn on the slice's floorplan abstract, whose obstructions stopped at the
+  core edge, and its M5 and M6 straps run up to 0.2 um inside the slices'
+  outlines, where the slice's own detailed route has wires. Sign-off's
+  ``routing`` check reports three shorts between the top's M6 straps and
+  the slices' obstructions (``VSS`` at ``u_slice_0``, ``VDD`` at
+  ``u_slice_1`` and ``u_slice_2``), ``lvs`` reports ``VDD`` shorted into
+  ``u_slice_1`` and ``VSS`` into ``u_slice_0``, and ``drc`` reports one
+  ``M5.AUX.3`` marker at (152.52, 127.61) um, where the top's ``VSS`` strap
+  abuts the slice's M5 wire of net ``_1472_``. That contact is a real short
+  in the delivered GDS. The delivered slice abstract now obstructs the
+  whole outline (commit 141291c), so a top laid out on it keeps its grid
+  outside, but no such top has been laid out.
+* The delivered slice keeps one short left by its detailed route, ``VDD``
+  to ``net9086`` on M3 at (33.928, 98.550) um, which sign-off's ``routing``
+  and ``lvs`` checks report. The repair round on the routed slice that
+  would have routed it again did not complete.
+* The top's views are made from ``t20``. Its database still holds the
+  floorplan abstract's library of the slice beside the routed one, so
+  sign-off's ``macros`` check fails on it. ``t20r``, the same layout written
+  again from its DEF with the routed abstract alone, passes ``macros`` (15
+  of 15), but it loses the module hierarchy, and its SPEF does not annotate
+  in OpenSTA. ``make handoff`` on it stopped when ``derate_model.py``
+  refused the SS model session's figures, with 24,533 drivers without
+  parasitics. It serves only the ``macros`` check.
+* Timing of run 20 at its ports. The top misses setup by 56.6 ps at SS on
+  the slices' ``enq_ring`` inputs seen through the slice's nominal model,
+  and flat timing of both levels reads -128.1 ps on the same path. The
+  slice misses setup by 99.2 ps at SS on 1,095 endpoints, its own
+  ``enq_ring`` class. The top misses functional hold by 8.2, 7.8 and
+  13.3 ps at SS, TT and FF (worst ``m_axi_wready`` into ``m_axi_wvalid``'s
+  register at FF) and shift-mode hold by 28.6, 29.6 and 32.0 ps
+  (``s_axil_arvalid`` into the pin register ``ar_in_valid``). Flat timing
+  misses hold by 31.7 ps at SS and 31.8 ps at FF on spill data from
+  ``u_slice_3`` into the top's ``u_spill_mux``. The slice misses hold by
+  3.0 ps at FF on 8 scan inputs.
 * At full load slice 0 takes 0.900 enqueues and dequeues a cycle while
   spill and fill stream to it, against 1.0 (bench ``full_load`` at
   9d86d8e), because its dequeue port is held not ready in 322 of 3,222
   cycles. Slices 1 to 3 reach 1.000.
-* Sign-off's DRC and LVS found no error in run 14's slice or run 15's top,
-  within these bounds. DRC ran its deck on a sample of windows (308 of 1,540
-  at the top, 44 of 216 in the slice), so the rest of the die was not checked.
-  The kit has no LVS deck, so LVS traced metal and vias to the cells' pins
-  without extracting devices, and at the top it traced the slice to its pins
-  only. Both took the memories as black boxes.
+* Sign-off's DRC and LVS ran within these bounds. DRC ran its deck on a
+  sample of windows (292 of 1,458 at the top, 44 of 216 in
+  the slice), so the rest of the die was not checked. On those windows the
+  slice had no marker and the top the ``M5.AUX.3`` marker above. The kit
+  has no LVS deck, so LVS traced metal and vias to the cells' pins without
+  extracting devices, and at the top it traced the slice to its pins only.
+  Both checks took the memories as black boxes, taken as their LEF pins.
 * The memories are abstracts. Their cells in both GDS files are empty,
   because the kit has no layout for them. The memory vendor's cells replace
   them at integration and must match the abstracts in footprint, pins and
   obstructions, and the models in timing (Hand-off views).
-* Slew misses, from the whole sign-off runs. At the top 5 pins are
-  over the 320 ps limit, the worst ``_1869_/Y`` at 332.5 ps (run 15). In
-  the slice 104 pins are over it at SS, 55 at TT and 54 at FF, the worst
-  ``u_compare/_3232_/A1`` at 379.6 ps (run 14). The slice's clock slew
-  reaches 97.6 ps at TT at 11 of its 9,270 clock pins, against 60 ps.
-  Delays read from the Liberty tables beyond these slews are extrapolated.
+* Slew misses, from run 20's whole sign-off runs. At the top 7 pins are over
+  the 320 ps limit at SS, the worst ``u_regs/_2214_/Y`` at 381.6 ps. In the
+  slice 57 pins are over it at SS and 45 at TT and FF, the worst
+  ``place8420/A`` at 421.3 ps. Delays read from the Liberty tables beyond
+  these slews are extrapolated. The clock slew at TT is within 60 ps at
+  both levels (54.4 ps in the slice, 39.3 ps at the top).
 * The memories have typical Liberty views only and carry a 10% derate in
   every corner. Every timing, power and IR figure that rests on them is an
   estimate, the hand-off timing models included.
-* The slice's timing models meet their check at every corner on runs 14
-  and 15. The top's models agree with flat timing on every port whose
-  paths stay in the top, but not on the fabric ports and the scan ports of
-  chains 0 to 15, whose paths enter or leave a slice (up to 68.5 ps in
-  hold, Model check). They are not fit for sign-off, and they cover the functional mode
-  only. Their AXI4-Lite arcs are related to ``core_clk``, which times those
-  pins in one ``core_clk`` period instead of two.
+* The static drop of the two levels added together exceeds the 3% limit on
+  both rails at 1.25 times full-load power (Static drop).
+* Both dies are over their area targets (Outlines).
 * The clock-to-output tables of both levels give the latest arrival, so hold
-  at a register that a block output drives is optimistic by up to 118.1 ps
-  at the slice's outputs and 176.0 ps at the top's, at SS. Chip-level hold
+  at a register that a block output drives is optimistic by up to 117.8 ps
+  at the slice's outputs and 265.2 ps at the top's, at SS. Chip-level hold
   at those registers must be timed with the netlists and SPEF.
 * Sign-off's equivalence check compared the netlists with ``scan_en`` and
   ``test_mode`` at 0 only. The chains are covered by the project's scan shift
-  simulation, and capture is not timed (Test mode and scan chains).
+  simulation, and capture is not timed (Test mode and scan chains). The
+  top's ``rtl`` check also fails, on bits that synthesis folds into one word
+  and that the check does not pair. ``make module-equiv`` proves the
+  synthesized fill engine and AXI4 manager of ``t20`` against the RTL in
+  its place, and the spill engine is not covered.
 
-.. list-table:: Delivered views against the interface specification
+Run 20's views follow the interface specification. The views delivered
+earlier from runs 14 and 15, of the first freeze, differ from it as listed
+below.
+
+.. list-table:: Earlier views against run 20's views
    :header-rows: 1
 
    * - Item
-     - Views (RTL of 252c5e4)
-     - Interface specification (RTL of 5007ca0)
+     - Runs 14 and 15 (RTL of 252c5e4)
+     - Run 20 and the interface specification (RTL of 5007ca0)
    * - Descriptor slots a ring (``SLOTS_PER_RING``)
      - 16
      - 32, the ring's even share of the 2048-entry table
@@ -1227,5 +1326,6 @@ Known limits
 
 The ports and their names are the same. A testbench or driver written for
 the interface specification will therefore read wrong ``PARAMS`` and
-``STATUS`` fields from the delivered netlists and expect a different spill
-window layout.
+``STATUS`` fields from the earlier netlists and expect a different spill
+window layout, and every physical figure of the earlier views (outline,
+pins, bump map, chain lengths, clock arrivals) differs from run 20's.
