@@ -88,7 +88,8 @@ handoff:
 	    $(handoff_supplies) --lef $(HANDOFF_DIR)/$$level/$$level.lef \
 	        $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(HANDOFF_DIR)/$$level/$${level}_$(corner).lib) || exit 1; \
 	done
-	$(handoff_manifest) --dir $(HANDOFF_DIR) --slice-run "$(HANDOFF_SLICE_RUN)" --top-run "$(HANDOFF_TOP_RUN)"
+	$(handoff_manifest) --dir $(HANDOFF_DIR) --slice-run "$(HANDOFF_SLICE_RUN)" --top-run "$(HANDOFF_TOP_RUN)" \
+	    --slice-views $(HANDOFF_SLICE_VIEWS)
 
 # LIBERTY MODEL CHECKS
 # One sta session per level and corner; 'make -k -j2 check-handoff HANDOFF_THREADS=1' runs two at a time.
@@ -118,7 +119,7 @@ $(addprefix check-handoff-vqm_top-,$(HANDOFF_CORNERS)): check-handoff-vqm_top-%:
 # manifest a folder that holds a file it does not list (a hand-off folder of placeholder files), a database
 # without its RTL record and one synthesized from modified RTL. The supply
 # check passes a model and abstract with supplies and clock use, and fails the sound model without its
-# supplies and an abstract with core_clk as a signal. The derate step sets a nominal model to the sound flat
+# supplies, a model that keeps VDD as a signal pin beside its pg_pin, and an abstract with core_clk as a signal. The derate step sets a nominal model to the sound flat
 # figures, after which it passes the comparison, and refuses figures with an unreadable line or without the
 # path of an arc.
 HANDOFF_CASES = $(VQM_HANDOFF_ROOT)/tests/cases/liberty_model
@@ -177,6 +178,8 @@ check-handoff-selftest:
 	echo "handoff_supplies_sound: passes as it must"
 	$(call vqm_must_fail,handoff_supplies_missing,$(HANDOFF_SELFTEST)/supplies_missing.log,no pg_pin VDD,\
 	    $(handoff_supplies) --check --lef $(HANDOFF_SUPPLY_CASES)/sound.lef --model slow=$(HANDOFF_CASES)/sound.lib)
+	$(call vqm_must_fail,handoff_supplies_supply_as_signal,$(HANDOFF_SELFTEST)/supplies_as_signal.log,VDD also declared as signal pins,\
+	    $(handoff_supplies) --check --lef $(HANDOFF_SUPPLY_CASES)/sound.lef --model slow=$(HANDOFF_SUPPLY_CASES)/supply_as_signal.lib)
 	$(call vqm_must_fail,handoff_supplies_clock_as_signal,$(HANDOFF_SELFTEST)/supplies_clock.log,core_clk is USE SIGNAL,\
 	    $(handoff_supplies) --check --lef $(HANDOFF_SUPPLY_CASES)/clock_as_signal.lef \
 	    --model slow=$(HANDOFF_SUPPLY_CASES)/sound.lib)

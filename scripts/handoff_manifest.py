@@ -30,8 +30,8 @@ def expected():
                  (f"{level}/{level}.v", level, "netlist", "all", "all"),
                  (f"{level}/{level}.phys.v", level, "netlist with physical cells and supplies", "all", "all"),
                  (f"{level}/{level}.spef", level, "parasitics", "all", "all")]
-        rows += [(f"{level}/{level}_{corner}.lib", level, "timing model", tag, "func")
-                 for corner, tag in CORNERS.items()]
+        model = "timing model" if level == "vqm_slice" else "timing model, not for sign-off"
+        rows += [(f"{level}/{level}_{corner}.lib", level, model, tag, "func") for corner, tag in CORNERS.items()]
     rows += [(f"vqm_top/vqm_top.{mode}.sdc", "vqm_top", "constraints", "all", mode) for mode in ("func", "shift")]
     return rows
 
@@ -81,6 +81,17 @@ def rtl_commit(level, results, by_hand):
     return commit, "synthesis"
 
 
+def shown(folder):
+    """A source folder as the checkout names it, so that the manifest says which databases were handed off"""
+    if not folder:
+        fail("name the folders of the databases and of the slice's views")
+    path = Path(folder).resolve()
+    try:
+        return path.relative_to(ROOT.resolve()).as_posix()
+    except ValueError:
+        return path.as_posix()
+
+
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -96,6 +107,7 @@ def main():
     parser.add_argument("--top-run")
     parser.add_argument("--slice-results", help="the folder of the slice's database, with its RTL record")
     parser.add_argument("--top-results", help="the folder of the top's database, with its RTL record")
+    parser.add_argument("--slice-views", help="the folder of the slice's abstract and timing models")
     parser.add_argument("--slice-rtl", help="the slice's RTL commit, for a database without a record")
     parser.add_argument("--top-rtl", help="the top's RTL commit, for a database without a record")
     parser.add_argument("--checkout-only", action="store_true",
@@ -126,11 +138,14 @@ def main():
     rtl = {"vqm_slice": rtl_commit("vqm_slice", args.slice_results, args.slice_rtl),
            "vqm_top": rtl_commit("vqm_top", args.top_results, args.top_rtl)}
     revision = clean_commit()
-    rows = [[name, level, view, corner, mode, runs[level], revision, *rtl[level], (folder / name).stat().st_size,
-             digest(folder / name)] for name, level, view, corner, mode in expected()]
+    sources = {"vqm_slice": shown(args.slice_results), "vqm_top": shown(args.top_results)}
+    rows = [[name, level, view, corner, mode, runs[level],
+             shown(args.slice_views) if level == "vqm_slice" and view in ("abstract", "timing model") else sources[level],
+             revision, *rtl[level], (folder / name).stat().st_size, digest(folder / name)]
+            for name, level, view, corner, mode in expected()]
     with open(folder / MANIFEST, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["file", "level", "view", "corner", "mode", "run", "commit", "rtl_commit", "rtl_record",
+        writer.writerow(["file", "level", "view", "corner", "mode", "run", "source", "commit", "rtl_commit", "rtl_record",
                          "bytes", "sha256"])
         writer.writerows(rows)
     print(f"handoff_manifest: {len(rows)} files listed in {folder / MANIFEST} at {revision}, RTL "

@@ -88,6 +88,9 @@ def check_model(text, power, ground, voltage):
         attrs = pg_pins[name]["attrs"]
         if attrs.get("pg_type") != [kind] or attrs.get("voltage_name") != [name]:
             problems.append(f"pg_pin {name} is not {kind} on voltage {name}")
+    doubled = sorted({pin["args"][0] for pin in cell_pins(cell)} & {power, ground})
+    if doubled:
+        problems.append(f"{', '.join(doubled)} also declared as signal pins")
     unrelated = [pin["args"][0] for pin in cell_pins(cell)
                  if pin["attrs"].get("related_power_pin") != [power] or pin["attrs"].get("related_ground_pin") != [ground]]
     if unrelated:
@@ -104,9 +107,22 @@ def check_lef(pins, clocks):
     return problems
 
 
+def drop_supply_pins(text, names):
+    """write_timing_model writes the database's supply terminals as signal inputs without arcs"""
+    for name in names:
+        pattern = re.compile(r"^[ \t]*pin\s*\(\s*\"?" + re.escape(name) + r"\"?\s*\)\s*\{[^{}]*\}[ \t]*\n", re.M)
+        text, count = pattern.subn("", text)
+        if count > 1:
+            raise SupplyError(f"{count} signal pins named {name}")
+        if count == 0 and re.search(r"^\s*pin\s*\(\s*\"?" + re.escape(name) + r"\"?\s*\)", text, re.M):
+            raise SupplyError(f"the signal pin {name} holds groups, so it is not a bare supply terminal")
+    return text
+
+
 def edit_model(text, power, ground, voltage):
     if re.search(r"^\s*(voltage_map|pg_pin|related_power_pin)\b", text, re.M):
         raise SupplyError("the model already declares supplies")
+    text = drop_supply_pins(text, (power, ground))
     text, count = NOMINAL.subn(lambda match: f"{match.group(0)}\n  voltage_map ({power}, {voltage:g});\n"
                                              f"  voltage_map ({ground}, 0);", text, count=1)
     if count != 1:
