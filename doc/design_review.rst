@@ -469,3 +469,129 @@ still needed.
      - Nine inputs without parasitics where eight are listed.
      - low
      - fixed in the power results
+
+Release review
+--------------
+
+The hand-off of run 20 (slice ``s18d`` and top ``t20``, RTL of 5007ca0) was
+reviewed again as chip integration would read it, with no flow run, by a
+reviewer with no part in the work. The review parsed the manifest, both
+abstracts, the six timing models, both netlists and SDCs and the GDS record
+headers, and read the model checks at every corner. Findings R1.1 to R1.9
+and R1.10 to R1.19 are below. Several were written against the integration
+notes before they were brought to run 20, and the status says where that
+update settled them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 42
+
+   * - Row
+     - Finding
+     - Severity
+     - Status
+   * - R1.1
+     - The README, integration notes and pending list said the views were
+       runs 14 and 15 while the folder held run 20's.
+     - high
+     - fixed: all three and the run 20 record describe run 20's views
+   * - R1.2
+     - The insertion delay to balance to was run 15's.
+     - high
+     - fixed: sign-off's mean at SS on run 20, 877.9 ps (652.8 and 525.6 ps
+       at TT and FF); the 934 ps of the run record is the flow SDC's
+       reference register, not the hand-off SDC's mean
+   * - R1.3
+     - The register-map table described the first freeze's map.
+     - medium
+     - fixed: the table now compares the earlier views with run 20's
+   * - R1.4
+     - Scan chain lengths and flop count were run 15's.
+     - medium
+     - fixed: 20 chains at the top and four in each slice, 43,926 flops
+       (run 20)
+   * - R1.5
+     - Outline, M9 straps and bump offsets were run 15's die.
+     - medium
+     - fixed: 530.928 x 265.68 um, 84 ``VDD`` and 85 ``VSS`` straps, bumps
+       at x = 15.464 + 50i and y = 32.84 + 50j um
+   * - R1.6
+     - The SDC copies' reference registers were misnamed and their offsets
+       from the mean unknown.
+     - medium
+     - fixed in the notes: the copies' registers are named and lie within
+       0.7 ps of the mean (OpenSTA sessions on the hand-off netlist)
+   * - R1.7
+     - The delivered GDS keeps supply shorts (top) and an M3 short (slice),
+       while the notes said DRC and LVS were clean.
+     - high
+     - stated in the known limits; open: the top on the whole-outline
+       abstract and a slice routed without the short
+   * - R1.8
+     - The memories are undefined references in both GDS files, not empty
+       cells.
+     - medium
+     - fixed in the notes
+   * - R1.9
+     - Every model declared ``VDD`` and ``VSS`` both as ``pg_pin`` and as
+       signal input pins.
+     - high
+     - fixed: ``scripts/handoff_supplies.py`` removes the supply terminals
+       that ``write_timing_model`` writes as pins and fails a model that
+       keeps one (case ``supply_as_signal.lib`` in
+       ``make check-handoff-selftest``); the folder must be made again
+   * - R1.10
+     - The top's models fail their check at SS, TT and FF, unmarked.
+     - medium
+     - fixed in the README, the notes and the manifest (view ``timing model,
+       not for sign-off``); open: the models within tolerance
+   * - R1.11
+     - The supply budget and combined drop were run 15's.
+     - medium
+     - fixed in the notes: 229.0 mW, and the combined drop over 3% on both
+       rails at 1.25 times full load
+   * - R1.12
+     - The power notes contradicted themselves on routed parasitics, and
+       the full-load figures were not reconciled for run 20.
+     - medium
+     - fixed in ``doc/power.rst``
+   * - R1.13
+     - The manifest did not record the source databases and views folder.
+     - medium
+     - fixed: a ``source`` column; the command with its folders is in the
+       notes and the run 20 record
+   * - R1.14
+     - The top was signed off on other slice views than the delivered ones,
+       and run 20's flat timing was not in the notes.
+     - medium
+     - fixed in the notes (known limits, timing at the ports)
+   * - R1.15
+     - The notes did not say that sign-off's ``rtl`` check fails on both
+       netlists.
+     - medium
+     - fixed in the notes
+   * - R1.16
+     - One SPEF serves every corner, not stated.
+     - low
+     - fixed in the notes
+   * - R1.17
+     - The slew misses in the known limits were runs 14 and 15's.
+     - low
+     - fixed in the notes
+   * - R1.18
+     - The runs table did not render (a row of 20 cells).
+     - low
+     - fixed
+   * - R1.19
+     - Smaller items: the README picture, placed-WNS rows, cell counts
+       against ``runs/signoff.csv``, model areas, input capacitances, the
+       top check's SPEF lines for tie cells named ``u_slice_*``.
+     - low
+     - the picture fixed (run 20's top); the rest left as they stand
+
+Of the earlier findings, the review found H2, H4, H5, H7, H9 and H13
+standing against the views before the notes were brought to run 20, and
+H3, H6, H8, H12 and H14 standing in part. After that update H7 (supply
+shorts) and H14 (R1.9, now fixed) are the ones whose cause stays in the
+layout or the tools; H6 stays open until a database with its own RTL
+record is handed off.

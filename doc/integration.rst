@@ -669,14 +669,17 @@ results of ``make check-handoff`` and its self-test are written to
      - constraints of each mode at the top's pins
      - ``scripts/handoff_sdc.py``
    * - ``MANIFEST.csv``
-     - every file above with its level, view, corner, mode, run, commit,
-       RTL commit, size and SHA-256
+     - every file above with its level, view, corner, mode, run, source
+       folder, commit, RTL commit, size and SHA-256
      - ``scripts/handoff_manifest.py``
 
 The manifest gives each file's corner as SS, TT or FF, or ``all`` for a file
 that serves every corner, and its mode as ``func``, ``shift`` or ``all``.
-The run is the one that made the level's database, and the commit is the
-full hash of the checkout that ran ``make handoff``. The slice's models and
+The run is the one that made the level's database, and the source is the
+folder it was copied from (the level's results folder, or for the slice's
+abstract and models the views folder), as ``HANDOFF_SLICE_RESULTS``,
+``HANDOFF_TOP_RESULTS`` and ``HANDOFF_SLICE_VIEWS`` named it. The commit is
+the full hash of the checkout that ran ``make handoff``. The slice's models and
 abstract were written earlier by ``make views-vqm_slice`` and are only
 copied and edited here, so for them the commit names the checkout that
 delivered them, not the one that wrote them.
@@ -805,8 +808,9 @@ The top's GDS is checked with KLayout before it is copied: the slice cell
 must hold its own layout and be placed four times. In run 20 it held
 733,124 shapes of its own and 222 child cells, placed four times. The memories
 (``fakeram_256x64`` in the slice, ``fakeram7_2048x39`` and
-``fakeregfile_128x64`` in the top, 19 instances) are empty cells, because
-the kit has no layout for them. The memory vendor's cells replace them at
+``fakeregfile_128x64`` in the top, 19 instances) are references to cells
+that neither GDS file defines, because the kit has no layout for them.
+KLayout reads each such reference as an empty cell of that name. The memory vendor's cells replace them at
 integration. Each must match the abstract it replaces in footprint, pin
 names, pin shapes and layers, and obstructions. Its timing must be no worse
 than the kit's model with the 10% derate, and its power no higher than the
@@ -1263,8 +1267,9 @@ Known limits
   has no LVS deck, so LVS traced metal and vias to the cells' pins without
   extracting devices, and at the top it traced the slice to its pins only.
   Both checks took the memories as black boxes, taken as their LEF pins.
-* The memories are abstracts. Their cells in both GDS files are empty,
-  because the kit has no layout for them. The memory vendor's cells replace
+* The memories are abstracts. Both GDS files reference their cells without
+  defining them, because the kit has no layout for them, so a stream reader
+  reports them undefined or makes an empty cell. The memory vendor's cells replace
   them at integration and must match the abstracts in footprint, pins and
   obstructions, and the models in timing (Hand-off views).
 * Slew misses, from run 20's whole sign-off runs. At the top 7 pins are over
@@ -1273,6 +1278,9 @@ Known limits
   ``place8420/A`` at 421.3 ps. Delays read from the Liberty tables beyond
   these slews are extrapolated. The clock slew at TT is within 60 ps at
   both levels (54.4 ps in the slice, 39.3 ps at the top).
+* One SPEF of each level serves every corner, since the flow extracts
+  once with the kit's single rule set. Chip-level timing at SS and FF with
+  these files has no RC corner of its own.
 * The memories have typical Liberty views only and carry a 10% derate in
   every corner. Every timing, power and IR figure that rests on them is an
   estimate, the hand-off timing models included.

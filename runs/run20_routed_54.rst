@@ -272,9 +272,11 @@ Not run
 -------
 
 The repair on the routed slice (stopped, above), a routed ECO of the top,
-the random-start runs of ``make project-checks`` on these databases, ``make handoff``, a
+the random-start runs of ``make project-checks`` on these databases, a
 top laid out on the whole-outline abstract, and a slice of c06499a's RTL
-past its first detailed-route pass (run 21).
+past its first detailed-route pass (run 21). ``make handoff`` and ``make
+check-handoff`` ran on ``s18d`` and ``t20`` afterwards (Hand-off
+below).
 
 Top rtl check
 -------------
@@ -385,3 +387,60 @@ descriptor decoder's 21 undecided registers, which are not among the
 failing items. The final netlist is covered only through ``equiv``. The
 ``vqm_top:rtl`` pending row should name the check's limit and this
 stand-in.
+
+Hand-off
+--------
+
+``make handoff`` ran on ``s18d`` and ``t20`` at 35b1150 in 27.5 min on two
+threads, with the slice's views written again from ``s18d`` into
+``views-s18d-ho`` (whole-outline obstruction, derated figures)::
+
+   make views-vqm_slice FLOW_VARIANT=s18d VQM_VIEWS_DIR=.../views-s18d-ho NUM_CORES=2
+   make handoff HANDOFF_RUN=run20 HANDOFF_SLICE_RESULTS=.../s18d HANDOFF_TOP_RESULTS=.../t20 \
+       HANDOFF_SLICE_VIEWS=.../views-s18d-ho HANDOFF_SLICE_RTL_COMMIT=5007ca0 HANDOFF_TOP_RTL_COMMIT=5007ca0
+
+On ``t20r`` it stopped in the top's first model session::
+
+   derate_model vqm_top_slow.lib: FAIL: 24533 drivers without parasitics in the session
+
+because the database written again from DEF has lost the module hierarchy
+and its SPEF names (``u_regs/place5616``) find no net, so ``t20r`` serves
+only the ``macros`` check. ``make check-handoff`` on the views:
+
+.. list-table:: Model check on run 20 (worst model minus flat)
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup
+     - Hold
+     - Latest clock to output
+     - Verdict
+   * - slice SS, TT, FF
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - pass, 1,252 figures within 5 ps
+   * - top SS
+     - +2.3 ps
+     - -77.7 ps (``scan_in[0]``)
+     - +123.1 ps (``enq_ready[3]``)
+     - FAIL, 47 figures
+   * - top TT
+     - +1.4 ps
+     - -90.1 ps (``scan_in[0]``)
+     - +93.4 ps
+     - FAIL, 46 figures
+   * - top FF
+     - +1.1 ps
+     - -101.2 ps (``scan_in[0]``)
+     - +80.3 ps
+     - FAIL, 46 figures
+
+Every port of the top whose paths stay in the top agrees to 0.0 ps; the
+misses are the latest clock to output of 42 fabric outputs, whose paths
+leave a slice, the hold of ``scan_in[0]`` and the earliest arrival at
+``scan_out[0]``. The release review of these views found that every model
+also declared ``VDD`` and ``VSS`` as signal pins beside their ``pg_pin``
+groups; ``scripts/handoff_supplies.py`` now takes them out and fails a
+model that keeps one.
+

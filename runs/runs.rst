@@ -505,6 +505,8 @@ empty until one is run.
      - 0 after 5 passes
      - 528.8 x 263.5
      - :doc:`run20_routed_54`
+   * - 21
+     - vqm_slice
      - ``r19m0``: run 19's ``base`` tree database routed globally with no M5 layer adjustment
      - 46,667 synth
      - -121.0 (global route)

@@ -10,7 +10,7 @@ four times, and `vqm_top`, which holds the spill/fill engine with its
 SEC-DED descriptor table, an AXI4 manager to the NoC and an AXI4-Lite
 register port.
 
-![Routed top level, with the four slices along the north edge and the descriptor table at the west edge (run 15, the RTL of the first freeze)](runs/images/top-run15-final.png)
+![Routed top level, with the four slices along the north edge and the descriptor table at the west edge (run 20, the RTL of 5007ca0)](runs/images/top-run20-final.png)
 
 **Status: not signed off.** The RTL was changed after the first full pass
 and frozen again at commit 5007ca0 (design specification, RTL freeze):
@@ -48,10 +48,14 @@ and `scan_en` in the middle of the south edge, c06499a's slice now routes
 globally with no overflow, and one round of repair there leaves -17.3 ps
 on 22 endpoints with hold +4.7 ps (run 21, estimate). Its detailed route's
 first two passes left 33,585 and 8,961 markers (30,708 and 6,713 for the
-routed slice), so its route will take about as long. The hand-off views are still those of
-runs 14 and 15, of the first freeze's RTL (`doc/integration.rst`, Known
-limits). The misses are listed with their causes in `signoff/pending` and
-the run records.
+routed slice), so its route will take about as long. The hand-off views
+come from run 20's databases (RTL of 5007ca0, `make handoff` and `make
+check-handoff`): the slice's timing models agree with flat timing within 5
+ps at SS, TT and FF, while the top's miss on 42 fabric outputs whose paths
+leave a slice (up to +123.1 ps clock to output at SS) and on the hold of
+`scan_in[0]` (-101.2 ps at FF), so they are not for sign-off
+(`doc/integration.rst`, Known limits). The misses are listed with their
+causes in `signoff/pending` and the run records.
 
 ## Targets
 
@@ -231,9 +235,12 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   top's still miss on ports whose paths pass through a slice (at SS +18.4 ps
   setup, -59.2 ps hold). A model has one clock-to-output table, which holds
   the latest arrival, so hold at a register that a block output drives is
-  optimistic (`doc/integration.rst`, Model check). The views are of the
-  first freeze's RTL (runs 14 and 15); none were made from run 20. A
-  hand-off review found 16 faults (`doc/design_review.rst`, Hand-off
-  review). The manifest records each file's run, the checkout's commit and
-  the RTL commit of its database, and refuses a modified checkout.
+  optimistic (`doc/integration.rst`, Model check). On run 20's views the
+  slice's models agree within 5 ps at every corner, and the top's setup
+  arcs within 2.3 ps, but its latest clock to output misses by up to
+  +123.1 ps on 42 fabric outputs and the hold of `scan_in[0]` by -101.2 ps
+  at FF. Two hand-off reviews found 16 and 19 faults (`doc/design_review.rst`,
+  Hand-off review and Release review). The manifest records each file's
+  run, source folder, the checkout's commit and the RTL commit of its
+  database, and refuses a modified checkout.
 - Mutant survivors: listed with their reasons in `doc/testplan.rst`.
