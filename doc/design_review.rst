@@ -477,8 +477,8 @@ The hand-off of run 20 (slice ``s18d`` and top ``t20``, RTL of 5007ca0) was
 reviewed again as chip integration would read it, with no flow run, by a
 reviewer with no part in the work. The review parsed the manifest, both
 abstracts, the six timing models, both netlists and SDCs and the GDS record
-headers, and read the model checks at every corner. Findings R1.1 to R1.9
-and R1.10 to R1.19 are below. Several were written against the integration
+headers, and read the model checks at every corner. Findings R1.1 to R1.19
+are below. Several were written against the integration
 notes before they were brought to run 20, and the status says where that
 update settled them.
 
