@@ -499,8 +499,9 @@ update settled them.
      - The insertion delay to balance to was run 15's.
      - high
      - fixed: sign-off's mean at SS on run 20, 877.9 ps (652.8 and 525.6 ps
-       at TT and FF); the 934 ps of the run record is the flow SDC's
-       reference register, not the hand-off SDC's mean
+       at TT and FF); the 934 ps of the run 20 record is the clock
+       arrival that the top's input delay counted from in that path
+       report, not sign-off's mean
    * - R1.3
      - The register-map table described the first freeze's map.
      - medium
