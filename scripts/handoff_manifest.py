@@ -3,6 +3,7 @@
 import argparse
 import csv
 import hashlib
+import os
 import re
 import subprocess
 import sys
@@ -85,9 +86,9 @@ def shown(folder):
     """A source folder as the checkout names it, so that the manifest says which databases were handed off"""
     if not folder:
         fail("name the folders of the databases and of the slice's views")
-    path = Path(folder).resolve()
+    path = Path(os.path.abspath(folder))
     try:
-        return path.relative_to(ROOT.resolve()).as_posix()
+        return path.relative_to(ROOT).as_posix()
     except ValueError:
         return path.as_posix()
 
