@@ -544,8 +544,8 @@ update settled them.
    * - R1.10
      - The top's models fail their check at SS, TT and FF, unmarked.
      - medium
-     - fixed in the README, the notes and the manifest (view ``timing model,
-       not for sign-off``); open: the models within tolerance
+     - fixed in the README, the notes and the manifest (view ``timing model
+       (not for sign-off)``); open: the models within tolerance
    * - R1.11
      - The supply budget and combined drop were run 15's.
      - medium

@@ -31,7 +31,7 @@ def expected():
                  (f"{level}/{level}.v", level, "netlist", "all", "all"),
                  (f"{level}/{level}.phys.v", level, "netlist with physical cells and supplies", "all", "all"),
                  (f"{level}/{level}.spef", level, "parasitics", "all", "all")]
-        model = "timing model" if level == "vqm_slice" else "timing model, not for sign-off"
+        model = "timing model" if level == "vqm_slice" else "timing model (not for sign-off)"
         rows += [(f"{level}/{level}_{corner}.lib", level, model, tag, "func") for corner, tag in CORNERS.items()]
     rows += [(f"vqm_top/vqm_top.{mode}.sdc", "vqm_top", "constraints", "all", mode) for mode in ("func", "shift")]
     return rows
