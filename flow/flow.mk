@@ -149,8 +149,9 @@ grid-drop-vqm_top:
 
 # The slice on its floorplan: every bank at the 3.5 mW that sign-off gives it, and the cells at their
 # placed power under the same activity (30 mW, run 14's sign-off full load of 43.3 mW less the banks'
-# 14 mW) spread over the tap cells. On a placed database (VQM_GRID_STAGE=3_place) every cell draws its
-# own power from timing. Fails over VQM_GRID_LIMIT_PCT on either rail or on an unconnected instance.
+# 14 mW) spread over the tap cells. On a database with its clock tree (VQM_GRID_STAGE=4_cts) the tree
+# draws its own power and the other cells share the rest of the 30 mW. Fails over VQM_GRID_LIMIT_PCT on
+# either rail or on an unconnected instance.
 VQM_SLICE_CELL_MW  ?= 30
 VQM_GRID_STAGE     ?= 2_floorplan
 VQM_GRID_LIMIT_PCT ?= 0.3

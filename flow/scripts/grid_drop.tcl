@@ -176,14 +176,50 @@ foreach inst $macros {
 # At the top the logic is not placed yet, so its share is drawn by the tap cells, spread evenly over the
 # rows. On a slice floorplan most tap cells are end caps at the rows' ends, beside the banks' halos, so
 # extra tap cells are put down every 2.16 um along every row instead, each drawing an equal share. In a
-# placed slice every cell draws its own power from timing.
+# placed slice the clock tree draws its own power from timing with every gate open, and the other cells
+# share the rest of the logic's full load in proportion to their power from timing. At 20% input
+# activity that logic alone reads 122 mW on run 20's slice, where its full-load run gives 13 mW.
 if {$cells_placed} {
     source $::env(VQM_SDC)
     estimate_parasitics -placement
     set_power_activity -input -activity 0.2 -duty 0.5
     set_power_activity -pins [get_pins -hierarchical */ENA] -activity 0 -duty 1.0
-    set cell_mw [expr {1e3 * [lindex [sta::design_power [sta::cmd_scene]] 3]}]
-    set cell_note [format "%d placed cells at %.1f mW" $placed $cell_mw]
+    set clock_w 0.0
+    set other_w 0.0
+    set cell_power {}
+    foreach sta_inst [get_cells -hierarchical *] {
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [dict exists $load_group [$inst getName]]} {
+            continue
+        }
+        set watts [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3]
+        set in_tree 0
+        foreach pin [get_pins -of_objects $sta_inst -filter "direction == output"] {
+            if {[sta::is_clock $pin]} {
+                set in_tree 1
+                break
+            }
+        }
+        if {$in_tree} {
+            set clock_w [expr {$clock_w + $watts}]
+        } else {
+            set other_w [expr {$other_w + $watts}]
+        }
+        lappend cell_power $inst $watts $in_tree
+    }
+    set cell_mw $logic_mw
+    set scale [expr {($cell_mw * 1e-3 - $clock_w) / $other_w}]
+    if {$scale <= 0} {
+        utl::error FLW 967 [format "The clock tree alone draws %.1f mW, over the logic's %.1f mW" [expr {$clock_w * 1e3}] $cell_mw]
+    }
+    # analyze_power_grid adds a power given with set_pdnsim_inst_power to the cell's own power from
+    # timing, so each cell is given the difference.
+    foreach {inst watts in_tree} $cell_power {
+        if {!$in_tree} {
+            set_pdnsim_inst_power -inst [$inst getName] -power [expr {($scale - 1.0) * $watts}]
+        }
+    }
+    set cell_note [format "%d placed cells at %.1f mW, clock tree %.1f mW" $placed $cell_mw [expr {$clock_w * 1e3}]]
 } elseif {$level eq "vqm_slice"} {
     set row_master [$db findMaster TAPCELL_ASAP7_75t_R]
     set row_pitch [expr {round(2.16 * $dbu)}]
