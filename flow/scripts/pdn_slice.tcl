@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, straps on M5 and M6; the M6 straps are the slice's supply pins for the top.
 # The M5 pairs stand 2.7 um apart. Most of the static drop is in the 18 nm rails between two M5 straps,
 # worst beside the clock buffer clusters, and at 5.4 um the routed slice read 0.483% against 0.3% (run 24).
-# The offset puts a pair about 0.2 um inside either end of the rows between the bank columns (19.3 and
+# The offset puts a pair 0.1 to 0.2 um inside either end of the rows between the bank columns (19.3 and
 # 95.6 um), where the balancing buffers of the bank clocks stand. With the first pair at 0.3 um the east
 # rows ended 2.3 um past their last pair.
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
