@@ -558,3 +558,14 @@ empty until one is run.
      - 33,585 after the first pass (43 min 50 s), 8,961 after the second (1 h 16 min)
      - 112.8 x 168.5
      - :doc:`run21_slice_routable`
+   * - 24
+     - vqm_slice
+     - static drop of run 20's routed slice traced to the rails between M5 pairs; M5 pairs every 2.7 um and a top VDD strap, built on c06499a's floorplan and tree database
+     - 46,667 synth
+     -
+     -
+     -
+     - 0 after 29 extra rounds (5 on the old grid)
+     - not routed
+     - 112.8 x 168.5
+     - :doc:`run24_slice_ir`

@@ -130,7 +130,7 @@ line `ci: N passed, N failed`.
 | `make gate-check` | The bench's twelve runs with a checker in every slice that holds the registered ring-state gate enables against their strobes (`make gate-check-selftest` shows it failing on a cut enable) |
 | `make upset-check` | A slice bench that clears one copy's segment gate enable at a spill accept and requires the pointer alarm, and the same bench with one enable register for both copies, which must stay silent |
 | `make grid-drop-vqm_top` | Static drop on the top floorplan with bumps |
-| `make grid-drop-vqm_slice` | Static drop on the slice floorplan at full load, failing over `VQM_GRID_LIMIT_PCT` (0.3) or on an unconnected instance; `make grid-drop-selftest` shows it fail on two bad bank grids and a tight limit |
+| `make grid-drop-vqm_slice` | Static drop on the slice floorplan at full load, or on its tree database with `VQM_GRID_STAGE=4_cts` (the clock tree at its own power, the other cells sharing the rest), failing over `VQM_GRID_LIMIT_PCT` (0.3) or on an unconnected instance; `make grid-drop-selftest` shows it fail on two bad bank grids and a tight limit |
 | `make image-vqm_slice` | Layout picture of a saved stage |
 | `make handoff`, `make check-handoff` | The hand-off views of both levels from the final databases into `build/handoff/` with a manifest (name the runs in `HANDOFF_RUN`), and each Liberty model checked against flat timing of the same database at its corner (`make check-handoff-selftest` shows the check failing on bad models) |
 | `make share-check` | A slice bench that fills one ring's share of 32 segments and needs the 33rd spill refused, and the same bench without the share check, which must fail |
