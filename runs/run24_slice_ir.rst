@@ -1,5 +1,5 @@
 Run 24: the slice's static drop and a denser M5 grid
-===================================================
+====================================================
 
 Run 20's routed slice (``s18d``) failed sign-off's ``ir`` check at 0.483% on
 VDD and 0.357% on VSS against 0.3%. This run finds where the drop comes from,
@@ -32,9 +32,9 @@ full-load run.
 
 The sign-off figures are reproduced by ``analyze_power_grid`` on a copy of
 ``6_final.odb`` with the power report's figure for every instance
-(``power/instances.tsv``, each bank 3.5 mW above its model) in a session
-without Liberty views: 3.38 mV and 2.50 mV, the same as sign-off. That
-session is our own and is not kept in the flow, since it repeats sign-off's
+(``power/instances.tsv``, each bank 3.5 mW above its model) in an OpenROAD
+run without Liberty views: 3.38 mV and 2.50 mV, the same as sign-off. That
+script is our own and is not kept in the flow, since it repeats sign-off's
 analysis. Scaling the
 resistance of one group of layers at a time down to 1/1000 shows where the
 drop is spent:
@@ -197,10 +197,10 @@ The estimate before routing
 timing at 20% input activity with every clock gate open. On ``s18d`` that is
 154.3 mW of cells, seven times the full-load run's 21.4 mW, and the estimate
 read 1.255% and 1.339%. It could not have been brought down with
-``set_pdnsim_inst_power`` alone, because in a session with Liberty views
+``set_pdnsim_inst_power`` alone, because with Liberty views read
 ``analyze_power_grid`` adds a power given that way to the instance's power
-from timing rather than replacing it (a session with every instance set to
-zero still read 2.62 mV of average drop on VDD).
+from timing rather than replacing it (a run with every instance set to zero
+still read 2.62 mV of average drop on VDD).
 
 On a placed database the clock tree (every cell with an output on a clock
 net) now keeps its power from timing with every gate open, and the other
