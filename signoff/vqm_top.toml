@@ -45,12 +45,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; scan_en and test_mode are 0 in functional mode"
 
-# Synthesis folds the fill engine's two-entry request array into one word (memory_share, opt_mem_widen) and
-# merges the 16 equal m_axi_wstrb registers into one, so these RTL registers have no partner of their own
-[[retimed]]
-registers = ["m_axi_wstrb*", "u_engine_fill.u_requests.*"]
-reason = "synthesis shares the fill engine's request entries in one word and merges the equal write-strobe registers"
-
 # Ports that the interface fixes
 [[allow]]
 what = "constant_output"
