@@ -214,9 +214,10 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   at FF, with three supply shorts where its grid enters the slices' die
   margin (the views now obstruct the slice's whole outline) and a sign-off
   `rtl` failure on `m_axi_wstrb` and the fill engine's request registers.
-  That failure is a limit of the check (a `tool:` row in `signoff/pending`):
-  synthesis folds each two-entry request array into one word, which the
-  check does not pair with the RTL's two words. `make module-equiv` stands
+  Synthesis folds each two-entry request array into one word, which the
+  check does not pair with the RTL's two words; listed as moved registers,
+  they errored because the check's random runs leave the fill engine idle,
+  so the next synthesis must keep them as the RTL names them. `make module-equiv` stands
   in, and proves the synthesized fill engine and AXI4 manager equal to the
   RTL (the spill engine, flattened into the top, is not covered). With 10.8 um channels the tree step stopped on
   two clock-wire buffers placed inside a slice (run 17).
