@@ -560,6 +560,28 @@ empty until one is run.
      - 33,585 after the first pass (43 min 50 s), 8,961 after the second (1 h 16 min)
      - 112.8 x 168.5
      - :doc:`run21_slice_routable`
+   * - 22
+     - vqm_top
+     - ``eco``: c06499a's slice views at global route (``views-r21``), laid out from synthesis in ``make build-top``'s order on 3 threads; no top supply shape on M1 to M6 inside a slice (127 in ``t20``); detailed route on 3 threads stopped by the out-of-memory killer
+     - 23,758 synth
+     - -97.1 (repair at global route, SS)
+     -
+     - -40.3 at FF before the pin cells
+     - 0
+     - not routed
+     - 528.8 x 263.5
+     - :doc:`run22_routed_c06499a`
+   * - 22
+     - vqm_slice
+     - detailed route of run 21's ``eco`` (c06499a) on 12 threads
+     - 46,667 synth; 2,438 cells added
+     -
+     -
+     -
+     - 0
+     - 33,585 / 8,961 / 8,342 / 1,549 after passes 0 to 3
+     - 112.8 x 168.5
+     - :doc:`run22_routed_c06499a`
    * - 24
      - vqm_slice
      - static drop of run 20's routed slice traced to the rails between M5 pairs; M5 pairs every 2.7 um and a top VDD strap, built on c06499a's floorplan and tree database
