@@ -86,7 +86,7 @@ causes in `signoff/pending` and the run records.
 | Routed top, sign-off WNS / hold | at least 0 | setup -56.6 ps at SS (26 endpoints, on the slice's nominal models); functional hold -8.2 / -13.3 ps at SS / FF, shift hold -28.6 / -32.0 ps at SS / FF; 0 route markers, but supply shorts where the top's grid enters the slices' die margin (routing, LVS and one DRC marker) | run 20, whole `signoff run` |
 | Routed slice, sign-off WNS / hold | at least 0 | setup -99.2 ps at SS (1,095 endpoints, TNS -30.5 ns); hold -3.0 ps at FF (8 endpoints), met at TT and SS; one M3 short left by the router; DRC clean on the windows that sign-off checks; 57 pins over the 320 ps slew limit; `rtl` fails, since the slice is of 5007ca0 and the RTL of c06499a | run 20, whole `signoff run` |
 | Flat timing, both levels | at least 0 | func setup -128.1 ps at SS (TNS -126.1 ns), hold -31.7 ps (SS) and -31.8 ps (FF) on spill data from a slice into the top; shift hold -31.7 ps | run 20 (slice `s18d`, top `t20`), `make flat-timing` |
-| Static IR drop, slice | at most 0.3% | 0.483% VDD, 0.357% VSS (estimate, typical-only memory models) | run 20, signoff `ir` |
+| Static IR drop, slice | at most 0.3% | 0.483% VDD, 0.357% VSS (estimate, typical-only memory models); with the flow's new grid (M5 pairs every 2.7 um) 0.196% / 0.204% on run 20's routed slice rebuilt under the same placement, an OpenROAD analysis at sign-off's powers, not sign-off | run 20, signoff `ir`; run 24 |
 | Clock slew at typical | at most 60 ps | slice 54.4 ps (met), top met | run 20, signoff `clocks` |
 | Static IR drop, top | at most 2.1% | 2.191% VDD, 2.183% VSS at `u_slice_0` (estimate, typical-only memory models; met in run 15 on the larger die) | run 20, signoff `--only ir` after `make bump-sources` |
 | Idle and one-slice power | 15% and 40% of full load | 10.7% and 29.4% of 109.4 mW standard-cell power on run 20's final netlists with extracted parasitics (memories left out, estimate; 9.6% and 28.2% on run 18's global-route netlists) | run 20, `make power-report`, `doc/power.rst` |
