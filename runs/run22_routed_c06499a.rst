@@ -113,16 +113,35 @@ global route. Its first passes repeat run 21's on 10 threads exactly:
    * - 3
      - 1,549
      - 631
+   * - 4
+     - 690
+     - 236
+   * - 5
+     - 397
+     - 80
+   * - 6
+     - 289
+     - 23
 
-The passes took 44 min, 1 h 23 min, 1 h 5 min and 46 min (``s18d``: 38 min,
-1 h 12 min, 1 h 5 min and 42 min on 10 threads). The two extra threads
+The passes took 44 min, 1 h 23 min, 1 h 5 min, 46 min, 31 min, 24 min and
+24 min (``s18d``: 38 min, 1 h 12 min, 1 h 5 min, 42 min, 13 min, 11 min and
+55 min on 10 threads). The two extra threads
 gained nothing, since three single-thread jobs and the hand-off's sessions
 ran beside the route. The route keeps more markers after each pass than
-``s18d`` did.
+``s18d`` did, and from the fourth pass on it gains less. The markers after
+the sixth pass are mostly on M3 (90 metal spacing, 54 shorts, 27 end-of-line
+keep-out) and M4::
+
+    Viol/Layer          M2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      6      0      7      0
+    EOL                  1      7      0      4      0      2
+    Metal Spacing        2     90      0     23      0     11
+    Short                3     54      1      6      0      2
+    eolKeepOut           3     27      0     27      0     12
 
 Not run
 -------
 
-At the time of writing the slice's route is still in its later passes, so
-its final report, GDS, views and sign-off run, the top's detailed route on
-it and the top's sign-off are not run.
+The slice's route was still in its eighth pass when this record was
+written (5 h 37 min in), so its final report, GDS, views and sign-off run,
+the top's detailed route on it and the top's sign-off are not run.

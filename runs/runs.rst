@@ -579,7 +579,7 @@ empty until one is run.
      -
      -
      - 0
-     - 33,585 / 8,961 / 8,342 / 1,549 after passes 0 to 3
+     - 33,585 / 8,961 / 8,342 / 1,549 / 690 / 397 / 289 after passes 0 to 6
      - 112.8 x 168.5
      - :doc:`run22_routed_c06499a`
    * - 24
