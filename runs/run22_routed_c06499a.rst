@@ -122,10 +122,16 @@ global route. Its first passes repeat run 21's on 10 threads exactly:
    * - 6
      - 289
      - 23
+   * - 7
+     - 264
+     - 12
+   * - 8
+     - 233
+     - 6
 
-The passes took 44 min, 1 h 23 min, 1 h 5 min, 46 min, 31 min, 24 min and
-24 min (``s18d``: 38 min, 1 h 12 min, 1 h 5 min, 42 min, 13 min, 11 min and
-55 min on 10 threads). The two extra threads
+The passes took 44 min, 1 h 23 min, 1 h 5 min, 46 min, 31 min, 24 min,
+24 min, 20 min and 27 min (``s18d``: 38 min, 1 h 12 min, 1 h 5 min, 42 min,
+13 min, 11 min, 55 min, 14 min and 11 min on 10 threads). The two extra threads
 gained nothing, since three single-thread jobs and the hand-off's sessions
 ran beside the route. The route keeps more markers after each pass than
 ``s18d`` did, and from the fourth pass on it gains less. The markers after
@@ -142,6 +148,10 @@ keep-out) and M4::
 Not run
 -------
 
-The slice's route was still in its eighth pass when this record was
-written (5 h 37 min in), so its final report, GDS, views and sign-off run,
-the top's detailed route on it and the top's sign-off are not run.
+From the fifth pass on each pass removed only 10 to 30% of the markers, so
+the route would have needed many more passes, and it was stopped after the
+ninth (233 markers, 6 h 15 min), with no database written. The slice's final
+report, GDS, views and sign-off run, the top's detailed route on it and the
+top's sign-off are therefore not run. The markers that stay are M3 spacing
+and shorts in numbers that ``s18d`` cleared by its seventh pass. We did not
+locate them, since the router writes its marker report only at its end.

@@ -573,13 +573,13 @@ empty until one is run.
      - :doc:`run22_routed_c06499a`
    * - 22
      - vqm_slice
-     - detailed route of run 21's ``eco`` (c06499a) on 12 threads
+     - detailed route of run 21's ``eco`` (c06499a) on 12 threads, stopped after its ninth pass (6 h 15 min), no database
      - 46,667 synth; 2,438 cells added
      -
      -
      -
      - 0
-     - 33,585 / 8,961 / 8,342 / 1,549 / 690 / 397 / 289 after passes 0 to 6
+     - 33,585 / 8,961 / 8,342 / 1,549 / 690 / 397 / 289 / 264 / 233 after passes 0 to 8
      - 112.8 x 168.5
      - :doc:`run22_routed_c06499a`
    * - 24

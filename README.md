@@ -47,9 +47,10 @@ sign-off's `rtl` check fails on it. With no layer adjustment on M5 and `core_clk
 and `scan_en` in the middle of the south edge, c06499a's slice now routes
 globally with no overflow, and one round of repair there leaves -17.3 ps
 on 22 endpoints with hold +4.7 ps (run 21, estimate). Its detailed route
-left 33,585, 8,961, 8,342, 1,549, 690, 397 and 289 markers after its first
-seven passes (30,708 to 23 for the routed slice of 5007ca0), so it converges
-more slowly (run 22). The
+left 33,585, 8,961, 8,342, 1,549, 690, 397, 289, 264 and 233 markers after
+its first nine passes (30,708 to 6 for the routed slice of 5007ca0), so it
+converges more slowly, and it was stopped there after 6 h 15 min without a
+database (run 22). The
 top, laid out again on that slice's views with the abstract that obstructs
 the whole outline, keeps every supply shape out of the slices (127 shapes
 inside them in run 20) and reads -97.1 ps at SS after its repair at global
