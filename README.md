@@ -180,7 +180,8 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   5 h 34 min for ten detailed-route passes on 11 threads and left one M3
   short (30,708 markers after the first pass, 12 after the eighth, run 19),
   as long as run 14's slice at 48%, so `make signoff` can't finish within 6
-  hours. From the seventh pass on the router works on one tile at a time. The markers are M2 end-of-line keep-out, M2 and M3 recheck, M3
+  hours. c06499a's slice (run 22) still had 233 markers after nine passes
+  and 6 h 15 min on 12 threads, where `s18d` had 6. From the seventh pass on the router works on one tile at a time. The markers are M2 end-of-line keep-out, M2 and M3 recheck, M3
   spacing and M2 shorts between cells' pins, as in run 14.
 - Slice clock tree: the builder balances the clock gates' own insertion with
   chains of BUFx12 delay cells ahead of the register and gate trees (14 ahead
