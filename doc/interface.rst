@@ -290,6 +290,11 @@ Requests that meet
   one's removal and returns the next word.
 * A dequeue and a spill of one ring: they never take the same word. The
   dequeue reads the head area and the spill the tail area.
+* A dequeue that must exchange the areas and a spill request of the same
+  ring: the dequeue exchanges the areas and returns the oldest tail word,
+  and the spill request is then refused, unless the slice accepted the spill
+  before the dequeue's ring lookup. In that case the ring has a segment and
+  the dequeue is answered empty.
 * A fill and an enqueue of one ring: enqueues go to the tail area while the
   ring has a segment, so they never share an area.
 * A geometry write and traffic to the same ring: the write is processed in
@@ -530,12 +535,15 @@ Both resets are synchronous and active low. ``core_rst_n`` is sampled on
        reset. The AXI4 interconnect must be reset with it.
 
 While the core side is in reset, ``enq_ready`` and ``deq_ready`` are low and
-no dequeue response is sent. The internal core reset lasts from at most 3
-cycles after ``core_rst_n`` falls until the AXI4 drain has finished and
-``core_rst_n`` has been high for 3 cycles. The readies and the dequeue
-response are registered, so they are low from at most 4 cycles after
-``core_rst_n`` falls, and before that they may still show the cycles
-before the reset (at power-up, any value). The first cycle in which
+no dequeue response is sent. Counting ``core_clk`` edges from the first edge
+that samples ``core_rst_n`` low as edge 0, the slices and the engine take the
+reset at edge 4, and ``enq_ready`` and ``deq_ready`` are low after edge 3, so
+the last enqueue or dequeue transfer before the reset is at edge 3.
+``deq_rsp_valid`` is low after edge 4, and a dequeue not answered by then
+gets no response. The words held in the slices are cleared. Up to edge 4 the
+readies and the dequeue response may still show the cycles before the reset
+(at power-up, any value). The core side stays in reset until the AXI4 drain
+has finished and ``core_rst_n`` has been high for 3 cycles. The first cycle in which
 ``enq_ready`` or ``deq_ready`` is high again is a normal cycle: an access in
 it is served.
 

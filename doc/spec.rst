@@ -273,7 +273,12 @@ start, because the sequencer's queue is checked at issue and filled three
 cycles later.
 
 A spill request (``spill_req_ring``) is checked against the spill condition
-of the interface specification and accepted or refused. The acknowledge
+of the interface specification and accepted or refused. A dequeue of the
+ring does not exchange the areas between an accepted spill's decision and
+its state write, because the spill reads the tail area that its snapshot
+found. In the cycle between the snapshot and the decision the dequeue may
+exchange them, and the spill is then refused because its snapshot is stale.
+A refused spill locks nothing. The acknowledge
 leaves in the cycle after the decision, for accepted and refused spills
 alike. One accepted spill can wait while the previous one reads, so the top
 can send its next request while the words of the previous spill still
@@ -846,9 +851,13 @@ Resets
 ~~~~~~
 
 ``core_rst_n`` and ``ctl_rst_n`` are registered at the pin. The core reset is
-held internally while the AXI4 drain runs and then pipelined through two more
-stages to each slice, so the slices and the engine leave reset together and
-their ready signals rise in the same cycle.
+held internally while the AXI4 drain runs and then pipelined through one more
+stage to each slice's pin and one inside the slice, so the slices and the
+engine take and leave reset at the same edges. The slice's ``enq_ready`` and
+``deq_ready`` registers take the reset from the pin, one edge ahead of the
+logic behind them, and are held low until that logic leaves reset. Reset at
+the same edge as the input registers, they were loaded from a slice not yet
+in reset and let the fabric transfer a request at the edge that cleared it.
 
 Spill and fill rate
 -------------------
@@ -1135,8 +1144,8 @@ an RTL change needs a reason from a report, a review row or a failing test,
 given in its commit, and CI measures line and branch coverage as well.
 
 After the freeze one change was made for timing, with no change in
-behavior, at commit c06499a, now the last change to ``rtl/`` (reasons in its
-commit, from run 18 at global route):
+behavior, at commit c06499a (reasons in its commit, from run 18 at global
+route):
 
 .. list-table::
    :header-rows: 1
@@ -1152,3 +1161,23 @@ commit, from run 18 at global route):
        own
      - hold cells (175 ps at SS) for those entries on the gated slice clock
        sat on the dequeue select into the ring state (-46.8 ps at SS)
+
+Then two faults at the fabric ports, each found by a bench probe, were
+mended together in the last change to ``rtl/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Fault
+   * - a dequeue is kept from exchanging the areas only by a spill that the
+       decision accepted; a dequeue that exchanges them in the cycle after a
+       spill's snapshot makes the decision refuse that spill
+     - a dequeue that had to exchange the areas was answered empty in the
+       cycles of a spill request of its ring that was then refused
+   * - the slice's ``enq_ready`` and ``deq_ready`` take the reset at the
+       slice's pin, one edge ahead of the logic behind them, which takes it
+       from a register inside the slice; the top drives the slices' reset
+       one stage earlier
+     - at a core reset the readies were high at the edge at which the
+       slices' input registers were cleared, so that transfer was dropped

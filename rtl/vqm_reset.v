@@ -45,13 +45,16 @@ module vqm_reset (
     assign drain_mode = !core_rst_pin_q | !hold_n;
 
     // PIPELINE TO THE ENGINE, REGISTERS AND SLICES
+    // The slices register their reset once more inside and take it at the
+    // same edge as the engine, while their fabric readies take it one edge
+    // earlier at the pin.
     reg stage_n;
 
     always @(posedge core_clk) begin
         stage_n      <= hold_n;
         engine_rst_n <= stage_n;
         regs_rst_n   <= stage_n;
-        slice_rst_n  <= {4{stage_n}};
+        slice_rst_n  <= {4{hold_n}};
     end
 
     assign core_resetting = !core_rst_pin_q | !hold_n | !stage_n | !engine_rst_n;

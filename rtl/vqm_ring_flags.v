@@ -14,6 +14,7 @@ module vqm_ring_flags (
     deq_go,
     deq_hot,
     deq_locked,
+    deq_exchange,
     deq_take,
     deq_req,
     deq_area,
@@ -50,6 +51,7 @@ module vqm_ring_flags (
     input  wire                          deq_go;
     input  wire [RINGS_PER_SLICE-1:0]    deq_hot;
     input  wire [RINGS_PER_SLICE-1:0]    deq_locked;   // rings that must not exchange areas
+    output wire [RINGS_PER_SLICE-1:0]    deq_exchange; // ring whose dequeue exchanges its areas
     output wire                          deq_take;
     output wire [3:0]                    deq_req;      // bank of a dequeue with a word, one hot
     output wire                          deq_area;
@@ -186,6 +188,7 @@ module vqm_ring_flags (
             // Update strobes
             assign enq_hit[i] = enq_go & enq_hot[i] & store_all[i];
             assign deq_hit[i] = deq_go & deq_hot[i] & take_all[i] & ~(slow_geometry & slow_hot[i]);
+            assign deq_exchange[i] = deq_hit[i] & ~visible_head;
             wire slow_hit = (slow_go & slow_hot[i]) | ~rst_n;
 
             assign slow_select[i] = slow_hit;

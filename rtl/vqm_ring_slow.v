@@ -64,6 +64,7 @@ module vqm_ring_slow (
     fill_start_ptr,
     fill_start_first,
     fill_start_last,
+    deq_exchange,
     spill_lock_hot,
     write_next,
     write_next_ring,
@@ -164,7 +165,8 @@ module vqm_ring_slow (
     output wire [6:0]                    fill_start_first;
     output wire [6:0]                    fill_start_last;
 
-    // Exchange lock for a spill being decided, one bit per ring
+    // Exchange of areas by a dequeue, and the lock against it for an accepted spill, one bit per ring
+    input  wire [RINGS_PER_SLICE-1:0]    deq_exchange;
     output wire [RINGS_PER_SLICE-1:0]    spill_lock_hot;
 
     // Ring written at the end of the next cycle and its fields, for the clock gates
@@ -548,6 +550,21 @@ module vqm_ring_slow (
         endcase
     end
 
+    // A dequeue of the ring in the cycle after the spill's snapshot may still
+    // exchange the areas, since the lock below holds only for an accepted
+    // spill. The spill is then refused, because its snapshot shows the areas
+    // before the exchange.
+    wire spill_in_s2     = s2_real_q & s2_kind_q == KIND_SPILL;
+    wire spill_exchanged = |(deq_exchange & s2_hot_q);
+    reg  s3_spill_ok_q;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            s3_spill_ok_q <= 1'b0;
+        else
+            s3_spill_ok_q <= spill_in_s2 & spill_cond & ~spill_exchanged;
+    end
+
     reg        s3_write_q;
     reg [2:0]  s3_reg_q;
     reg [1:0]  s3_target_q;
@@ -642,7 +659,7 @@ module vqm_ring_slow (
     wire cfg_geometry = geometry_go & ~enq_next_hit;
     wire cfg_inject   = is_cfg & s3_write_q & ~cfg_refused & (s3_reg_q == 3'd7);
 
-    wire spill_ok = is_spill & in_range & s3_spill_cond_q;
+    wire spill_ok = s3_spill_ok_q;
     wire fill_ok  = is_fill & in_range & s3_fill_cond_q;
 
     reg [2:0] decide_op;
@@ -736,13 +753,11 @@ module vqm_ring_slow (
     assign config_raw     = s4_new_raw_q;
     assign config_derived = s4_new_derived_q;
 
-    // A dequeue must not exchange the areas of a ring whose spill is between
-    // its snapshot and its state write.
-    wire spill_in_s2 = s2_real_q & s2_kind_q == KIND_SPILL;
+    // A dequeue must not exchange the areas of a ring whose accepted spill is
+    // between its decision and its state write. A refused spill locks nothing.
     assign spill_in_flight = spill_in_s2 | is_spill | s4_lock_q;
-    assign spill_lock_hot = (s2_hot_q & {RINGS_PER_SLICE{spill_in_s2}}) |
-                            (s3_hot_q & {RINGS_PER_SLICE{is_spill}}) |
-                            (write_hot & {RINGS_PER_SLICE{s4_lock_q}});
+    assign spill_lock_hot = (s3_hot_q & {RINGS_PER_SLICE{spill_ok}}) |
+                            (write_hot & {RINGS_PER_SLICE{spill_start}});
     assign write_next        = s3_real_q;
     assign write_next_ring   = s3_ring_q;
     assign write_next_go       = decide_other;

@@ -107,13 +107,17 @@ module vqm_slice (
     // Chains are stitched by the flow
     assign scan_out = 4'd0;
 
-    wire rst_n = core_rst_n;
+    // The pin's reset reaches the readies one cycle ahead of the logic behind
+    // them, so that no transfer is taken at the edge that clears that logic.
+    reg rst_n;
+    always @(posedge core_clk)
+        rst_n <= core_rst_n;
 
     // The ring state is cleared through its write buses, so its reset is
-    // registered here to keep the pin's input delay off those buses.
+    // registered once more to keep the reset's fanout off those buses.
     reg state_rst_n;
     always @(posedge core_clk)
-        state_rst_n <= core_rst_n;
+        state_rst_n <= rst_n;
     wire slice_clk;
     wire [GROUPS-1:0] group_clk;
 
@@ -271,6 +275,7 @@ module vqm_slice (
     wire [10:0] deq_ptr;
     wire [RINGS_PER_SLICE-1:0] deq_area_all;
     wire [RINGS_PER_SLICE-1:0] spill_lock_hot;
+    wire [RINGS_PER_SLICE-1:0] deq_exchange;
 
     wire        write_go;
     wire [2:0]  write_op;
@@ -308,6 +313,7 @@ module vqm_slice (
         .deq_go          (lookup_fire),  // no hot bit for a ring out of range
         .deq_hot         (skid_hot),
         .deq_locked      (spill_lock_hot),
+        .deq_exchange    (deq_exchange),
         .deq_take        (deq_take),
         .deq_req         (deq_req),
         .deq_area        (deq_area),
@@ -717,6 +723,7 @@ module vqm_slice (
         .fill_start_ptr    (fill_start_ptr),
         .fill_start_first  (fill_start_first),
         .fill_start_last   (fill_start_last),
+        .deq_exchange      (deq_exchange),
         .spill_lock_hot    (spill_lock_hot),
         .write_next        (slow_write_next),
         .write_next_ring   (slow_write_next_ring),
@@ -782,8 +789,9 @@ module vqm_slice (
     wire wb_busy = (|wb_count) | (|push_q);
 
     // READY AND ALARM
+    // Low from the pin's reset until the logic leaves its own
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!core_rst_n || !rst_n) begin
             enq_ready <= 1'b0;
             deq_ready <= 1'b0;
         end else begin
@@ -869,7 +877,7 @@ module vqm_slice (
                                              ({RINGS_PER_SLICE{slow_write_next_geometry}} & ~enq_pin_hot));
     wire [RINGS_PER_SLICE-1:0] next_vis   = vis_next_hot & {RINGS_PER_SLICE{vis_next_valid}};
 
-    assign gate_events = {~core_rst_n, vis_next_area, next_fields, next_vis, next_write,
+    assign gate_events = {~rst_n, vis_next_area, next_fields, next_vis, next_write,
                           enq_pin_hot, skid_queued_hot, deq_pin_hot};
 
     vqm_clock_gate u_slice_gate (
