@@ -313,7 +313,8 @@ AXI4 port
   Reads use IDs 0 to 15 and may complete in any order and interleaved. At
   most 16 writes and 16 reads are outstanding.
 * ``m_axi_bready`` is always high. ``m_axi_rready`` is high in every other
-  cycle while a read is outstanding, and in every cycle of the reset drain.
+  cycle while a read is outstanding, and in the reset drain in every cycle
+  from the third after an AR transfer until no read is owed.
 * The optional signals (lock, cache, prot, qos, region, user) are not
   present at the block. The interconnect supplies its defaults (normal,
   non-secure data access, non-cacheable is acceptable).

@@ -203,9 +203,11 @@ Visibility
 A word is visible to dequeue and spill when it has been written to its bank.
 The slice makes an enqueued word visible exactly ``VIS_DELAY`` = 24 cycles
 after the cycle in which it was taken at the port. A filled segment becomes
-visible when its last word is written. An enqueue followed by a dequeue of
-the same ring therefore returns the word only once it is visible; a dequeue
-before that is answered empty.
+visible when its last word is written. A dequeue sees the words that are
+visible at its ring lookup, in the cycle after its transfer or later when it
+waits in the skid buffer. A dequeue transferred at edge ``t`` returns a word
+enqueued at edge ``te`` when ``t >= te + 24``, and, when its response comes
+``d`` cycles after ``t + 5``, may also return it when ``t + d >= te + 24``.
 
 Counts
 ~~~~~~
@@ -374,8 +376,10 @@ AXI4 use
 * Every AXI4 input is registered at the pin and every output is driven by a
   flop. After a transfer on AW, W or AR, that channel's VALID is low for at
   least one cycle. ``m_axi_bready`` is always high. ``m_axi_rready`` is high
-  in every other cycle while a read is outstanding, and in every cycle of the
-  reset drain.
+  in every other cycle while a read is outstanding, and in the reset drain in
+  every cycle from the third after an AR transfer until no read is owed (an
+  AR transfer at edge ``t`` has ``m_axi_rready`` sampled high from edge
+  ``t + 3``).
 * A response other than OKAY raises ``alarm_bus_error``. The data is still
   used, so the ring keeps its order but its words may be wrong.
 
@@ -481,8 +485,10 @@ the head area, its descriptor slots are all freed and its fill stop is
 cleared. The ring's words on chip and in DRAM are discarded. A geometry write
 is refused with SLVERR, and changes nothing, while the ring is busy: while a
 spill of the ring is requested and its write response has not returned, a
-fill of the ring is requested and its writes are not done, or a word of the
-ring is in a write buffer or in the visibility delay line. ``HWM`` and ``LWM`` can be written at any time. All registers of
+fill of the ring is requested and its writes are not done, a word of the
+ring is in a write buffer or in the visibility delay line, or an enqueue of
+the ring, stored or dropped, was transferred in the last two cycles (the
+cycle in which the slice decides the write and the one before). ``HWM`` and ``LWM`` can be written at any time. All registers of
 a ring are 0 after a core reset, so every ring is unused.
 
 Rings ``g`` with ``g mod 32 >= RINGS_PER_SLICE`` and addresses 0x2000 and

@@ -102,9 +102,12 @@ cycles, then one registered stage), and the AXI4-Lite readies one
 are low, and the core side must not leave reset while the AXI4 port has
 anything outstanding.
 
-The visibility rule is read as "visible to a dequeue transferred at least 24
-cycles after the enqueue". The model accepts 23 or 24 cycles either way and
-is strict outside that window.
+The visibility rule is read at the dequeue's ring lookup. A dequeue
+transferred at least 24 cycles after the enqueue must return the word, and
+one held up by contention may return it once its latest lookup (the response
+time less 5 cycles) is 24 cycles after the enqueue. The model allows one
+cycle more on each side, a word from 23 cycles and an empty answer up to 24,
+and is strict outside that window.
 
 Runs
 ----
