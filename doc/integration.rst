@@ -332,7 +332,10 @@ Fabric side
 Software sequence
 -----------------
 
-#. After reset, program ``SPILL_BASE_LO`` and ``SPILL_BASE_HI``.
+#. After reset, program ``SPILL_BASE_LO`` and ``SPILL_BASE_HI``. Write them
+   again only while no ring has a segment, because every later fill reads at
+   the new base, and a ring with segments in DRAM then gets other data
+   without an alarm.
 #. For each ring in use write ``BASE``, ``SIZE`` and ``SPLIT`` (regions of one
    slice must not overlap and must fit in 1024 words), then ``HWM`` and
    ``LWM``.

@@ -183,8 +183,8 @@ tail area. The rules below keep that order.
   area is empty and the head area has a free word. Otherwise it goes to the
   tail area.
 * A dequeue reads the head area. When the head area holds no word, the ring
-  has no segment and the tail area holds a word, the two areas exchange roles
-  and the dequeue reads the new head area.
+  has no segment and the tail area holds a visible word, the two areas
+  exchange roles and the dequeue reads the new head area.
 * A spill takes the oldest 8 words of the tail area. A fill appends a segment
   to the head area.
 
@@ -203,11 +203,17 @@ Visibility
 A word is visible to dequeue and spill when it has been written to its bank.
 The slice makes an enqueued word visible exactly ``VIS_DELAY`` = 24 cycles
 after the cycle in which it was taken at the port. A filled segment becomes
-visible when its last word is written. A dequeue sees the words that are
-visible at its ring lookup, in the cycle after its transfer or later when it
-waits in the skid buffer. A dequeue transferred at edge ``t`` returns a word
-enqueued at edge ``te`` when ``t >= te + 24``, and, when its response comes
-``d`` cycles after ``t + 5``, may also return it when ``t + d >= te + 24``.
+visible, all 8 words at once, after its last word is written. Counted from
+the later of its last read beat and the moment every fill issued before it
+is visible, this takes 23 cycles without contention and at most 125. The
+bound allows each of the segment's 8 bank writes the 12 cycles of the bank
+grant bound (design specification, Banks).
+
+A dequeue sees the words that are visible at its ring lookup, in the cycle
+after its transfer or later when it waits in the skid buffer. A dequeue
+transferred at edge ``t`` returns a word enqueued at edge ``te`` when ``t >=
+te + 24``, and, when its response comes ``d`` cycles after ``t + 5``, may also
+return it when ``t + d >= te + 24``.
 
 Counts
 ~~~~~~
@@ -312,6 +318,14 @@ in round-robin order. The slice checks the condition again when it accepts
 a request, and reserves the words (spill) or the head space (fill) at that
 moment, so no request is served twice.
 
+A fabric that obeys ``enq_full`` can fill a tail area to 4 words short of
+its size whatever its timing, and to 1 word short, but no further, when it
+enqueues to the ring in consecutive cycles. A ring is therefore sure to
+reach the ``max(HWM, 8)`` visible tail words that a spill needs only with a
+tail area of at least ``max(HWM, 8) + 4`` words, and never reaches them with
+one of ``max(HWM, 8)`` words or fewer. The rules allow areas of 8 words, and
+a ring with a tail area of 8 words stays on chip without an alarm.
+
 A spill writes its 8 words to DRAM as one AXI4 burst. Its descriptor slot is
 marked written only when the write response returns. A fill reads the ring's
 oldest written slot, collects the burst, and writes the 8 words to the head
@@ -389,9 +403,10 @@ Registers
 The registers are reached through the AXI4-Lite port. Addresses are byte
 addresses; bits 1:0 are ignored. A write must have every strobe set;
 another strobe pattern is refused with SLVERR and writes nothing. An
-unmapped address gives DECERR. Reserved bits read 0. The subordinate serves
-one access at a time; when a write and a read are presented together, the
-write goes first.
+unmapped address gives DECERR whatever the strobes. A write to a read-only
+register is answered OKAY and changes nothing. Reserved bits read 0. The
+subordinate serves one access at a time; when a write and a read are
+presented together, the write goes first.
 
 The AXI4-Lite inputs are registered at the pins. An access reaches the core
 side one ``ctl_clk`` cycle after the later of its address and data
@@ -428,11 +443,13 @@ the first access is answered.
    * - 0x0020
      - ``SPILL_BASE_LO``
      - RW
-     - [31:17] spill window address bits 31:17
+     - [31:17] spill window address bits 31:17. Written only while no ring
+       has a segment.
    * - 0x0024
      - ``SPILL_BASE_HI``
      - RW
-     - [7:0] spill window address bits 39:32
+     - [7:0] spill window address bits 39:32. Written only while no ring has
+       a segment.
    * - 0x0028
      - ``ENGINE_CTRL``
      - RW
@@ -481,15 +498,16 @@ the first access is answered.
 
 Writing ``BASE``, ``SIZE`` or ``SPLIT`` is a geometry write. It empties the
 ring: its pointers and segment count return to zero, the first area becomes
-the head area, its descriptor slots are all freed and its fill stop is
-cleared. The ring's words on chip and in DRAM are discarded. A geometry write
-is refused with SLVERR, and changes nothing, while the ring is busy: while a
-spill of the ring is requested and its write response has not returned, a
-fill of the ring is requested and its writes are not done, a word of the
-ring is in a write buffer or in the visibility delay line, or an enqueue of
-the ring, stored or dropped, was transferred in the last two cycles (the
-cycle in which the slice decides the write and the one before). ``HWM`` and ``LWM`` can be written at any time. All registers of
-a ring are 0 after a core reset, so every ring is unused.
+the head area, its descriptor slots are all freed, its next spill uses slot 0
+and its fill stop is cleared. The ring's words on chip and in DRAM are
+discarded. A geometry write is refused with SLVERR, and changes nothing, while
+the ring is busy: while a spill of the ring is requested and its write
+response has not returned, a fill of the ring is requested and its writes are
+not done, a word of the ring is in a write buffer or in the visibility delay
+line, or an enqueue of the ring, stored or dropped, was transferred in the
+last two cycles (the cycle in which the slice decides the write and the one
+before). ``HWM`` and ``LWM`` can be written at any time. All registers of a
+ring are 0 after a core reset, so every ring is unused.
 
 Rings ``g`` with ``g mod 32 >= RINGS_PER_SLICE`` and addresses 0x2000 and
 above are unmapped.
@@ -501,11 +519,13 @@ fault, [17] ECC single, [18] ECC double.
   state. Target 0 is the head area's read pointer, 1 the tail area's write
   pointer, 2 the segment count, 3 the head area select. The data path uses the
   first copy, so the ring's words are not affected. ``alarm_pointer`` rises
-  within 4 cycles of the write response and is raised again in the cycle
-  after each clear while the copies differ. A geometry write to the ring makes
+  at least 5 ``core_clk`` cycles before the first cycle in which
+  ``s_axil_bvalid`` is high, and is raised again in the cycle after each
+  clear while the copies differ. A geometry write to the ring makes
   the copies equal. Later traffic of the ring may also bring them together
   (the faulty copy of an area select toggles on its own exchange), so only
-  the first rise is specified for target 3.
+  the first rise is specified for target 3. A ring number with ``g mod 32 >=
+  RINGS_PER_SLICE`` is answered OKAY and nothing is flipped.
 * ECC single or double: the next descriptor that the engine writes has data
   bit 0 (single), or bits 0 and 1 (double), inverted in the stored code word.
 
@@ -572,11 +592,12 @@ first edge that samples ``ctl_rst_n`` low as edge 0:
 
 **AXI4-Lite in a core reset.** While the core side is in reset or draining,
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low. An
-access accepted before the reset whose core side had not answered gets
+access accepted before the readies fall whose core side had not answered gets
 SLVERR, and a write may or may not have taken effect. This covers an access
 held behind the one in progress, and an access with only its address or its
-data taken before the reset. Such an access never reaches the core side,
-however late the manager takes the response ahead of it, so it has no effect.
+data taken before the readies fall. Such an access never reaches the core
+side, however late the manager takes the response ahead of it, so it has no
+effect.
 
 **Power-up.** Both resets must be low together for 16 ``core_clk`` cycles
 after the clock starts. Any other start leaves the AXI4 drain state undefined.
