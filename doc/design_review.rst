@@ -255,10 +255,10 @@ share and the throughput arithmetic and reported cases R1 to R5.
 Review of the changed specification
 -----------------------------------
 
-The late RTL changes (two requests out per slice, the 32-slot share,
-registered bus ports and gate enables from flops) were reviewed from the
-requirements and the changed design and interface specifications alone,
-without the RTL. The review reported cases V1 to V10.
+The late RTL changes (two spill and two fill requests out in the engine,
+the 32-slot share, registered bus ports and gate enables from flops) were
+reviewed from the requirements and the changed design and interface
+specifications alone, without the RTL. The review reported cases V1 to V10.
 
 .. list-table::
    :header-rows: 1

@@ -1332,7 +1332,7 @@ below.
    * - AXI4-Lite access behind the one in progress
      - not accepted until the first is answered
      - can be accepted and held, then served after the first is answered
-   * - Spill and fill requests out per slice
+   * - Spill and fill requests out in the engine
      - one of each
      - two of each, with staging segments and read IDs reserved at pick time
 

@@ -1111,8 +1111,8 @@ commit:
    * - 32 descriptor slots a ring from the shared table, 6-bit segment counts
      - the requirement that descriptors per ring follow from the shared
        table; review row R5
-   * - two spill and two fill requests out per slice, staging segments and
-       read IDs reserved at pick time
+   * - two spill and two fill requests out in the engine, staging segments
+       and read IDs reserved at pick time
      - the full-load goals (run 15: 0.665, 0.965, 2.672); review row V2
    * - every AXI4 and AXI4-Lite input registered at the pin, outputs from
        flops, the AXI4-Lite spare entry reset

@@ -15,7 +15,7 @@ register port.
 **Status: not signed off.** The RTL was changed after the first full pass
 and frozen again at commit 5007ca0 (design specification, RTL freeze):
 descriptors per ring follow from the shared table (32 slots, 6-bit counts),
-the engine keeps two spill and two fill requests out per slice with their
+two spill and two fill requests are kept out in the engine with their
 staging segments and read IDs reserved at pick time, every AXI4 and
 AXI4-Lite input is registered at the pin, the ring-state gate enables come
 from registers of their own copy, and a dequeue goes first at every bank
