@@ -313,7 +313,8 @@ AXI4 port
   Reads use IDs 0 to 15 and may complete in any order and interleaved. At
   most 16 writes and 16 reads are outstanding.
 * ``m_axi_bready`` is always high. ``m_axi_rready`` is high in every other
-  cycle while a read is outstanding, and in every cycle of the reset drain.
+  cycle while a read is outstanding, and in the reset drain in every cycle
+  from the third after an AR transfer until no read is owed.
 * The optional signals (lock, cache, prot, qos, region, user) are not
   present at the block. The interconnect supplies its defaults (normal,
   non-secure data access, non-cacheable is acceptable).
@@ -331,7 +332,10 @@ Fabric side
 Software sequence
 -----------------
 
-#. After reset, program ``SPILL_BASE_LO`` and ``SPILL_BASE_HI``.
+#. After reset, program ``SPILL_BASE_LO`` and ``SPILL_BASE_HI``. Write them
+   again only while no ring has a segment, because every later fill reads at
+   the new base, and a ring with segments in DRAM then gets other data
+   without an alarm.
 #. For each ring in use write ``BASE``, ``SIZE`` and ``SPLIT`` (regions of one
    slice must not overlap and must fit in 1024 words), then ``HWM`` and
    ``LWM``.
@@ -1328,7 +1332,7 @@ below.
    * - AXI4-Lite access behind the one in progress
      - not accepted until the first is answered
      - can be accepted and held, then served after the first is answered
-   * - Spill and fill requests out per slice
+   * - Spill and fill requests out in the engine
      - one of each
      - two of each, with staging segments and read IDs reserved at pick time
 
