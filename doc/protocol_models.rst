@@ -242,7 +242,11 @@ The specifications leave these open. The models take the choice below.
 
 * D1. "The head area holds no word" for the exchange means ``held(head) =
   0``. The exchange happens even when the tail's word is not yet visible; the
-  dequeue is then answered empty and ``head_sel`` has toggled.
+  dequeue is then answered empty and ``head_sel`` has toggled. The RTL
+  exchanges only when the tail area holds a visible word (interface
+  specification, Rings), so the model allows exchanges that the RTL makes
+  later. The model was not changed, so its order checks do not cover the
+  RTL's rule for a tail whose words are not yet visible.
 * D2. The slice takes a spill request only while its spill sequencer is
   idle. The request waits. The top keeps up to two spill and two fill
   requests outstanding (design specification, Spill/fill engine), but never
