@@ -421,6 +421,19 @@ edge after the response transfer. An address or data beat presented in the
 while the first access is still in progress. It is held and served after
 the first access is answered.
 
+When no reset intervenes, ``s_axil_bvalid`` or ``s_axil_rvalid`` is sampled
+high at most 132 ``core_clk`` cycles after the ``ctl_clk`` edge that
+transfers the last beat of the access (the later of its address and data
+for a write). An access served behind another counts from the later of that
+edge and the transfer of the response before it. A ring register access
+holds the spill/fill engine and waits at the ring port of its slice behind
+the spill and fill operations already under way, and a geometry write then
+waits for a cycle without descriptor slot updates. Write responses and read
+data that return on the AXI4 port meanwhile can lengthen both waits. Because
+the engine starts no new spill or fill during the access, only a limited
+number of them can come ahead, so the bound holds whatever the timing of the
+AXI4 port.
+
 .. list-table:: Global registers
    :header-rows: 1
 
