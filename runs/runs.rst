@@ -593,3 +593,25 @@ empty until one is run.
      - not routed
      - 112.8 x 168.5
      - :doc:`run24_slice_ir`
+   * - 25
+     - vqm_slice
+     - 8ba658e through global route and one round of repair there on 8 threads, on the flow's grid (M5 pairs every 2.7 um, ``eco``)
+     - 46,842 synth; 3,456 cells added
+     - -184.2 (repair at global route)
+     - -32.0 ns
+     - +3.0
+     - 0
+     - not routed
+     - 112.8 x 168.5
+     - :doc:`run25_slice_grid_timing`
+   * - 25
+     - vqm_slice
+     - the same netlist on the grid before run 24 (M5 pairs every 5.4 um, ``g54eco``)
+     - 46,842 synth; 2,002 cells added
+     - -88.0 (repair at global route)
+     - -2.8 ns
+     - +4.5
+     - 0
+     - not routed
+     - 112.8 x 168.5
+     - :doc:`run25_slice_grid_timing`
