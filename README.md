@@ -26,6 +26,18 @@ missed (enqueues and dequeues 0.900 a cycle on slice 0, 2.888 bank accesses
 a cycle, at 9d86d8e): slice 0's dequeue port is held not ready in some
 cycles of the window while spill and fill stream.
 
+Two faults at the fabric ports were mended at commit 8ba658e, the last
+change to `rtl/` (design specification, RTL freeze). A dequeue that had to
+exchange the areas was answered empty while a spill request of its ring
+passed the ring pipeline and was then refused, and at a core reset the
+fabric readies were still high at the edge that cleared the slices' input
+registers. No layout of 8ba658e is detailed-routed. Run 25 took its slice
+through global route and one round of repair there: -184.2 ps on the
+flow's grid with M5 pairs every 2.7 um, and -88.0 ps from the same netlist
+on the grid before (estimates). The finer grid doubles the placer's
+routability inflation. The routed databases and hand-off views below are
+therefore of older RTL, and sign-off's `rtl` check fails on them.
+
 Both levels of the RTL of 5007ca0 are routed at the outlines that the
 limits hold (run 20): the slice at 54% starting utilization (114.912 x
 170.1 um, 19,547 um2) to one marker, and the top at 2:1 on it (530.928 x
@@ -76,12 +88,13 @@ causes in `signoff/pending` and the run records.
 | Bank grant | every cycle with a request | proved; spill and fill within 8 cycles with on-time dequeues, 12 with late ones, write within 14 | `make formal` |
 | Mutants caught | at least 85% (control 70%) | 27 of 30 (15 of 20) at the top; 27 of 30 (16 of 20) in the slice | signoff mutants: top at 4ee8e3d (CI dry run on the RTL of c06499a, the same survivors as at 9d86d8e), slice at 62b4817 before the last RTL merges |
 | Line and branch coverage | at least 90% | top 99.4% / 99.5%, slice 99.6% / 99.8% | `make bench-coverage`, CI dry run at 4ee8e3d |
-| Slice cells | about 42,900 (corrected estimate; the limits plan 48,000, ceiling 72,000 logic) | 46,667 synthesized at c06499a (46,596 at 5007ca0, 42,857 at the first freeze) | runs 19, 18, 11 |
+| Slice cells | about 42,900 (corrected estimate; the limits plan 48,000, ceiling 72,000 logic) | 46,842 synthesized at 8ba658e (46,667 at c06499a, 46,596 at 5007ca0, 42,857 at the first freeze) | runs 25, 19, 18, 11 |
 | Top cells of its own | about 21,100 (corrected estimate; the limits plan 30,000, ceiling 45,000 logic) | 23,758 synthesized with the late changes (21,072 at the first freeze) | run 17 (`t16`), run 11 |
 | Slice die area | at most 19,000 um2 | 19,547 um2, routed at 54% (114.912 x 170.1 um, RTL of 5007ca0); 19,609 um2 for c06499a's floorplan (one row pair more, not routed) | runs 20, 21 |
 | Top die area | at most 137,000 um2 | 141,057 um2, routed at 2:1 on 114.912 um slices with 16.2 um table channels (138,260 um2 with 10.8 um channels stopped in run 17's tree step) | run 20, run 17 |
 | Placed WNS at SS, slice | better than about -47 ps | -21.7 (TNS -449.8) current RTL; -10.8 at ffc3454 | runs 9, 5 |
 | Placed WNS at SS, top | better than about -47 ps | +5.6 (run 6 floorplan); -32.2 on the upright-memory floorplan | runs 6, 10 |
+| Global-route WNS / hold, 8ba658e | | -184.2 / +3.0 ps after one round of repair at global route on the 2.7 um M5 grid, -88.0 / +4.5 ps from the same netlist on the 5.4 um grid (estimates, not detailed-routed) | run 25 |
 | Global-route WNS / hold, c06499a | | slice -17.3 / +4.7 ps after one round of its repair at global route in `make build-slice`'s order, no overflow (-18.8 ps on 22 endpoints, TNS -0.2 ns, read again from the saved database; estimate); -69.6 / +2.6 ps in run 19 on a global route with 411 overflowing cells | runs 20, 19 |
 | Global-route WNS / hold, frozen RTL | | slice -52.8 / +3.8 ps after two rounds of its repair at global route, the second with useful skew at 947 late-capture registers (458 endpoints, TNS -5.9 ns); one round in `make build-slice`'s order with the skew gives -96.5 ps and a second -67.4 ps, without the skew -107.8 ps, and -135.1 ps also without the input buffers at their pins; top -75.6 / +5.4 ps at SS on the slice's views with placement parasitics (-95.8 ps on views with the global routes' parasitics), hold -16.8 ps at FF before its fast session (estimates) | run 18 |
 | Global-route WNS / hold at SS / FF, first freeze | | slice -24.5 / -4.9 ps at the 48% floorplan with the old guides (run 12, r12a; -40.5 / -64.2 in run 11); top after its repair at global route -0.2 / +0.6 ps at SS and hold -10.2 ps at FF (global-route estimate, one-corner sessions; -187.4 / -86.0 before) | runs 11, 12, 13 |
@@ -208,13 +221,19 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   no overflow and reads -17.3 ps after one round of repair there (-18.8 ps
   on 22 endpoints read again), hold +4.7 ps (run 21, estimate, not
   detailed-routed). The routed run
-  14 slice read -69.3 ps.
+  14 slice read -69.3 ps. The slice of 8ba658e reads -88.0 ps after the same
+  round on that grid (run 25, estimate); its worst path runs from a write
+  buffer's count through the spill sequencer's bank choice into a clock
+  gate's enable in the dequeue pipeline, whose clock arrives 256 ps before
+  the launching register's.
 - Slew: 57 slice pins (worst 421.3 ps) and 7 top pins (worst 381.6 ps)
   over the 320 ps limit at SS in run 20.
 - Slice IR: 0.483% on VDD and 0.357% on VSS in run 20's routed slice against
   0.3% (estimate), peaking at the bank clock buffers beside `g_bank[0]`; the
   banks' own M5 straps (run 16) did not bring sign-off's figure within the
-  limit.
+  limit. The flow's M5 pairs every 2.7 um read 0.196% / 0.204% on run 20's
+  slice (run 24, not sign-off), but on 8ba658e's netlist they cost 58 ps of
+  setup through placement against the 5.4 um grid (run 25).
 - Top: routed at 2:1 on the routed slice's views (run 20, 16.2 um table
   channels), -56.6 ps at SS on top inputs into a slice's `enq_ring` (the
   slice's own class), functional hold -13.3 ps at FF and shift hold -32.0 ps
