@@ -116,6 +116,7 @@ module vqm_ref_model (
     word_t q[RINGS][$];
     seg_t segs[RINGS][$];
     int last_slot[RINGS];
+    int away[4];               // words of each slice in DRAM or on their way back
 
     // REGISTER VIEW
     int base[RINGS];
@@ -319,6 +320,22 @@ module vqm_ref_model (
         last_change[g] = cycle;
     endfunction
 
+    // WORD STATES
+    function automatic bit is_away(input logic [1:0] state);
+        return state == SPILLED || state == READING;
+    endfunction
+
+    function automatic void set_state(input int g, input int i, input logic [1:0] state);
+        away[g / 32] += int'(is_away(state)) - int'(is_away(q[g][i].state));
+        q[g][i].state = state;
+    endfunction
+
+    function automatic void forget_words(input int g);
+        foreach (q[g][i])
+            away[g / 32] -= is_away(q[g][i].state);
+        q[g].delete();
+    endfunction
+
     // QUERIES FOR THE STIMULUS
     function automatic int words(input int g);
         return q[g].size();
@@ -334,13 +351,7 @@ module vqm_ref_model (
 
     // Words of a slice that are in DRAM or on their way back
     function automatic int slice_words_away(input int s);
-        int n;
-        n = 0;
-        for (int g = 32 * s; g < 32 * s + 32; g++)
-            foreach (q[g][i])
-                if (q[g][i].state == SPILLED || q[g][i].state == READING)
-                    n++;
-        return n;
+        return away[s];
     endfunction
 
     function automatic int total_words();
@@ -401,12 +412,12 @@ module vqm_ref_model (
         while (keep < q[g].size() && q[g][keep].state == ON_CHIP)
             keep++;
         while (q[g].size() > keep)
-            void'(q[g].pop_back());
+            away[g / 32] -= is_away(q[g].pop_back().state);
         segs[g].delete();
     endfunction
 
     function automatic void discard_all(input int g);
-        q[g].delete();
+        forget_words(g);
         segs[g].delete();
     endfunction
 
@@ -454,6 +465,7 @@ module vqm_ref_model (
         for (int s = 0; s < 4; s++) begin
             pending[s].delete();
             enq_time[s] = 0;
+            away[s] = 0;
         end
         aw_pending.delete();
         w_beats.delete();
@@ -508,7 +520,7 @@ module vqm_ref_model (
         for (int id = 0; id < 16; id++)
             if (rd_ring[id] == g)
                 fail($sformatf("geometry write of ring %0d accepted with its fill read on ID %0d outstanding", g, id));
-        q[g].delete();
+        forget_words(g);
         segs[g].delete();
         last_slot[g] = -1;
         stopped[g] = 0;
@@ -695,6 +707,7 @@ module vqm_ref_model (
                                e.ring, s, cycle - DEQ_LATENCY - w.t));
             if (w.state == SPILLED || w.state == READING)
                 fail($sformatf("ring %0d of slice %0d returned %016h before its segment came back from DRAM", e.ring, s, d));
+            away[s] -= is_away(w.state);
             void'(q[g].pop_front());
             if (!loose[g])
                 area_answer(g, 1);
@@ -773,7 +786,7 @@ module vqm_ref_model (
                 fail($sformatf("ring %0d spill word %0d is %016h, expected %016h", g, k, w[k], q[g][first + k].data));
             if (q[g][first + k].state != ON_CHIP)
                 fail($sformatf("ring %0d spilled word %016h twice", g, w[k]));
-            q[g][first + k].state = SPILLED;
+            set_state(g, first + k, SPILLED);
         end
         if (last_held >= 0 && first != last_held + 1)
             fail($sformatf("ring %0d spilled words out of order: segment starts at %0d, last segment ends at %0d",
@@ -844,7 +857,7 @@ module vqm_ref_model (
         foreach (q[g][i])
             for (int k = 0; k < 8; k++)
                 if (q[g][i].data == rd_seg[id].words[64 * k +: 64])
-                    q[g][i].state = READING;
+                    set_state(g, i, READING);
     endfunction
 
     function automatic void read_beat(input logic [3:0] id, input logic [127:0] data, input logic [1:0] resp);
@@ -867,7 +880,7 @@ module vqm_ref_model (
                 if (q[g][i].state == READING)
                     for (int k = 0; k < 8; k++)
                         if (q[g][i].data == rd_seg[id].words[64 * k +: 64])
-                            q[g][i].state = FILLED;
+                            set_state(g, i, FILLED);
             rd_ring[id] = -1;
         end
     endfunction
