@@ -137,6 +137,12 @@ module vqm_ref_model (
     bit full_prev[RINGS];
     bit flag_skip[RINGS];      // rings given illegal geometry by the register test
 
+    // Word owed by an empty answer of a ring that can spill
+    bit owed[RINGS];
+    logic [63:0] owed_data[RINGS];
+    logic [63:0] owed_request[RINGS];
+    logic [63:0] owed_answer[RINGS];
+
     // DEQUEUE ORDER
     deq_t pending[4][$];
     rsp_t rsp_log[4][$];
@@ -189,6 +195,7 @@ module vqm_ref_model (
     longint spill_bursts[RINGS];
     longint fill_bursts[RINGS];
     longint deq_answers[RINGS];
+    logic [63:0] fill_end[RINGS];     // cycle of the last read beat of the ring's latest fill
 
     function automatic void fail(input string msg);
         errors++;
@@ -378,6 +385,14 @@ module vqm_ref_model (
         return segs[g].size();
     endfunction
 
+    // A spill of the ring waits for its write response, or a fill read is outstanding
+    function automatic bit on_bus(input int g);
+        foreach (b_pending_ring[i])
+            if (b_pending_ring[i] == g)
+                return 1;
+        return reads_of(g) > 0;
+    endfunction
+
     function automatic bit rsp_pop(input int s, output rsp_t r);
         if (rsp_log[s].size() == 0)
             return 0;
@@ -414,11 +429,13 @@ module vqm_ref_model (
         while (q[g].size() > keep)
             away[g / 32] -= is_away(q[g].pop_back().state);
         segs[g].delete();
+        owed[g] = 0;
     endfunction
 
     function automatic void discard_all(input int g);
         forget_words(g);
         segs[g].delete();
+        owed[g] = 0;
     endfunction
 
     function automatic int written_segments(input int g);
@@ -456,6 +473,7 @@ module vqm_ref_model (
             lwm[g] = 0;
             stopped[g] = 0;
             loose[g] = 0;
+            owed[g] = 0;
             area_reset(g);
             last_change[g] = cycle;
             full_prev[g] = 1;
@@ -497,6 +515,7 @@ module vqm_ref_model (
             spill_bursts[g] = 0;
             fill_bursts[g] = 0;
             deq_answers[g] = 0;
+            fill_end[g] = 0;
         end
         clear_counts();
         reset_state();
@@ -524,6 +543,7 @@ module vqm_ref_model (
         segs[g].delete();
         last_slot[g] = -1;
         stopped[g] = 0;
+        owed[g] = 0;
         area_reset(g);
         loose[g] = spill_possible(g);
         touch(g);
@@ -707,6 +727,10 @@ module vqm_ref_model (
                                e.ring, s, cycle - DEQ_LATENCY - w.t));
             if (w.state == SPILLED || w.state == READING)
                 fail($sformatf("ring %0d of slice %0d returned %016h before its segment came back from DRAM", e.ring, s, d));
+            if (owed[g] && w.data == owed_data[g] && w.state == ON_CHIP)
+                fail($sformatf("ring %0d of slice %0d answered the dequeue of cycle %0d empty at cycle %0d, when its oldest word %016h was on chip and visible, and no spill took that word: the areas had to exchange",
+                               e.ring, s, owed_request[g], owed_answer[g], w.data));
+            owed[g] = 0;
             away[s] -= is_away(w.state);
             void'(q[g].pop_front());
             if (!loose[g])
@@ -716,6 +740,15 @@ module vqm_ref_model (
                 fail($sformatf("ring %0d of slice %0d answered empty while its oldest word was visible for %0d cycles",
                                e.ring, s, e.t - q[g][0].t - VIS_DELAY));
             area_answer(g, 0);
+        end else if (!owed[g] && q[g].size() > 0 && q[g][0].state == ON_CHIP && q[g][0].t + VIS_LATEST <= e.t) begin
+            // The oldest word of the ring never left the chip, so it is in the head area or in
+            // the tail area with the head area empty and no segment. Either way the answer had to
+            // carry it, unless a spill accepted ahead of the lookup took it. That spill shows
+            // later on AXI4, so the word is owed to a spill until one takes it.
+            owed[g] = 1;
+            owed_data[g] = q[g][0].data;
+            owed_request[g] = e.t;
+            owed_answer[g] = cycle;
         end
     endfunction
 
@@ -786,6 +819,8 @@ module vqm_ref_model (
                 fail($sformatf("ring %0d spill word %0d is %016h, expected %016h", g, k, w[k], q[g][first + k].data));
             if (q[g][first + k].state != ON_CHIP)
                 fail($sformatf("ring %0d spilled word %016h twice", g, w[k]));
+            if (owed[g] && owed_data[g] == w[k])
+                owed[g] = 0;
             set_state(g, first + k, SPILLED);
         end
         if (last_held >= 0 && first != last_held + 1)
@@ -876,6 +911,7 @@ module vqm_ref_model (
                 fail($sformatf("ring %0d fill data differs from the segment spilled to slot %0d", g, rd_seg[id].slot));
             if (count_on)
                 fill_words[g / 32] += 8;
+            fill_end[g] = cycle;
             foreach (q[g][i])
                 if (q[g][i].state == READING)
                     for (int k = 0; k < 8; k++)

@@ -898,6 +898,51 @@ module vqm_tb;
             fail($sformatf("write of %08h to %04h answered %0d, expected %0d", data, addr, resp, expect_resp));
     endtask
 
+    // Accesses back to back: each channel's next VALID in the cycle after its
+    // last handshake
+    function automatic bit lite_advance(ref logic valid, input logic ready, ref int sent, input int count);
+        if (!(valid && ready))
+            return 0;
+        sent++;
+        valid = sent < count;
+        return valid;
+    endfunction
+
+    // Writes back to back with BREADY high, each to be answered OKAY
+    task automatic wr_batch(input logic [15:0] addr [$], input logic [31:0] data [$]);
+        int aw_sent;
+        int w_sent;
+        int answered;
+        int n;
+        lite_step();
+        s_axil_bready = 1;
+        s_axil_awaddr = addr[0];
+        s_axil_wdata = data[0];
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1;
+        s_axil_wvalid = 1;
+        aw_sent = 0;
+        w_sent = 0;
+        answered = 0;
+        n = 0;
+        while (answered < addr.size() && n < addr.size() * lite_timeout) begin
+            lite_step();
+            n++;
+            if (lite_advance(s_axil_awvalid, seen_awready, aw_sent, addr.size()))
+                s_axil_awaddr = addr[aw_sent];
+            if (lite_advance(s_axil_wvalid, seen_wready, w_sent, addr.size()))
+                s_axil_wdata = data[w_sent];
+            if (seen_bvalid) begin
+                if (seen_bresp != OKAY)
+                    fail($sformatf("write of %08h to %04h answered %0d", data[answered], addr[answered], seen_bresp));
+                answered++;
+            end
+        end
+        lite_idle();
+        if (answered < addr.size())
+            fail($sformatf("%0d of %0d register writes sent back to back were answered", answered, addr.size()));
+    endtask
+
     task automatic rd(input logic [15:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = OKAY);
         logic [1:0] resp;
         bit done;
@@ -2622,6 +2667,7 @@ module vqm_tb;
         fill_request_across_geometry();
         spill_and_fill_wanted_together();
         staging_and_read_limits();
+        exchange_beside_spill();
     endtask
 
     // STAGING AND READ-ID LIMITS
@@ -2696,6 +2742,202 @@ module vqm_tb;
         u_dram.hold_r = 0;
         set_engine(1, 1);
         step(200);
+        drain_all();
+        set_engine(0, 0);
+        end_case();
+    endtask
+
+    // EXCHANGE OF AREAS BESIDE A SPILL REQUEST
+    // A probe ring in slices 1 to 3 gets 8 words in its head area and 16 in its
+    // tail area. With HWM 16 it wants a spill once the last of them is visible.
+    // Its head area is drained 8 to 100 cycles later, and a ninth dequeue
+    // follows 1 to 8 cycles after the eighth. Unless a spill accepted first took
+    // the tail's oldest words, that dequeue must exchange the areas and return a
+    // word, which the model checks. Slice 0 streams through DRAM on rings 0 to 7
+    // meanwhile, so the engine's requests for the probe rings come at varying
+    // times.
+    localparam integer PROBE_ROUNDS = 84;
+    localparam integer PROBE_SLOTS = 2;
+
+    // Probe ring k of a slice takes the regions of rings 8 + 2k and 9 + 2k. The
+    // slots are used in turn, and a ring is emptied for its next probe by a
+    // geometry write once its segments are back, with its words still on chip.
+    function automatic int probe_ring(input int k);
+        return 8 + 2 * k;
+    endfunction
+
+    // Queues the writes of ring_config for the fields that change
+    function automatic void ring_config_writes(ref logic [15:0] addr [$], ref logic [31:0] data [$], input int g,
+                                               input int base, input int size, input int split, input int hwm,
+                                               input int lwm);
+        int values [5] = '{hwm, lwm, split, base, size};
+        int offsets [5] = '{R_HWM, R_LWM, R_SPLIT, R_BASE, R_SIZE};
+        int current [5] = '{cfg_hwm[g], cfg_lwm[g], cfg_split[g], cfg_base[g], -1};
+        for (int k = 0; k < 5; k++)
+            if (values[k] != current[k]) begin
+                addr.push_back(ring_reg(g, offsets[k]));
+                data.push_back(values[k]);
+            end
+        cfg_base[g] = base;
+        cfg_size[g] = size;
+        cfg_split[g] = split;
+        cfg_hwm[g] = hwm;
+        cfg_lwm[g] = lwm;
+    endfunction
+
+    // Geometry writes that empty the probe rings of a slot, once nothing of theirs is out.
+    // A fill's words reach the banks some cycles after its last read beat, and the
+    // ring is busy until they have.
+    localparam integer FILL_WRITES = 40;
+
+    // Geometry writes that empty the probe rings of a slot, once nothing of theirs is out
+    task automatic probe_rings_empty(input int ring);
+        logic [15:0] addr [$];
+        logic [31:0] data [$];
+        int n;
+        for (int s = 1; s < 4; s++) begin
+            n = 0;
+            while ((u_model.segments(s * 32 + ring) > 0 || u_model.on_bus(s * 32 + ring)
+                    || cycle < u_model.fill_end[s * 32 + ring] + FILL_WRITES) && n < 2000) begin
+                step();
+                n++;
+            end
+            if (n == 2000)
+                fail($sformatf("probe ring %0d of slice %0d still has segments out", ring, s));
+            addr.push_back(ring_reg(s * 32 + ring, R_SIZE));
+            data.push_back(64);
+        end
+        wr_batch(addr, data);
+    endtask
+
+    task automatic exchange_beside_spill();
+        int g [4];
+        int phase [4];
+        int gap [4];
+        longint due [4];
+        int sent [4];
+        int answers [4];
+        bit ninth_empty [4];
+        bit word_after [4];
+        bit done [4];
+        longint visible_at;
+        logic [15:0] addr [$];
+        logic [31:0] data [$];
+        int ring;
+        int n;
+        int exchanged;
+        int spilled;
+        int refused;
+        rsp_t rsp;
+
+        begin_case("exchange_beside_spill");
+        dram_setup(100, 2, 8);
+        set_engine(1, 1);
+        config_slice(0, 0, 7, 32, 16, 8, 8);
+        fabric_auto(0, 0, 7, 100, 60, 80, 1);
+        for (int s = 1; s < 4; s++)
+            for (int k = 0; k < PROBE_SLOTS; k++) begin
+                ring = probe_ring(k);
+                addr.push_back(ring_reg(s * 32 + ring + 1, R_SIZE));
+                data.push_back(0);
+                cfg_size[s * 32 + ring + 1] = 0;
+                ring_config_writes(addr, data, s * 32 + ring, ring * 32, 64, 8, 16, 0);
+            end
+        wr_batch(addr, data);
+        exchanged = 0;
+        spilled = 0;
+        refused = 0;
+        for (int round = 0; round < PROBE_ROUNDS; round++) begin
+            ring = probe_ring(round % PROBE_SLOTS);
+            for (int s = 1; s < 4; s++) begin
+                g[s] = s * 32 + ring;
+                for (int k = 0; k < 24; k++)
+                    queue_enq(s, ring);
+            end
+            n = 0;
+            while (enq_fifo[1].size() + enq_fifo[2].size() + enq_fifo[3].size() > 0 && n < 200) begin
+                step();
+                n++;
+            end
+            visible_at = cycle + VIS_DELAY;
+            for (int s = 1; s < 4; s++) begin
+                due[s] = visible_at + urange(8, 100);
+                gap[s] = urange(1, 8);
+                phase[s] = 0;
+                sent[s] = 0;
+                answers[s] = 0;
+                ninth_empty[s] = 0;
+                word_after[s] = 0;
+                done[s] = 0;
+            end
+            u_model.rsp_clear();
+            u_model.log_on = 1;
+
+            // Stepped on falling edges, so a dequeue queued here is presented after
+            // the next rising edge and transferred at the one after it. After an
+            // empty ninth answer the ring is dequeued again until a spill has taken
+            // the word that the answer should have carried, or the word comes out.
+            // The next slot's rings are emptied meanwhile.
+            fork
+                if (round + 1 < PROBE_ROUNDS)
+                    probe_rings_empty(probe_ring((round + 1) % PROBE_SLOTS));
+                begin
+                    n = 0;
+                    while (!(done[1] && done[2] && done[3]) && n < 3000) begin
+                        @(negedge core_clk);
+                        n++;
+                        for (int s = 1; s < 4; s++) begin
+                            if (phase[s] == 0 && cycle >= due[s]) begin
+                                for (int k = 0; k < 8; k++)
+                                    queue_deq(s, ring);
+                                sent[s] = 8;
+                                phase[s] = (gap[s] == 1) ? 2 : 1;
+                                due[s] = 0;
+                            end
+                            if (phase[s] == 1 && deq_fifo[s].size() == 0) begin
+                                due[s] = last_deq[g[s]] + gap[s] - 2;
+                                phase[s] = 2;
+                            end
+                            if (phase[s] == 2 && cycle >= due[s]) begin
+                                queue_deq(s, ring);
+                                sent[s] = 9;
+                                phase[s] = 3;
+                            end
+                            while (u_model.rsp_pop(s, rsp))
+                                if (rsp.ring == ring) begin
+                                    answers[s]++;
+                                    if (answers[s] == 9)
+                                        ninth_empty[s] = rsp.empty;
+                                    if (answers[s] > 9 && !rsp.empty)
+                                        word_after[s] = 1;
+                                end
+                            if (phase[s] == 3 && answers[s] == sent[s] && !done[s]) begin
+                                if (!u_model.owed[g[s]]) begin
+                                    done[s] = 1;
+                                    if (!ninth_empty[s])
+                                        exchanged++;
+                                    else if (word_after[s])
+                                        refused++;
+                                    else
+                                        spilled++;
+                                end else if (cycle - last_deq[g[s]] > 4) begin
+                                    queue_deq(s, ring);
+                                    sent[s]++;
+                                end
+                            end
+                        end
+                    end
+                    step();
+                end
+            join
+            u_model.log_on = 0;
+            if (!(done[1] && done[2] && done[3]))
+                fail($sformatf("probe round %0d did not finish: the ninth answer of a ring was never settled", round));
+        end
+        $display("exchange_beside_spill: %0d probes, the ninth dequeue returned a word in %0d, was empty beside a spill in %0d and empty with no spill in %0d",
+                 3 * PROBE_ROUNDS, exchanged, spilled, refused);
+        fabric_stop();
+        step(30);
         drain_all();
         set_engine(0, 0);
         end_case();
@@ -3209,13 +3451,6 @@ module vqm_tb;
     // BREADY and RREADY held high, and each channel's next VALID in the cycle
     // after its last handshake, so accesses follow each other with no gap. Every
     // access must get exactly one response, in order.
-    function automatic bit lite_advance(ref logic valid, input logic ready, ref int sent, input int count);
-        if (!(valid && ready))
-            return 0;
-        sent++;
-        valid = sent < count;
-        return valid;
-    endfunction
 
     task automatic lite_back_to_back(input int count);
         logic [15:0] addr [$];
