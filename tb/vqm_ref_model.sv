@@ -66,9 +66,9 @@ module vqm_ref_model (
     localparam integer VIS_LATEST = VIS_DELAY + 1;    // an empty answer after this is an error
     localparam integer ALARM_RISE = 10;
     localparam integer DEQ_LATENCY = 5;
-    // The internal reset acts within 3 cycles of the first edge that samples core_rst_n low,
-    // and the registered readies follow one cycle later.
-    localparam integer RESET_ENTRY = 5;
+    // Edges of a core reset, counted from the first that samples core_rst_n low as edge 0:
+    // the readies are low from edge 4 on, and the dequeue response from edge 5 on.
+    localparam integer READY_LOW_EDGE = 4;
 
     // Word states
     localparam logic [1:0] ON_CHIP = 2'd0;
@@ -1089,7 +1089,8 @@ module vqm_ref_model (
             in_reset = 1;
             seen_reset = 1;
             reset_low_cycles++;
-            if (reset_low_cycles > RESET_ENTRY)
+            // The sample before edge k is the (k + 1)th with core_rst_n low
+            if (reset_low_cycles > READY_LOW_EDGE)
                 reset_took = 1;
             for (int k = 0; k < 5; k++)
                 alarms_prev[k] = alarms[k];
@@ -1100,9 +1101,9 @@ module vqm_ref_model (
         // Nothing moves while the core side is in reset
         if (reset_took && in_reset) begin
             if (!core_rst_n && (enq_ready != 0 || deq_ready != 0))
-                fail($sformatf("ready high %0d cycles into a core reset (enq %04b deq %04b)",
-                               reset_low_cycles, enq_ready, deq_ready));
-            if (enq_ready == 0 && deq_ready == 0)
+                fail($sformatf("ready high at edge %0d of a core reset (enq %04b deq %04b)",
+                               reset_low_cycles - 1, enq_ready, deq_ready));
+            if (enq_ready == 0 && deq_ready == 0 && (reset_low_cycles > READY_LOW_EDGE + 1 || core_rst_n))
                 slices_in_reset = 1;
             if (deq_rsp_valid != 0 && slices_in_reset)
                 fail("dequeue response during a core reset");

@@ -1944,6 +1944,71 @@ module vqm_tb;
         end_case();
     endtask
 
+    // CORE RESET IN FULL TRAFFIC
+    // Every slice is offered an enqueue and a dequeue in every cycle while
+    // core_rst_n alone is low for 16 cycles. Counting edges from the first that
+    // samples it low as edge 0, the slices take their reset at edge 4, so no
+    // transfer may happen from that edge until core_rst_n has been high for 3
+    // cycles. One enqueue and one dequeue per slice are then held through the
+    // end of the reset and must be served at the first edge with the readies
+    // high.
+    localparam integer SLICE_RESET_EDGE = 4;
+    localparam integer RESET_EXIT_EDGES = 3;
+
+    task automatic core_reset_in_traffic();
+        longint reset_cycle;
+        int edge_index;
+
+        begin_case("core_reset_in_traffic");
+        set_engine(0, 0);
+        for (int s = 0; s < 4; s++)
+            config_slice(s, 0, RINGS_PER_SLICE - 1, RING_SPAN, RING_HALF, 1024, 0);
+        for (int k = 0; k < 4; k++)
+            for (int r = 0; r < RINGS_PER_SLICE; r++)
+                for (int s = 0; s < 4; s++)
+                    queue_enq(s, r);
+        wait_fifos_empty();
+        step(VIS_DELAY + 8);
+        for (int s = 0; s < 4; s++)
+            lockstep[s] = 1;
+        step(urange(50, 80));
+
+        // Values seen on a falling edge are those sampled at the next rising one.
+        // The check runs until core_rst_n has been sampled high at 3 edges.
+        core_rst_n = 0;
+        reset_cycle = cycle;
+        for (int k = 0; k <= 15 + RESET_EXIT_EDGES; k++) begin
+            @(negedge core_clk);
+            edge_index = cycle - reset_cycle;
+            if (edge_index >= SLICE_RESET_EDGE && (enq_ready != 0 || deq_ready != 0))
+                fail($sformatf("ready high at edge %0d of a core reset, with an enqueue and a dequeue presented on every slice (enq_ready %04b deq_ready %04b)",
+                               edge_index, enq_ready, deq_ready));
+            if (edge_index == 8)
+                for (int s = 0; s < 4; s++) begin
+                    lockstep[s] = 0;
+                    queue_enq(s, 0);
+                    queue_deq(s, 0);
+                end
+            step();
+            if (k == 15) begin
+                core_rst_n = 1;
+                forget_config();
+            end
+        end
+
+        // Every ring is unused now, so the enqueue raises alarm_overflow and the
+        // dequeue is answered empty
+        wait_core_ready();
+        step(12);
+        for (int s = 0; s < 4; s++)
+            if (enq_fifo[s].size() != 0 || deq_fifo[s].size() != 0 || u_model.pending_count(s) != 0)
+                fail($sformatf("slice %0d did not serve the enqueue and dequeue held through a core reset", s));
+        if (!alarm_overflow)
+            fail("enqueues to unused rings after a core reset raised no alarm_overflow");
+        clear_alarms(5'h1F);
+        end_case();
+    endtask
+
     task automatic test_resets();
         logic [31:0] data;
         logic [1:0] resp;
@@ -2119,6 +2184,8 @@ module vqm_tb;
             check_after_reset();
             end_case();
         end
+
+        core_reset_in_traffic();
     endtask
 
     // TEST: ERRORS
