@@ -456,6 +456,7 @@ module vqm_tb;
     int backlog [4];
     int deq_fallback [4];          // 0 none, 1 rings holding words, 2 any ring
     bit lockstep [4];
+    bit random_choice [4];         // rings chosen at random, a request kept until taken
     int enq_next [4];
     int deq_next [4];
     longint last_deq [RINGS];
@@ -485,6 +486,7 @@ module vqm_tb;
             enq_auto[s] = 0;
             deq_auto[s] = 0;
             lockstep[s] = 0;
+            random_choice[s] = 0;
             enq_fifo[s].delete();
             deq_fifo[s].delete();
         end
@@ -519,6 +521,7 @@ module vqm_tb;
             enq_auto[s] = 0;
             deq_auto[s] = 0;
             lockstep[s] = 0;
+            random_choice[s] = 0;
             chase[s] = 0;
             chase_wait[s] = 0;
             enq_next[s] = 0;
@@ -594,7 +597,14 @@ module vqm_tb;
         int n;
         int r;
         int g;
+        int choices [$];
         n = ring_hi[s] - ring_lo[s] + 1;
+        if (random_choice[s]) begin
+            for (r = ring_lo[s]; r <= ring_hi[s]; r++)
+                if (!seen_enq_full[s * 32 + r] && u_model.words(s * 32 + r) < backlog[s])
+                    choices.push_back(r);
+            return (choices.size() == 0) ? -1 : choices[random() % choices.size()];
+        end
         for (int i = 0; i < n; i++) begin
             r = ring_lo[s] + (enq_next[s] + i) % n;
             g = s * 32 + r;
@@ -610,7 +620,14 @@ module vqm_tb;
         int n;
         int r;
         int g;
+        int choices [$];
         n = ring_hi[s] - ring_lo[s] + 1;
+        if (random_choice[s]) begin
+            for (r = ring_lo[s]; r <= ring_hi[s]; r++)
+                if (seen_deq_avail[s * 32 + r])
+                    choices.push_back(r);
+            return (choices.size() == 0) ? -1 : choices[random() % choices.size()];
+        end
         for (int i = 0; i < n; i++) begin
             r = ring_lo[s] + (deq_next[s] + i) % n;
             g = s * 32 + r;
@@ -663,6 +680,8 @@ module vqm_tb;
     function automatic void fabric_step(input int s);
         bit enq_x;
         bit deq_x;
+        bit enq_keep;
+        bit deq_keep;
         bit counted;
         int r;
         int g;
@@ -707,6 +726,12 @@ module vqm_tb;
         end
         deq_ready_prev[s] = deq_ready[s];
 
+        // A random fabric keeps a request that was not taken, and an enqueue only
+        // while its ring's enq_full stays low
+        enq_keep = random_choice[s] && enq_auto[s] && enq_valid[s] && !enq_x && !enq_from_fifo[s]
+                   && !seen_enq_full[s * 32 + enq_ring[6 * s +: 6] % 32];
+        deq_keep = random_choice[s] && deq_auto[s] && deq_valid[s] && !deq_x && !deq_from_fifo[s];
+
         // Next enqueue
         enq_valid[s] = 0;
         enq_from_fifo[s] = 0;
@@ -722,6 +747,8 @@ module vqm_tb;
             enq_valid[s] = 1;
             enq_ring[6 * s +: 6] = enq_next[s];
             enq_data[64 * s +: 64] = make_data(s * 32 + enq_next[s]);
+        end else if (enq_keep) begin
+            enq_valid[s] = 1;
         end else if (enq_auto[s] && (enq_percent[s] >= 100 || random() % 100 < enq_percent[s])) begin
             r = pick_enq(s);
             if (r >= 0) begin
@@ -745,6 +772,8 @@ module vqm_tb;
         end else if (lockstep[s]) begin
             deq_valid[s] = 1;
             deq_ring[6 * s +: 6] = deq_next[s];
+        end else if (deq_keep) begin
+            deq_valid[s] = 1;
         end else if (deq_auto[s] && (deq_percent[s] >= 100 || random() % 100 < deq_percent[s])) begin
             r = pick_deq(s);
             if (r >= 0) begin
@@ -1145,7 +1174,7 @@ module vqm_tb;
     // traffic. The window of a slice is the earliest stretch of at least the
     // minimum length that starts and ends with the slice holding the same
     // number of words (on chip and in DRAM, over all its rings), so its
-    // enqueued and dequeued words are equal.
+    // enqueued and dequeued words are equal, or the whole stretch when asked.
     typedef struct {
         longint cycles;
         longint enq;               // words stored
@@ -1155,6 +1184,10 @@ module vqm_tb;
         longint fill;
         int away_start;            // words in DRAM or on their way back
         int away_end;
+        longint enq_ready_low;     // cycles
+        longint deq_ready_low;
+        longint late;              // answers later than DEQ_BOUND
+        int longest;               // request to answer, in cycles
         real start_ns;
         real end_ns;
     } window_t;
@@ -1167,11 +1200,18 @@ module vqm_tb;
         longint transfers;
         longint spill;
         longint fill;
+        longint enq_ready_low;
+        longint deq_ready_low;
+        longint late;
+        int longest;               // of the answers in this cycle
         probe_t probe;
         real ns;
     } sample_t;
 
     window_t win [4];
+    longint ready_low [2][4];      // cycles with enq_ready, deq_ready low
+    longint late_answers [4];
+    int longest_now [4];
 
     function automatic longint bank_accesses(input int s);
         return win[s].enq + win[s].deq + win[s].spill + win[s].fill;
@@ -1190,28 +1230,51 @@ module vqm_tb;
         x.transfers = u_model.deq_count[s];
         x.spill = u_model.spill_words[s];
         x.fill = u_model.fill_words[s];
+        x.enq_ready_low = ready_low[0][s];
+        x.deq_ready_low = ready_low[1][s];
+        x.late = late_answers[s];
+        x.longest = longest_now[s];
         x.probe = probe;
         x.ns = $realtime;
         return x;
     endfunction
 
-    task automatic steady_window(input int min_cycles, input int span);
+    task automatic steady_window(input int min_cycles, input int span, input bit whole = 0);
         sample_t trace [4][$];
         sample_t first;
         sample_t last;
         int start;
         int stop;
+        rsp_t rsp;
         u_model.clear_counts();
         u_model.count_on = 1;
+        u_model.rsp_clear();
+        u_model.log_on = 1;
         probe_clear();
+        for (int s = 0; s < 4; s++) begin
+            ready_low[0][s] = 0;
+            ready_low[1][s] = 0;
+            late_answers[s] = 0;
+            longest_now[s] = 0;
+        end
         for (int s = 0; s < 4; s++)
             trace[s].push_back(sample(s));
         for (int n = 0; n < span; n++) begin
             step();
-            for (int s = 0; s < 4; s++)
+            for (int s = 0; s < 4; s++) begin
+                ready_low[0][s] += !enq_ready[s];
+                ready_low[1][s] += !deq_ready[s];
+                longest_now[s] = 0;
+                while (u_model.rsp_pop(s, rsp)) begin
+                    if (rsp.t_rsp - rsp.t_req > longest_now[s])
+                        longest_now[s] = rsp.t_rsp - rsp.t_req;
+                    late_answers[s] += rsp.t_rsp - rsp.t_req > DEQ_BOUND;
+                end
                 trace[s].push_back(sample(s));
+            end
         end
         u_model.count_on = 0;
+        u_model.log_on = 0;
         $write("slice 0 trace, stretches of deq_ready low by length 1 to 9 or more:");
         for (int k = 1; k <= 9; k++)
             $write(" %0d", stall_stretches[k]);
@@ -1223,12 +1286,17 @@ module vqm_tb;
         for (int s = 0; s < 4; s++) begin
             start = -1;
             stop = -1;
-            for (int i = 0; i + min_cycles <= span && start < 0; i++)
-                for (int j = i + min_cycles; j <= span && start < 0; j++)
-                    if (trace[s][j].held == trace[s][i].held) begin
-                        start = i;
-                        stop = j;
-                    end
+            if (whole) begin
+                start = 0;
+                stop = span;
+            end else begin
+                for (int i = 0; i + min_cycles <= span && start < 0; i++)
+                    for (int j = i + min_cycles; j <= span && start < 0; j++)
+                        if (trace[s][j].held == trace[s][i].held) begin
+                            start = i;
+                            stop = j;
+                        end
+            end
             if (start < 0) begin
                 fail($sformatf("slice %0d never held the same words %0d cycles apart in %0d cycles (%0d to %0d words)", s,
                                min_cycles, span, trace[s][0].held, trace[s][span].held));
@@ -1245,13 +1313,20 @@ module vqm_tb;
             win[s].fill = last.fill - first.fill;
             win[s].away_start = first.away;
             win[s].away_end = last.away;
+            win[s].enq_ready_low = last.enq_ready_low - first.enq_ready_low;
+            win[s].deq_ready_low = last.deq_ready_low - first.deq_ready_low;
+            win[s].late = last.late - first.late;
+            win[s].longest = 0;
+            for (int i = start + 1; i <= stop; i++)
+                if (trace[s][i].longest > win[s].longest)
+                    win[s].longest = trace[s][i].longest;
             win[s].start_ns = first.ns;
             win[s].end_ns = last.ns;
 
             // Word ledger: what the counts say left the chip must be what the model
             // holds in DRAM, and the accesses are the four word counts
-            $display("slice %0d window: cycles %0d to %0d of %0d, %0d words held, %0d enqueued, %0d dequeued (%0d transfers, %0d empty), %0d spilled, %0d filled, %0d bank accesses",
-                     s, start, stop, span, first.held, win[s].enq, win[s].deq, win[s].transfers,
+            $display("slice %0d window: cycles %0d to %0d of %0d, %0d to %0d words held, %0d enqueued, %0d dequeued (%0d transfers, %0d empty), %0d spilled, %0d filled, %0d bank accesses",
+                     s, start, stop, span, first.held, last.held, win[s].enq, win[s].deq, win[s].transfers,
                      win[s].transfers - win[s].deq, win[s].spill, win[s].fill, bank_accesses(s));
             if (s == 0)
                 $display("slice 0 window, cycles without an enqueue: %0d with enq_ready low, %0d with enq_full on every ring below its backlog, %0d with every other ring at its backlog; without a dequeue: %0d with deq_ready low; dequeues choosing: %0d with no ring showing deq_avail, %0d with only rings dequeued in the last 3 cycles, %0d sent to a ring without deq_avail",
@@ -1322,28 +1397,76 @@ module vqm_tb;
     // TEST: FULL LOAD
     // At one enqueue and one dequeue a cycle, spill and fill run at one rate s and
     // slice 0 makes 2 + 2s bank accesses a cycle. Ten of its 16 rings spill, so
-    // that s can reach 0.625 where three accesses need 0.5.
+    // that s can reach 0.625 where three accesses need 0.5. The load is measured
+    // with the round-robin fabric, whose window is the power window, and then
+    // with rings chosen at random, which puts words of consecutive requests in
+    // one bank more often.
+    localparam integer RANDOM_WARMUP = 1500;
+    localparam integer RANDOM_SPAN = 8000;
+
     task automatic test_full_load();
         real lowest_enq;
         real lowest_deq;
+        real bank_rate;
+        real start_ns;
+        real end_ns;
+        int longest;
+
         streaming_load(5 * RINGS_PER_SLICE / 8, 200);
         steady_window(2000, 3500);
         lowest_enq = 1.0e9;
         lowest_deq = 1.0e9;
         for (int s = 0; s < 4; s++) begin
+            figure($sformatf("full_load_round_robin_enq_per_cycle_s%0d", s), per_cycle(s, win[s].enq));
+            figure($sformatf("full_load_round_robin_deq_per_cycle_s%0d", s), per_cycle(s, win[s].deq));
             if (per_cycle(s, win[s].enq) < lowest_enq)
                 lowest_enq = per_cycle(s, win[s].enq);
             if (per_cycle(s, win[s].deq) < lowest_deq)
                 lowest_deq = per_cycle(s, win[s].deq);
+            if (win[s].enq == 0 || win[s].deq == 0)
+                fail($sformatf("slice %0d moved no words with rings chosen in round robin", s));
         end
         $display("slice 0 sent %0.1f%% of its words through DRAM", 100.0 * win[0].spill / (win[0].enq > 0 ? win[0].enq : 1));
-        figure("enq_per_cycle", lowest_enq);
-        figure("deq_per_cycle", lowest_deq);
-        figure("bank_accesses_per_cycle", per_cycle(0, bank_accesses(0)));
-        figure("full_load_start_ns", window_start);
-        figure("full_load_end_ns", window_end);
         if (win[0].spill == 0 || win[0].fill == 0)
             fail("no spill or fill traffic in the full-load window");
+        bank_rate = per_cycle(0, bank_accesses(0));
+        start_ns = window_start;
+        end_ns = window_end;
+
+        // Random ring choice, the same load. The slices' word counts drift here,
+        // so the window is the whole stretch.
+        for (int s = 0; s < 4; s++)
+            random_choice[s] = 1;
+        step(RANDOM_WARMUP);
+        steady_window(RANDOM_SPAN, RANDOM_SPAN, 1);
+        longest = 0;
+        for (int s = 0; s < 4; s++) begin
+            figure($sformatf("full_load_random_enq_per_cycle_s%0d", s), per_cycle(s, win[s].enq));
+            figure($sformatf("full_load_random_deq_per_cycle_s%0d", s), per_cycle(s, win[s].deq));
+            figure($sformatf("full_load_random_enq_ready_low_percent_s%0d", s), 100.0 * per_cycle(s, win[s].enq_ready_low));
+            figure($sformatf("full_load_random_deq_ready_low_percent_s%0d", s), 100.0 * per_cycle(s, win[s].deq_ready_low));
+            $display("slice %0d, random ring choice: %0d of %0d answers later than %0d cycles, the longest after %0d",
+                     s, win[s].late, win[s].transfers, DEQ_BOUND, win[s].longest);
+            if (win[s].longest > longest)
+                longest = win[s].longest;
+            if (per_cycle(s, win[s].enq) < lowest_enq)
+                lowest_enq = per_cycle(s, win[s].enq);
+            if (per_cycle(s, win[s].deq) < lowest_deq)
+                lowest_deq = per_cycle(s, win[s].deq);
+            if (win[s].enq == 0 || win[s].deq == 0)
+                fail($sformatf("slice %0d moved no words with rings chosen at random", s));
+        end
+        figure("full_load_random_deq_latency_cycles", longest);
+        figure("full_load_random_bank_accesses_per_cycle", per_cycle(0, bank_accesses(0)));
+        if (win[0].spill == 0 || win[0].fill == 0)
+            fail("no spill or fill traffic in the full-load window with rings chosen at random");
+
+        // The goals read the lowest slice of either fabric
+        figure("enq_per_cycle", lowest_enq);
+        figure("deq_per_cycle", lowest_deq);
+        figure("bank_accesses_per_cycle", bank_rate);
+        figure("full_load_start_ns", start_ns);
+        figure("full_load_end_ns", end_ns);
         fabric_stop();
         step(30);
         drain_all();
