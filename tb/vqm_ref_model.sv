@@ -66,9 +66,9 @@ module vqm_ref_model (
     localparam integer VIS_LATEST = VIS_DELAY + 1;    // an empty answer after this is an error
     localparam integer ALARM_RISE = 10;
     localparam integer DEQ_LATENCY = 5;
-    // The internal reset acts within 3 cycles of the first edge that samples core_rst_n low,
-    // and the registered readies follow one cycle later.
-    localparam integer RESET_ENTRY = 5;
+    // Edges of a core reset, counted from the first that samples core_rst_n low as edge 0:
+    // the readies are low from edge 4 on, and the dequeue response from edge 5 on.
+    localparam integer READY_LOW_EDGE = 4;
 
     // Word states
     localparam logic [1:0] ON_CHIP = 2'd0;
@@ -116,6 +116,7 @@ module vqm_ref_model (
     word_t q[RINGS][$];
     seg_t segs[RINGS][$];
     int last_slot[RINGS];
+    int away[4];               // words of each slice in DRAM or on their way back
 
     // REGISTER VIEW
     int base[RINGS];
@@ -135,6 +136,12 @@ module vqm_ref_model (
     logic [63:0] last_change[RINGS];
     bit full_prev[RINGS];
     bit flag_skip[RINGS];      // rings given illegal geometry by the register test
+
+    // Word owed by an empty answer of a ring that can spill
+    bit owed[RINGS];
+    logic [63:0] owed_data[RINGS];
+    logic [63:0] owed_request[RINGS];
+    logic [63:0] owed_answer[RINGS];
 
     // DEQUEUE ORDER
     deq_t pending[4][$];
@@ -188,6 +195,7 @@ module vqm_ref_model (
     longint spill_bursts[RINGS];
     longint fill_bursts[RINGS];
     longint deq_answers[RINGS];
+    logic [63:0] fill_end[RINGS];     // cycle of the last read beat of the ring's latest fill
 
     function automatic void fail(input string msg);
         errors++;
@@ -319,6 +327,22 @@ module vqm_ref_model (
         last_change[g] = cycle;
     endfunction
 
+    // WORD STATES
+    function automatic bit is_away(input logic [1:0] state);
+        return state == SPILLED || state == READING;
+    endfunction
+
+    function automatic void set_state(input int g, input int i, input logic [1:0] state);
+        away[g / 32] += int'(is_away(state)) - int'(is_away(q[g][i].state));
+        q[g][i].state = state;
+    endfunction
+
+    function automatic void forget_words(input int g);
+        foreach (q[g][i])
+            away[g / 32] -= is_away(q[g][i].state);
+        q[g].delete();
+    endfunction
+
     // QUERIES FOR THE STIMULUS
     function automatic int words(input int g);
         return q[g].size();
@@ -334,13 +358,7 @@ module vqm_ref_model (
 
     // Words of a slice that are in DRAM or on their way back
     function automatic int slice_words_away(input int s);
-        int n;
-        n = 0;
-        for (int g = 32 * s; g < 32 * s + 32; g++)
-            foreach (q[g][i])
-                if (q[g][i].state == SPILLED || q[g][i].state == READING)
-                    n++;
-        return n;
+        return away[s];
     endfunction
 
     function automatic int total_words();
@@ -365,6 +383,14 @@ module vqm_ref_model (
 
     function automatic int segments(input int g);
         return segs[g].size();
+    endfunction
+
+    // A spill of the ring waits for its write response, or a fill read is outstanding
+    function automatic bit on_bus(input int g);
+        foreach (b_pending_ring[i])
+            if (b_pending_ring[i] == g)
+                return 1;
+        return reads_of(g) > 0;
     endfunction
 
     function automatic bit rsp_pop(input int s, output rsp_t r);
@@ -401,13 +427,15 @@ module vqm_ref_model (
         while (keep < q[g].size() && q[g][keep].state == ON_CHIP)
             keep++;
         while (q[g].size() > keep)
-            void'(q[g].pop_back());
+            away[g / 32] -= is_away(q[g].pop_back().state);
         segs[g].delete();
+        owed[g] = 0;
     endfunction
 
     function automatic void discard_all(input int g);
-        q[g].delete();
+        forget_words(g);
         segs[g].delete();
+        owed[g] = 0;
     endfunction
 
     function automatic int written_segments(input int g);
@@ -445,6 +473,7 @@ module vqm_ref_model (
             lwm[g] = 0;
             stopped[g] = 0;
             loose[g] = 0;
+            owed[g] = 0;
             area_reset(g);
             last_change[g] = cycle;
             full_prev[g] = 1;
@@ -454,6 +483,7 @@ module vqm_ref_model (
         for (int s = 0; s < 4; s++) begin
             pending[s].delete();
             enq_time[s] = 0;
+            away[s] = 0;
         end
         aw_pending.delete();
         w_beats.delete();
@@ -485,6 +515,7 @@ module vqm_ref_model (
             spill_bursts[g] = 0;
             fill_bursts[g] = 0;
             deq_answers[g] = 0;
+            fill_end[g] = 0;
         end
         clear_counts();
         reset_state();
@@ -508,10 +539,11 @@ module vqm_ref_model (
         for (int id = 0; id < 16; id++)
             if (rd_ring[id] == g)
                 fail($sformatf("geometry write of ring %0d accepted with its fill read on ID %0d outstanding", g, id));
-        q[g].delete();
+        forget_words(g);
         segs[g].delete();
         last_slot[g] = -1;
         stopped[g] = 0;
+        owed[g] = 0;
         area_reset(g);
         loose[g] = spill_possible(g);
         touch(g);
@@ -695,6 +727,11 @@ module vqm_ref_model (
                                e.ring, s, cycle - DEQ_LATENCY - w.t));
             if (w.state == SPILLED || w.state == READING)
                 fail($sformatf("ring %0d of slice %0d returned %016h before its segment came back from DRAM", e.ring, s, d));
+            if (owed[g] && w.data == owed_data[g] && w.state == ON_CHIP)
+                fail($sformatf("ring %0d of slice %0d answered the dequeue of cycle %0d empty at cycle %0d, when its oldest word %016h was on chip and visible, and no spill took that word: the areas had to exchange",
+                               e.ring, s, owed_request[g], owed_answer[g], w.data));
+            owed[g] = 0;
+            away[s] -= is_away(w.state);
             void'(q[g].pop_front());
             if (!loose[g])
                 area_answer(g, 1);
@@ -703,6 +740,15 @@ module vqm_ref_model (
                 fail($sformatf("ring %0d of slice %0d answered empty while its oldest word was visible for %0d cycles",
                                e.ring, s, e.t - q[g][0].t - VIS_DELAY));
             area_answer(g, 0);
+        end else if (!owed[g] && q[g].size() > 0 && q[g][0].state == ON_CHIP && q[g][0].t + VIS_LATEST <= e.t) begin
+            // The oldest word of the ring never left the chip, so it is in the head area or in
+            // the tail area with the head area empty and no segment. Either way the answer had to
+            // carry it, unless a spill accepted ahead of the lookup took it. That spill shows
+            // later on AXI4, so the word is owed to a spill until one takes it.
+            owed[g] = 1;
+            owed_data[g] = q[g][0].data;
+            owed_request[g] = e.t;
+            owed_answer[g] = cycle;
         end
     endfunction
 
@@ -773,7 +819,9 @@ module vqm_ref_model (
                 fail($sformatf("ring %0d spill word %0d is %016h, expected %016h", g, k, w[k], q[g][first + k].data));
             if (q[g][first + k].state != ON_CHIP)
                 fail($sformatf("ring %0d spilled word %016h twice", g, w[k]));
-            q[g][first + k].state = SPILLED;
+            if (owed[g] && owed_data[g] == w[k])
+                owed[g] = 0;
+            set_state(g, first + k, SPILLED);
         end
         if (last_held >= 0 && first != last_held + 1)
             fail($sformatf("ring %0d spilled words out of order: segment starts at %0d, last segment ends at %0d",
@@ -844,7 +892,7 @@ module vqm_ref_model (
         foreach (q[g][i])
             for (int k = 0; k < 8; k++)
                 if (q[g][i].data == rd_seg[id].words[64 * k +: 64])
-                    q[g][i].state = READING;
+                    set_state(g, i, READING);
     endfunction
 
     function automatic void read_beat(input logic [3:0] id, input logic [127:0] data, input logic [1:0] resp);
@@ -863,11 +911,12 @@ module vqm_ref_model (
                 fail($sformatf("ring %0d fill data differs from the segment spilled to slot %0d", g, rd_seg[id].slot));
             if (count_on)
                 fill_words[g / 32] += 8;
+            fill_end[g] = cycle;
             foreach (q[g][i])
                 if (q[g][i].state == READING)
                     for (int k = 0; k < 8; k++)
                         if (q[g][i].data == rd_seg[id].words[64 * k +: 64])
-                            q[g][i].state = FILLED;
+                            set_state(g, i, FILLED);
             rd_ring[id] = -1;
         end
     endfunction
@@ -1040,7 +1089,8 @@ module vqm_ref_model (
             in_reset = 1;
             seen_reset = 1;
             reset_low_cycles++;
-            if (reset_low_cycles > RESET_ENTRY)
+            // The sample before edge k is the (k + 1)th with core_rst_n low
+            if (reset_low_cycles > READY_LOW_EDGE)
                 reset_took = 1;
             for (int k = 0; k < 5; k++)
                 alarms_prev[k] = alarms[k];
@@ -1051,9 +1101,9 @@ module vqm_ref_model (
         // Nothing moves while the core side is in reset
         if (reset_took && in_reset) begin
             if (!core_rst_n && (enq_ready != 0 || deq_ready != 0))
-                fail($sformatf("ready high %0d cycles into a core reset (enq %04b deq %04b)",
-                               reset_low_cycles, enq_ready, deq_ready));
-            if (enq_ready == 0 && deq_ready == 0)
+                fail($sformatf("ready high at edge %0d of a core reset (enq %04b deq %04b)",
+                               reset_low_cycles - 1, enq_ready, deq_ready));
+            if (enq_ready == 0 && deq_ready == 0 && (reset_low_cycles > READY_LOW_EDGE + 1 || core_rst_n))
                 slices_in_reset = 1;
             if (deq_rsp_valid != 0 && slices_in_reset)
                 fail("dequeue response during a core reset");

@@ -456,6 +456,7 @@ module vqm_tb;
     int backlog [4];
     int deq_fallback [4];          // 0 none, 1 rings holding words, 2 any ring
     bit lockstep [4];
+    bit random_choice [4];         // rings chosen at random, a request kept until taken
     int enq_next [4];
     int deq_next [4];
     longint last_deq [RINGS];
@@ -485,6 +486,7 @@ module vqm_tb;
             enq_auto[s] = 0;
             deq_auto[s] = 0;
             lockstep[s] = 0;
+            random_choice[s] = 0;
             enq_fifo[s].delete();
             deq_fifo[s].delete();
         end
@@ -519,6 +521,7 @@ module vqm_tb;
             enq_auto[s] = 0;
             deq_auto[s] = 0;
             lockstep[s] = 0;
+            random_choice[s] = 0;
             chase[s] = 0;
             chase_wait[s] = 0;
             enq_next[s] = 0;
@@ -594,7 +597,14 @@ module vqm_tb;
         int n;
         int r;
         int g;
+        int choices [$];
         n = ring_hi[s] - ring_lo[s] + 1;
+        if (random_choice[s]) begin
+            for (r = ring_lo[s]; r <= ring_hi[s]; r++)
+                if (!seen_enq_full[s * 32 + r] && u_model.words(s * 32 + r) < backlog[s])
+                    choices.push_back(r);
+            return (choices.size() == 0) ? -1 : choices[random() % choices.size()];
+        end
         for (int i = 0; i < n; i++) begin
             r = ring_lo[s] + (enq_next[s] + i) % n;
             g = s * 32 + r;
@@ -610,7 +620,14 @@ module vqm_tb;
         int n;
         int r;
         int g;
+        int choices [$];
         n = ring_hi[s] - ring_lo[s] + 1;
+        if (random_choice[s]) begin
+            for (r = ring_lo[s]; r <= ring_hi[s]; r++)
+                if (seen_deq_avail[s * 32 + r])
+                    choices.push_back(r);
+            return (choices.size() == 0) ? -1 : choices[random() % choices.size()];
+        end
         for (int i = 0; i < n; i++) begin
             r = ring_lo[s] + (deq_next[s] + i) % n;
             g = s * 32 + r;
@@ -663,6 +680,8 @@ module vqm_tb;
     function automatic void fabric_step(input int s);
         bit enq_x;
         bit deq_x;
+        bit enq_keep;
+        bit deq_keep;
         bit counted;
         int r;
         int g;
@@ -707,6 +726,12 @@ module vqm_tb;
         end
         deq_ready_prev[s] = deq_ready[s];
 
+        // A random fabric keeps a request that was not taken, and an enqueue only
+        // while its ring's enq_full stays low
+        enq_keep = random_choice[s] && enq_auto[s] && enq_valid[s] && !enq_x && !enq_from_fifo[s]
+                   && !seen_enq_full[s * 32 + enq_ring[6 * s +: 6] % 32];
+        deq_keep = random_choice[s] && deq_auto[s] && deq_valid[s] && !deq_x && !deq_from_fifo[s];
+
         // Next enqueue
         enq_valid[s] = 0;
         enq_from_fifo[s] = 0;
@@ -722,6 +747,8 @@ module vqm_tb;
             enq_valid[s] = 1;
             enq_ring[6 * s +: 6] = enq_next[s];
             enq_data[64 * s +: 64] = make_data(s * 32 + enq_next[s]);
+        end else if (enq_keep) begin
+            enq_valid[s] = 1;
         end else if (enq_auto[s] && (enq_percent[s] >= 100 || random() % 100 < enq_percent[s])) begin
             r = pick_enq(s);
             if (r >= 0) begin
@@ -745,6 +772,8 @@ module vqm_tb;
         end else if (lockstep[s]) begin
             deq_valid[s] = 1;
             deq_ring[6 * s +: 6] = deq_next[s];
+        end else if (deq_keep) begin
+            deq_valid[s] = 1;
         end else if (deq_auto[s] && (deq_percent[s] >= 100 || random() % 100 < deq_percent[s])) begin
             r = pick_deq(s);
             if (r >= 0) begin
@@ -896,6 +925,51 @@ module vqm_tb;
         lite_write(addr, data, 4'hF, resp, done);
         if (done && resp !== expect_resp)
             fail($sformatf("write of %08h to %04h answered %0d, expected %0d", data, addr, resp, expect_resp));
+    endtask
+
+    // Accesses back to back: each channel's next VALID in the cycle after its
+    // last handshake
+    function automatic bit lite_advance(ref logic valid, input logic ready, ref int sent, input int count);
+        if (!(valid && ready))
+            return 0;
+        sent++;
+        valid = sent < count;
+        return valid;
+    endfunction
+
+    // Writes back to back with BREADY high, each to be answered OKAY
+    task automatic wr_batch(input logic [15:0] addr [$], input logic [31:0] data [$]);
+        int aw_sent;
+        int w_sent;
+        int answered;
+        int n;
+        lite_step();
+        s_axil_bready = 1;
+        s_axil_awaddr = addr[0];
+        s_axil_wdata = data[0];
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1;
+        s_axil_wvalid = 1;
+        aw_sent = 0;
+        w_sent = 0;
+        answered = 0;
+        n = 0;
+        while (answered < addr.size() && n < addr.size() * lite_timeout) begin
+            lite_step();
+            n++;
+            if (lite_advance(s_axil_awvalid, seen_awready, aw_sent, addr.size()))
+                s_axil_awaddr = addr[aw_sent];
+            if (lite_advance(s_axil_wvalid, seen_wready, w_sent, addr.size()))
+                s_axil_wdata = data[w_sent];
+            if (seen_bvalid) begin
+                if (seen_bresp != OKAY)
+                    fail($sformatf("write of %08h to %04h answered %0d", data[answered], addr[answered], seen_bresp));
+                answered++;
+            end
+        end
+        lite_idle();
+        if (answered < addr.size())
+            fail($sformatf("%0d of %0d register writes sent back to back were answered", answered, addr.size()));
     endtask
 
     task automatic rd(input logic [15:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = OKAY);
@@ -1100,7 +1174,7 @@ module vqm_tb;
     // traffic. The window of a slice is the earliest stretch of at least the
     // minimum length that starts and ends with the slice holding the same
     // number of words (on chip and in DRAM, over all its rings), so its
-    // enqueued and dequeued words are equal.
+    // enqueued and dequeued words are equal, or the whole stretch when asked.
     typedef struct {
         longint cycles;
         longint enq;               // words stored
@@ -1110,6 +1184,10 @@ module vqm_tb;
         longint fill;
         int away_start;            // words in DRAM or on their way back
         int away_end;
+        longint enq_ready_low;     // cycles
+        longint deq_ready_low;
+        longint late;              // answers later than DEQ_BOUND
+        int longest;               // request to answer, in cycles
         real start_ns;
         real end_ns;
     } window_t;
@@ -1122,11 +1200,18 @@ module vqm_tb;
         longint transfers;
         longint spill;
         longint fill;
+        longint enq_ready_low;
+        longint deq_ready_low;
+        longint late;
+        int longest;               // of the answers in this cycle
         probe_t probe;
         real ns;
     } sample_t;
 
     window_t win [4];
+    longint ready_low [2][4];      // cycles with enq_ready, deq_ready low
+    longint late_answers [4];
+    int longest_now [4];
 
     function automatic longint bank_accesses(input int s);
         return win[s].enq + win[s].deq + win[s].spill + win[s].fill;
@@ -1145,28 +1230,51 @@ module vqm_tb;
         x.transfers = u_model.deq_count[s];
         x.spill = u_model.spill_words[s];
         x.fill = u_model.fill_words[s];
+        x.enq_ready_low = ready_low[0][s];
+        x.deq_ready_low = ready_low[1][s];
+        x.late = late_answers[s];
+        x.longest = longest_now[s];
         x.probe = probe;
         x.ns = $realtime;
         return x;
     endfunction
 
-    task automatic steady_window(input int min_cycles, input int span);
+    task automatic steady_window(input int min_cycles, input int span, input bit whole = 0);
         sample_t trace [4][$];
         sample_t first;
         sample_t last;
         int start;
         int stop;
+        rsp_t rsp;
         u_model.clear_counts();
         u_model.count_on = 1;
+        u_model.rsp_clear();
+        u_model.log_on = 1;
         probe_clear();
+        for (int s = 0; s < 4; s++) begin
+            ready_low[0][s] = 0;
+            ready_low[1][s] = 0;
+            late_answers[s] = 0;
+            longest_now[s] = 0;
+        end
         for (int s = 0; s < 4; s++)
             trace[s].push_back(sample(s));
         for (int n = 0; n < span; n++) begin
             step();
-            for (int s = 0; s < 4; s++)
+            for (int s = 0; s < 4; s++) begin
+                ready_low[0][s] += !enq_ready[s];
+                ready_low[1][s] += !deq_ready[s];
+                longest_now[s] = 0;
+                while (u_model.rsp_pop(s, rsp)) begin
+                    if (rsp.t_rsp - rsp.t_req > longest_now[s])
+                        longest_now[s] = rsp.t_rsp - rsp.t_req;
+                    late_answers[s] += rsp.t_rsp - rsp.t_req > DEQ_BOUND;
+                end
                 trace[s].push_back(sample(s));
+            end
         end
         u_model.count_on = 0;
+        u_model.log_on = 0;
         $write("slice 0 trace, stretches of deq_ready low by length 1 to 9 or more:");
         for (int k = 1; k <= 9; k++)
             $write(" %0d", stall_stretches[k]);
@@ -1178,12 +1286,17 @@ module vqm_tb;
         for (int s = 0; s < 4; s++) begin
             start = -1;
             stop = -1;
-            for (int i = 0; i + min_cycles <= span && start < 0; i++)
-                for (int j = i + min_cycles; j <= span && start < 0; j++)
-                    if (trace[s][j].held == trace[s][i].held) begin
-                        start = i;
-                        stop = j;
-                    end
+            if (whole) begin
+                start = 0;
+                stop = span;
+            end else begin
+                for (int i = 0; i + min_cycles <= span && start < 0; i++)
+                    for (int j = i + min_cycles; j <= span && start < 0; j++)
+                        if (trace[s][j].held == trace[s][i].held) begin
+                            start = i;
+                            stop = j;
+                        end
+            end
             if (start < 0) begin
                 fail($sformatf("slice %0d never held the same words %0d cycles apart in %0d cycles (%0d to %0d words)", s,
                                min_cycles, span, trace[s][0].held, trace[s][span].held));
@@ -1200,13 +1313,20 @@ module vqm_tb;
             win[s].fill = last.fill - first.fill;
             win[s].away_start = first.away;
             win[s].away_end = last.away;
+            win[s].enq_ready_low = last.enq_ready_low - first.enq_ready_low;
+            win[s].deq_ready_low = last.deq_ready_low - first.deq_ready_low;
+            win[s].late = last.late - first.late;
+            win[s].longest = 0;
+            for (int i = start + 1; i <= stop; i++)
+                if (trace[s][i].longest > win[s].longest)
+                    win[s].longest = trace[s][i].longest;
             win[s].start_ns = first.ns;
             win[s].end_ns = last.ns;
 
             // Word ledger: what the counts say left the chip must be what the model
             // holds in DRAM, and the accesses are the four word counts
-            $display("slice %0d window: cycles %0d to %0d of %0d, %0d words held, %0d enqueued, %0d dequeued (%0d transfers, %0d empty), %0d spilled, %0d filled, %0d bank accesses",
-                     s, start, stop, span, first.held, win[s].enq, win[s].deq, win[s].transfers,
+            $display("slice %0d window: cycles %0d to %0d of %0d, %0d to %0d words held, %0d enqueued, %0d dequeued (%0d transfers, %0d empty), %0d spilled, %0d filled, %0d bank accesses",
+                     s, start, stop, span, first.held, last.held, win[s].enq, win[s].deq, win[s].transfers,
                      win[s].transfers - win[s].deq, win[s].spill, win[s].fill, bank_accesses(s));
             if (s == 0)
                 $display("slice 0 window, cycles without an enqueue: %0d with enq_ready low, %0d with enq_full on every ring below its backlog, %0d with every other ring at its backlog; without a dequeue: %0d with deq_ready low; dequeues choosing: %0d with no ring showing deq_avail, %0d with only rings dequeued in the last 3 cycles, %0d sent to a ring without deq_avail",
@@ -1277,28 +1397,76 @@ module vqm_tb;
     // TEST: FULL LOAD
     // At one enqueue and one dequeue a cycle, spill and fill run at one rate s and
     // slice 0 makes 2 + 2s bank accesses a cycle. Ten of its 16 rings spill, so
-    // that s can reach 0.625 where three accesses need 0.5.
+    // that s can reach 0.625 where three accesses need 0.5. The load is measured
+    // with the round-robin fabric, whose window is the power window, and then
+    // with rings chosen at random, which puts words of consecutive requests in
+    // one bank more often.
+    localparam integer RANDOM_WARMUP = 1500;
+    localparam integer RANDOM_SPAN = 8000;
+
     task automatic test_full_load();
         real lowest_enq;
         real lowest_deq;
+        real bank_rate;
+        real start_ns;
+        real end_ns;
+        int longest;
+
         streaming_load(5 * RINGS_PER_SLICE / 8, 200);
         steady_window(2000, 3500);
         lowest_enq = 1.0e9;
         lowest_deq = 1.0e9;
         for (int s = 0; s < 4; s++) begin
+            figure($sformatf("full_load_round_robin_enq_per_cycle_s%0d", s), per_cycle(s, win[s].enq));
+            figure($sformatf("full_load_round_robin_deq_per_cycle_s%0d", s), per_cycle(s, win[s].deq));
             if (per_cycle(s, win[s].enq) < lowest_enq)
                 lowest_enq = per_cycle(s, win[s].enq);
             if (per_cycle(s, win[s].deq) < lowest_deq)
                 lowest_deq = per_cycle(s, win[s].deq);
+            if (win[s].enq == 0 || win[s].deq == 0)
+                fail($sformatf("slice %0d moved no words with rings chosen in round robin", s));
         end
         $display("slice 0 sent %0.1f%% of its words through DRAM", 100.0 * win[0].spill / (win[0].enq > 0 ? win[0].enq : 1));
-        figure("enq_per_cycle", lowest_enq);
-        figure("deq_per_cycle", lowest_deq);
-        figure("bank_accesses_per_cycle", per_cycle(0, bank_accesses(0)));
-        figure("full_load_start_ns", window_start);
-        figure("full_load_end_ns", window_end);
         if (win[0].spill == 0 || win[0].fill == 0)
             fail("no spill or fill traffic in the full-load window");
+        bank_rate = per_cycle(0, bank_accesses(0));
+        start_ns = window_start;
+        end_ns = window_end;
+
+        // Random ring choice, the same load. The slices' word counts drift here,
+        // so the window is the whole stretch.
+        for (int s = 0; s < 4; s++)
+            random_choice[s] = 1;
+        step(RANDOM_WARMUP);
+        steady_window(RANDOM_SPAN, RANDOM_SPAN, 1);
+        longest = 0;
+        for (int s = 0; s < 4; s++) begin
+            figure($sformatf("full_load_random_enq_per_cycle_s%0d", s), per_cycle(s, win[s].enq));
+            figure($sformatf("full_load_random_deq_per_cycle_s%0d", s), per_cycle(s, win[s].deq));
+            figure($sformatf("full_load_random_enq_ready_low_percent_s%0d", s), 100.0 * per_cycle(s, win[s].enq_ready_low));
+            figure($sformatf("full_load_random_deq_ready_low_percent_s%0d", s), 100.0 * per_cycle(s, win[s].deq_ready_low));
+            $display("slice %0d, random ring choice: %0d of %0d answers later than %0d cycles, the longest after %0d",
+                     s, win[s].late, win[s].transfers, DEQ_BOUND, win[s].longest);
+            if (win[s].longest > longest)
+                longest = win[s].longest;
+            if (per_cycle(s, win[s].enq) < lowest_enq)
+                lowest_enq = per_cycle(s, win[s].enq);
+            if (per_cycle(s, win[s].deq) < lowest_deq)
+                lowest_deq = per_cycle(s, win[s].deq);
+            if (win[s].enq == 0 || win[s].deq == 0)
+                fail($sformatf("slice %0d moved no words with rings chosen at random", s));
+        end
+        figure("full_load_random_deq_latency_cycles", longest);
+        figure("full_load_random_bank_accesses_per_cycle", per_cycle(0, bank_accesses(0)));
+        if (win[0].spill == 0 || win[0].fill == 0)
+            fail("no spill or fill traffic in the full-load window with rings chosen at random");
+
+        // The goals read the lowest slice of either fabric
+        figure("enq_per_cycle", lowest_enq);
+        figure("deq_per_cycle", lowest_deq);
+        figure("bank_accesses_per_cycle", bank_rate);
+        figure("full_load_start_ns", start_ns);
+        figure("full_load_end_ns", end_ns);
         fabric_stop();
         step(30);
         drain_all();
@@ -1899,6 +2067,71 @@ module vqm_tb;
         end_case();
     endtask
 
+    // CORE RESET IN FULL TRAFFIC
+    // Every slice is offered an enqueue and a dequeue in every cycle while
+    // core_rst_n alone is low for 16 cycles. Counting edges from the first that
+    // samples it low as edge 0, the slices take their reset at edge 4, so no
+    // transfer may happen from that edge until core_rst_n has been high for 3
+    // cycles. One enqueue and one dequeue per slice are then held through the
+    // end of the reset and must be served at the first edge with the readies
+    // high.
+    localparam integer SLICE_RESET_EDGE = 4;
+    localparam integer RESET_EXIT_EDGES = 3;
+
+    task automatic core_reset_in_traffic();
+        longint reset_cycle;
+        int edge_index;
+
+        begin_case("core_reset_in_traffic");
+        set_engine(0, 0);
+        for (int s = 0; s < 4; s++)
+            config_slice(s, 0, RINGS_PER_SLICE - 1, RING_SPAN, RING_HALF, 1024, 0);
+        for (int k = 0; k < 4; k++)
+            for (int r = 0; r < RINGS_PER_SLICE; r++)
+                for (int s = 0; s < 4; s++)
+                    queue_enq(s, r);
+        wait_fifos_empty();
+        step(VIS_DELAY + 8);
+        for (int s = 0; s < 4; s++)
+            lockstep[s] = 1;
+        step(urange(50, 80));
+
+        // Values seen on a falling edge are those sampled at the next rising one.
+        // The check runs until core_rst_n has been sampled high at 3 edges.
+        core_rst_n = 0;
+        reset_cycle = cycle;
+        for (int k = 0; k <= 15 + RESET_EXIT_EDGES; k++) begin
+            @(negedge core_clk);
+            edge_index = cycle - reset_cycle;
+            if (edge_index >= SLICE_RESET_EDGE && (enq_ready != 0 || deq_ready != 0))
+                fail($sformatf("ready high at edge %0d of a core reset, with an enqueue and a dequeue presented on every slice (enq_ready %04b deq_ready %04b)",
+                               edge_index, enq_ready, deq_ready));
+            if (edge_index == 8)
+                for (int s = 0; s < 4; s++) begin
+                    lockstep[s] = 0;
+                    queue_enq(s, 0);
+                    queue_deq(s, 0);
+                end
+            step();
+            if (k == 15) begin
+                core_rst_n = 1;
+                forget_config();
+            end
+        end
+
+        // Every ring is unused now, so the enqueue raises alarm_overflow and the
+        // dequeue is answered empty
+        wait_core_ready();
+        step(12);
+        for (int s = 0; s < 4; s++)
+            if (enq_fifo[s].size() != 0 || deq_fifo[s].size() != 0 || u_model.pending_count(s) != 0)
+                fail($sformatf("slice %0d did not serve the enqueue and dequeue held through a core reset", s));
+        if (!alarm_overflow)
+            fail("enqueues to unused rings after a core reset raised no alarm_overflow");
+        clear_alarms(5'h1F);
+        end_case();
+    endtask
+
     task automatic test_resets();
         logic [31:0] data;
         logic [1:0] resp;
@@ -2074,6 +2307,8 @@ module vqm_tb;
             check_after_reset();
             end_case();
         end
+
+        core_reset_in_traffic();
     endtask
 
     // TEST: ERRORS
@@ -2622,6 +2857,7 @@ module vqm_tb;
         fill_request_across_geometry();
         spill_and_fill_wanted_together();
         staging_and_read_limits();
+        exchange_beside_spill();
     endtask
 
     // STAGING AND READ-ID LIMITS
@@ -2696,6 +2932,202 @@ module vqm_tb;
         u_dram.hold_r = 0;
         set_engine(1, 1);
         step(200);
+        drain_all();
+        set_engine(0, 0);
+        end_case();
+    endtask
+
+    // EXCHANGE OF AREAS BESIDE A SPILL REQUEST
+    // A probe ring in slices 1 to 3 gets 8 words in its head area and 16 in its
+    // tail area. With HWM 16 it wants a spill once the last of them is visible.
+    // Its head area is drained 8 to 100 cycles later, and a ninth dequeue
+    // follows 1 to 8 cycles after the eighth. Unless a spill accepted first took
+    // the tail's oldest words, that dequeue must exchange the areas and return a
+    // word, which the model checks. Slice 0 streams through DRAM on rings 0 to 7
+    // meanwhile, so the engine's requests for the probe rings come at varying
+    // times.
+    localparam integer PROBE_ROUNDS = 84;
+    localparam integer PROBE_SLOTS = 2;
+
+    // Probe ring k of a slice takes the regions of rings 8 + 2k and 9 + 2k. The
+    // slots are used in turn, and a ring is emptied for its next probe by a
+    // geometry write once its segments are back, with its words still on chip.
+    function automatic int probe_ring(input int k);
+        return 8 + 2 * k;
+    endfunction
+
+    // Queues the writes of ring_config for the fields that change
+    function automatic void ring_config_writes(ref logic [15:0] addr [$], ref logic [31:0] data [$], input int g,
+                                               input int base, input int size, input int split, input int hwm,
+                                               input int lwm);
+        int values [5] = '{hwm, lwm, split, base, size};
+        int offsets [5] = '{R_HWM, R_LWM, R_SPLIT, R_BASE, R_SIZE};
+        int current [5] = '{cfg_hwm[g], cfg_lwm[g], cfg_split[g], cfg_base[g], -1};
+        for (int k = 0; k < 5; k++)
+            if (values[k] != current[k]) begin
+                addr.push_back(ring_reg(g, offsets[k]));
+                data.push_back(values[k]);
+            end
+        cfg_base[g] = base;
+        cfg_size[g] = size;
+        cfg_split[g] = split;
+        cfg_hwm[g] = hwm;
+        cfg_lwm[g] = lwm;
+    endfunction
+
+    // Geometry writes that empty the probe rings of a slot, once nothing of theirs is out.
+    // A fill's words reach the banks some cycles after its last read beat, and the
+    // ring is busy until they have.
+    localparam integer FILL_WRITES = 40;
+
+    // Geometry writes that empty the probe rings of a slot, once nothing of theirs is out
+    task automatic probe_rings_empty(input int ring);
+        logic [15:0] addr [$];
+        logic [31:0] data [$];
+        int n;
+        for (int s = 1; s < 4; s++) begin
+            n = 0;
+            while ((u_model.segments(s * 32 + ring) > 0 || u_model.on_bus(s * 32 + ring)
+                    || cycle < u_model.fill_end[s * 32 + ring] + FILL_WRITES) && n < 2000) begin
+                step();
+                n++;
+            end
+            if (n == 2000)
+                fail($sformatf("probe ring %0d of slice %0d still has segments out", ring, s));
+            addr.push_back(ring_reg(s * 32 + ring, R_SIZE));
+            data.push_back(64);
+        end
+        wr_batch(addr, data);
+    endtask
+
+    task automatic exchange_beside_spill();
+        int g [4];
+        int phase [4];
+        int gap [4];
+        longint due [4];
+        int sent [4];
+        int answers [4];
+        bit ninth_empty [4];
+        bit word_after [4];
+        bit done [4];
+        longint visible_at;
+        logic [15:0] addr [$];
+        logic [31:0] data [$];
+        int ring;
+        int n;
+        int exchanged;
+        int spilled;
+        int refused;
+        rsp_t rsp;
+
+        begin_case("exchange_beside_spill");
+        dram_setup(100, 2, 8);
+        set_engine(1, 1);
+        config_slice(0, 0, 7, 32, 16, 8, 8);
+        fabric_auto(0, 0, 7, 100, 60, 80, 1);
+        for (int s = 1; s < 4; s++)
+            for (int k = 0; k < PROBE_SLOTS; k++) begin
+                ring = probe_ring(k);
+                addr.push_back(ring_reg(s * 32 + ring + 1, R_SIZE));
+                data.push_back(0);
+                cfg_size[s * 32 + ring + 1] = 0;
+                ring_config_writes(addr, data, s * 32 + ring, ring * 32, 64, 8, 16, 0);
+            end
+        wr_batch(addr, data);
+        exchanged = 0;
+        spilled = 0;
+        refused = 0;
+        for (int round = 0; round < PROBE_ROUNDS; round++) begin
+            ring = probe_ring(round % PROBE_SLOTS);
+            for (int s = 1; s < 4; s++) begin
+                g[s] = s * 32 + ring;
+                for (int k = 0; k < 24; k++)
+                    queue_enq(s, ring);
+            end
+            n = 0;
+            while (enq_fifo[1].size() + enq_fifo[2].size() + enq_fifo[3].size() > 0 && n < 200) begin
+                step();
+                n++;
+            end
+            visible_at = cycle + VIS_DELAY;
+            for (int s = 1; s < 4; s++) begin
+                due[s] = visible_at + urange(8, 100);
+                gap[s] = urange(1, 8);
+                phase[s] = 0;
+                sent[s] = 0;
+                answers[s] = 0;
+                ninth_empty[s] = 0;
+                word_after[s] = 0;
+                done[s] = 0;
+            end
+            u_model.rsp_clear();
+            u_model.log_on = 1;
+
+            // Stepped on falling edges, so a dequeue queued here is presented after
+            // the next rising edge and transferred at the one after it. After an
+            // empty ninth answer the ring is dequeued again until a spill has taken
+            // the word that the answer should have carried, or the word comes out.
+            // The next slot's rings are emptied meanwhile.
+            fork
+                if (round + 1 < PROBE_ROUNDS)
+                    probe_rings_empty(probe_ring((round + 1) % PROBE_SLOTS));
+                begin
+                    n = 0;
+                    while (!(done[1] && done[2] && done[3]) && n < 3000) begin
+                        @(negedge core_clk);
+                        n++;
+                        for (int s = 1; s < 4; s++) begin
+                            if (phase[s] == 0 && cycle >= due[s]) begin
+                                for (int k = 0; k < 8; k++)
+                                    queue_deq(s, ring);
+                                sent[s] = 8;
+                                phase[s] = (gap[s] == 1) ? 2 : 1;
+                                due[s] = 0;
+                            end
+                            if (phase[s] == 1 && deq_fifo[s].size() == 0) begin
+                                due[s] = last_deq[g[s]] + gap[s] - 2;
+                                phase[s] = 2;
+                            end
+                            if (phase[s] == 2 && cycle >= due[s]) begin
+                                queue_deq(s, ring);
+                                sent[s] = 9;
+                                phase[s] = 3;
+                            end
+                            while (u_model.rsp_pop(s, rsp))
+                                if (rsp.ring == ring) begin
+                                    answers[s]++;
+                                    if (answers[s] == 9)
+                                        ninth_empty[s] = rsp.empty;
+                                    if (answers[s] > 9 && !rsp.empty)
+                                        word_after[s] = 1;
+                                end
+                            if (phase[s] == 3 && answers[s] == sent[s] && !done[s]) begin
+                                if (!u_model.owed[g[s]]) begin
+                                    done[s] = 1;
+                                    if (!ninth_empty[s])
+                                        exchanged++;
+                                    else if (word_after[s])
+                                        refused++;
+                                    else
+                                        spilled++;
+                                end else if (cycle - last_deq[g[s]] > 4) begin
+                                    queue_deq(s, ring);
+                                    sent[s]++;
+                                end
+                            end
+                        end
+                    end
+                    step();
+                end
+            join
+            u_model.log_on = 0;
+            if (!(done[1] && done[2] && done[3]))
+                fail($sformatf("probe round %0d did not finish: the ninth answer of a ring was never settled", round));
+        end
+        $display("exchange_beside_spill: %0d probes, the ninth dequeue returned a word in %0d, was empty beside a spill in %0d and empty with no spill in %0d",
+                 3 * PROBE_ROUNDS, exchanged, spilled, refused);
+        fabric_stop();
+        step(30);
         drain_all();
         set_engine(0, 0);
         end_case();
@@ -3209,13 +3641,6 @@ module vqm_tb;
     // BREADY and RREADY held high, and each channel's next VALID in the cycle
     // after its last handshake, so accesses follow each other with no gap. Every
     // access must get exactly one response, in order.
-    function automatic bit lite_advance(ref logic valid, input logic ready, ref int sent, input int count);
-        if (!(valid && ready))
-            return 0;
-        sent++;
-        valid = sent < count;
-        return valid;
-    endfunction
 
     task automatic lite_back_to_back(input int count);
         logic [15:0] addr [$];
