@@ -80,8 +80,8 @@ causes in `signoff/pending` and the run records.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Dequeue request to data | at most 6 cycles | 6 with spill and fill streaming (5 without) | bench `latency`, 9d86d8e |
-| Enqueues per cycle per slice, full load | at least 1.0 | 0.900 (slice 0, lowest of the four; slices 1 to 3 1.000) | bench `full_load`, 9d86d8e (0.665 in run 15's all-spill run) |
-| Dequeues per cycle per slice, full load | at least 1.0 | 0.900 (slice 0, words returned only) | bench `full_load`, 9d86d8e (0.965 counted empty answers) |
+| Enqueues per cycle per slice, full load | at least 1.0 | lower of a round-robin and a random-ring fabric: slice 0 0.900 (round robin; 0.910 random), slices 1 to 3 0.992, 0.993, 0.994 (random; 1.000 round robin) | bench `full_load`, 8ba658e |
+| Dequeues per cycle per slice, full load | at least 1.0 | slice 0 0.900 (round robin, words returned only; 0.912 random), slices 1 to 3 0.994, 0.996, 0.996 (random; 1.000 round robin) | bench `full_load`, 8ba658e |
 | Bank accesses per cycle, streaming slice | at least 3.0 | 2.888 (slice 0, 10 of 16 rings spilling) | bench `full_load`, 9d86d8e (2.672 in run 15) |
 | Slice 0 capacity, every word through DRAM | no goal | 0.641 enqueues and dequeues, 0.662 spilled and 0.642 filled words, 2.586 bank accesses a cycle | bench `streaming`, 9d86d8e |
 | Lockstep bank pattern, per slice | 1 enqueue and 1 dequeue a cycle | 1.000 / 1.000 | bench `lockstep` |
@@ -179,7 +179,14 @@ The misses with their figures stand in `signoff/pending`. The main ones:
 
 - Throughput at full load (bench `full_load`, 10 of slice 0's 16 rings
   spilling): enqueues and dequeues 0.900 a cycle on slice 0, 2.888 bank accesses a cycle, at 9d86d8e against 1.0, 1.0 and 3.0. Slices 1 to 3 reach
-  1.000. The bench traces slice 0's shortfall to its dequeue port held not
+  1.000 with the fabric that picks rings in round robin, which keeps
+  consecutive words in different banks. With rings picked at random among
+  those that can take the request, the slices that do not spill miss the
+  requirement: 0.992 to 0.994 enqueues and 0.994 to 0.996 dequeues a cycle
+  (8ba658e), because a bank's write buffer reaches its ready limit
+  (`enq_ready` low in 0.60 to 0.76% of the cycles) and aged writes go ahead
+  of dequeue reads (`deq_ready` low in 0.40 to 0.58%). The longest dequeue
+  answer in the random window is 9 cycles. The bench traces slice 0's shortfall to its dequeue port held not
   ready while spill and fill stream, and a cycle trace of 3,222 cycles to
   321 lost head grants at the banks: 221 to spill and fill in the reserved
   slot and 100 to aged writes. Two arbiter trials did not reach 1.0 or a
