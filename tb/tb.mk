@@ -106,7 +106,9 @@ REVIEW_CASES = \
     axil_spare_stale_cut:rtl/vqm_axil_sub.v:resets:lite_spare_reset:the.second.must.be.SLVERR \
     engine_spill_no_reserve:rtl/vqm_engine_spill.v:directed:staging_and_read_limits:spill \
     engine_fill_no_reserve:rtl/vqm_engine_fill.v:directed:staging_and_read_limits:read \
-    arbiter_late_slot_cut:rtl/vqm_bank_arbiter.v:latency:-:no.delayed.answer.4.or.5.cycles
+    arbiter_late_slot_cut:rtl/vqm_bank_arbiter.v:latency:-:no.delayed.answer.4.or.5.cycles \
+    exchange_lock_refused:rtl/vqm_ring_slow.v:directed:exchange_beside_spill:the.areas.had.to.exchange \
+    slice_reset_late:rtl/vqm_reset.v:resets:-:ready.high.at.edge.4.of.a.core.reset
 
 .PHONY: bench-review-check
 
