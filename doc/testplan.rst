@@ -73,7 +73,14 @@ with their place (on chip, in DRAM, being read back). The rules it applies:
   no dequeue of it in flight and no sooner than 1 cycle after its last
   response.
 * A ring that can spill has no predicted drops, so the fabric must obey
-  ``enq_full`` for it. An empty answer is legal for it.
+  ``enq_full`` for it. An empty answer is legal for it unless the ring's
+  oldest word was visible and has never left the chip. That word is then in
+  the head area, or in the tail area with the head area empty and no
+  segment, so the answer had to carry it, after an exchange of areas if
+  need be. Only a spill accepted before the lookup can have taken it, and
+  such a spill shows on AXI4 later. The model therefore holds the word as
+  owed and fails the run when a dequeue returns it before a spill has
+  taken it.
 * Each spill burst must hold 8 consecutive words of the ring that follow its
   earlier segments, in slot order. A read must name the ring's oldest
   segment, after its write response, and must return the spilled data.
@@ -95,12 +102,12 @@ with their place (on chip, in DRAM, being read back). The rules it applies:
 * Register accesses are followed in order of acceptance, so the subordinate
   may take the next address before it answers the last one.
 
-In a core reset the readies must be low from the sixth cycle after the
-first edge that samples ``core_rst_n`` low (the internal reset within 3
-cycles, then one registered stage), and the AXI4-Lite readies one
-``ctl_clk`` cycle later. No dequeue response may follow once the readies
-are low, and the core side must not leave reset while the AXI4 port has
-anything outstanding.
+In a core reset, with ``core_clk`` edges counted from the first that
+samples ``core_rst_n`` low as edge 0, ``enq_ready`` and ``deq_ready`` must be
+low from edge 4 on, no dequeue response may come from edge 5 on, and the
+AXI4-Lite readies must be low at the ``ctl_clk`` edges from edge 6 on. The
+core side must not leave reset while the AXI4 port has anything
+outstanding.
 
 The visibility rule is read as "visible to a dequeue transferred at least 24
 cycles after the enqueue". The model accepts 23 or 24 cycles either way and
@@ -119,10 +126,12 @@ Runs
    * - ``full_load``
      - All four slices enqueue and dequeue every cycle. Ten of the 16 rings
        of slice 0 stream through DRAM, and its other rings and the other
-       slices stay on chip (see Throughput figures). Prints
-       ``enq_per_cycle``, ``deq_per_cycle`` (lowest slice),
-       ``bank_accesses_per_cycle`` (slice 0) and the window
-       ``full_load_start_ns`` and ``full_load_end_ns``.
+       slices stay on chip (see Throughput figures). The fabric picks rings
+       in round robin, then at random for a second window. Prints the rates
+       of every slice in each window, ``enq_per_cycle`` and
+       ``deq_per_cycle`` (lowest slice of either window),
+       ``bank_accesses_per_cycle`` (slice 0, round robin) and the
+       round-robin window ``full_load_start_ns`` and ``full_load_end_ns``.
      - Power workload, R1, R2
    * - ``latency``
      - Uncontended dequeues one at a time, words visible, spill and fill off.
@@ -164,8 +173,8 @@ Runs
        of a register write and of a read. Both together. Three resets from a
        random state. Every reset is at its minimum length, requests are held
        through it and served in the first ready cycle, and normal traffic is
-       checked after each. ``axi_back_to_back`` and ``lite_spare_reset``
-       (below).
+       checked after each. ``axi_back_to_back``, ``lite_spare_reset`` and
+       ``core_reset_in_traffic`` (below).
      - L3, L4, L5, R4, V4, V9
    * - ``errors``
      - Enqueues to a full ring (exactly 16 of 20 stored), ring numbers out of
@@ -187,8 +196,10 @@ Runs
        below) and an approach to T4.
        ``spill_round_robin`` and ``every_ring_served`` (below) check that the
        engine serves every ring, ``descriptor_share`` (below) fills one
-       ring's share of slots, and ``staging_and_read_limits`` (below) runs
-       the engine into its staging and read-ID limits.
+       ring's share of slots, ``staging_and_read_limits`` (below) runs
+       the engine into its staging and read-ID limits, and
+       ``exchange_beside_spill`` (below) probes the exchange of areas beside
+       a spill request.
      - O1, O2, O4, L2, R5, V2, second review, F1 to F4
    * - ``random``
      - Random geometry, watermarks, traffic and DRAM delays on all slices,
@@ -247,7 +258,8 @@ The power window (``full_load_start_ns`` to ``full_load_end_ns``) is slice
   of the slice's segments, at the burst's last beat.
 
 ``enq_per_cycle`` and ``deq_per_cycle`` are the lowest of the four slices'
-rates over their own windows, and ``bank_accesses_per_cycle`` is the sum of
+rates over their own windows, here and with random ring choice (below), and
+``bank_accesses_per_cycle`` is the sum of
 the four counts of slice 0 over its window. The bench checks the counts
 against the model's words. The words of the slice in DRAM or on their way back
 at the close, less those at the opening, must equal the words spilled less
@@ -272,6 +284,75 @@ Note that the bench counts bank accesses from the ports and does not watch
 the banks themselves. The sign-off bench must not reach inside ``dut``, and
 the same runs are repeated on the netlists, where the slice's internal names
 are gone.
+
+Random ring choice
+~~~~~~~~~~~~~~~~~~
+
+The round-robin fabric puts the words of consecutive requests in different
+banks. After its window the ``full_load`` run offers every slice, in every
+cycle, an enqueue to a ring chosen at random among those below their
+backlog with ``enq_full`` low, and a dequeue of a ring chosen at random
+among those showing ``deq_avail``. A request that is not taken is offered
+again until it is, an enqueue only while its ring's ``enq_full`` stays low.
+The load is otherwise the same. After 1500 cycles the bench measures 8000.
+With this fabric the words held by a slice drift (slices 1 to 3 lost 14 to
+22 words over the window below), so the window is the whole stretch, and
+enqueued and dequeued words are counted apart. The run prints for each slice
+``full_load_random_enq_per_cycle_sN``, ``full_load_random_deq_per_cycle_sN``
+(answers that carry a word) and the share of cycles with each ready low
+(``full_load_random_enq_ready_low_percent_sN`` and
+``full_load_random_deq_ready_low_percent_sN``), the longest answer over all
+slices (``full_load_random_deq_latency_cycles``) and slice 0's
+``full_load_random_bank_accesses_per_cycle``. The round-robin rates are
+printed as ``full_load_round_robin_enq_per_cycle_sN`` and
+``full_load_round_robin_deq_per_cycle_sN``. The run fails if a slice moves
+no word in either window. Built with ``tests/cases/full_load_random_idle.sed``,
+which stops the fabric where it should switch to random choice, the run
+failed on 0691c8b at cycle 25157 with ``slice 0 moved no words with rings
+chosen at random``.
+
+The figures below come from the sign-off bench (``signoff run
+signoff/vqm_top.toml --only lock,design,bench``) on commit 0691c8b, run
+``test=full_load`` with the bench's default seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Round robin, enqueues / dequeues a cycle
+     - Random, enqueues / dequeues a cycle
+     - Random, ``enq_ready`` / ``deq_ready`` low
+     - Random, answers after more than 6 cycles (longest)
+   * - 0
+     - 0.900 / 0.900
+     - 0.910 / 0.912
+     - 0.83% / 8.39%
+     - 176 of 7329 (9)
+   * - 1
+     - 1.000 / 1.000
+     - 0.992 / 0.994
+     - 0.76% / 0.58%
+     - 31 of 7954 (8)
+   * - 2
+     - 1.000 / 1.000
+     - 0.993 / 0.996
+     - 0.68% / 0.40%
+     - 10 of 7968 (7)
+   * - 3
+     - 1.000 / 1.000
+     - 0.994 / 0.996
+     - 0.60% / 0.43%
+     - 21 of 7966 (9)
+
+Slice 0 makes 2.925 bank accesses a cycle in the random window. With seeds 2
+to 4 (``+seed=N``, the same build) slices 1 to 3 read 0.994 to 0.997 both
+ways and slice 0 0.908 to 0.912, with the longest answer after 9 cycles each
+time, so the figures are steady at this window length. With random ring
+choice the slices that do not spill therefore miss one enqueue and one
+dequeue a cycle by 0.3 to 0.8%. They have no spill or fill, so by the
+interface specification their readies fall only for write buffers at 3
+words and for aged writes. Slice 0 reads lower in round robin, and
+``enq_per_cycle`` and ``deq_per_cycle`` stay 0.900.
 
 Full-load shortfall
 ~~~~~~~~~~~~~~~~~~~
@@ -429,6 +510,39 @@ cycles no 33rd, although 12 visible words in its tail area exceed ``HWM``.
 ``STATUS`` must then read 32 segments and 28 words held, with ``enq_full``
 high and no overflow. With fills enabled, every word must come back in order
 and ``STATUS`` must read 0.
+
+Exchange of areas and core reset
+--------------------------------
+
+* ``exchange_beside_spill`` (``directed``). Rings 8 and 10 of slices 1 to 3
+  serve in turn as probe rings, each with ``SIZE`` 64 over the region of the
+  ring above it, which is left unused, ``SPLIT`` 8, ``HWM`` 16 and ``LWM``
+  0, while slice 0 streams through DRAM on rings 0 to 7. A probe enqueues 24
+  words, 8 into the head area and 16 into the tail area, so the ring wants a
+  spill once they are all visible. 8 to 100 cycles later 8 dequeues in
+  consecutive cycles drain the head area, and a ninth follows 1 to 8 cycles
+  after the eighth. Unless a spill has taken the oldest tail word, the ninth
+  must return it, which the model judges (Reference model). After an empty
+  ninth answer the ring is dequeued again until the word comes out or a
+  spill burst carries it. A ring is emptied for its next probe by a geometry
+  write once its segments are back and 40 cycles have passed since its last
+  fill beat, while the other probe ring runs. The case makes 252 probes and
+  prints how their ninth answers went. ``HWM`` stays 16, so the spill is
+  wanted from the cycle in which the words are visible, where the fault
+  report wrote ``HWM`` 8 at that point. A register write takes about 32
+  cycles, and three of them for each probe would take the case well over its
+  budget of 4 s. On the RTL of 8ba658e the ninth answer carried a word in
+  172 probes and was empty beside a spill in 80, and the case takes about
+  1.2 s of the ``directed`` run.
+* ``core_reset_in_traffic`` (``resets``). Every ring of every slice holds 4
+  words, and the lockstep fabric offers an enqueue and a dequeue on every
+  slice in every cycle when ``core_rst_n`` alone falls for 16 cycles. Both
+  readies of every slice must be low from edge 4 until ``core_rst_n`` has
+  been sampled high at 3 edges (edge 18). From edge 8 one enqueue and one
+  dequeue of ring 0 are held on each slice. Each must be transferred at the
+  first edge with the readies high and served: the dequeue is answered
+  (empty, since every ring is unused after the reset) and the enqueues raise
+  ``alarm_overflow``.
 
 Registered bus ports
 --------------------
@@ -680,6 +794,14 @@ the arbiter input is one of ``make formal-cases``.
      - ``latency``, any
      - an answer after more than 6 cycles with no delayed answer 4 or 5
        cycles before it
+   * - ``tests/cases/exchange_lock_refused.sed`` (a refused spill locks its
+       ring against the exchange of areas at its decision)
+     - ``directed``, ``exchange_beside_spill``
+     - the areas had to exchange
+   * - ``tests/cases/slice_reset_late.sed`` (the slices take their reset one
+       edge later, with their readies)
+     - ``resets``, any
+     - ready high at edge 4 of a core reset
 
 On f51b2ab both reset inputs failed as required (``ready high at edge 2 of
 a ctl_clk reset`` and ``core reset, write pair: answered 2 and 0, the second
@@ -688,7 +810,10 @@ passed on it with 16 reads outstanding, because its eight rings wanted only
 16 fills. With the nine rings of the case now, the target passes on the
 four entries (on the RTL of 2b41bf1, ``make bench-review-check
 TB_THREADS=2``). The arbiter entry was added after that run and passed on
-its own, with ``REVIEW_CASES`` set to it. The first error of each:
+its own, with ``REVIEW_CASES`` set to it, and the exchange and reset
+entries passed together on the RTL of 8ba658e in the same way
+(``TB_THREADS=4``). Each of these two bad inputs gives the first error that
+the RTL before 8ba658e gave at the same cycle. The first error of each:
 
 .. list-table::
    :header-rows: 1
@@ -708,6 +833,14 @@ its own, with ``REVIEW_CASES`` set to it. The first error of each:
    * - ``arbiter_late_slot_cut``
      - ``latency cycle 2998: dequeue of ring 5 answered after 7 cycles with
        spill and fill active, and no delayed answer 4 or 5 cycles before it``
+   * - ``exchange_lock_refused``
+     - ``MODEL cycle 88924: ring 8 of slice 1 answered the dequeue of cycle
+       88912 empty at cycle 88917, when its oldest word 500000a2d7af51f3 was
+       on chip and visible, and no spill took that word: the areas had to
+       exchange``
+   * - ``slice_reset_late``
+     - ``MODEL cycle 2249: ready high at edge 4 of a core reset (enq 1111 deq
+       1111)``
 
 Both engine inputs fail first on the engine's own assertions, which the
 sign-off bench does not have on a netlist. In a one-off build of the fill
@@ -828,7 +961,11 @@ Known limits
 ------------
 
 * The empty-answer rule is strict only for rings that cannot spill. For a
-  spilling ring a missing word shows as an order error at the final drain.
+  spilling ring it covers only a word that never leaves the chip, and it
+  accepts an empty answer whose word a spill takes later, even a spill
+  accepted after the lookup, which the ports cannot tell apart. A word
+  that is owed when its ring is emptied or reset is never judged, and a
+  missing word shows as an order error at the final drain.
 * The model keeps a single list of words for each ring. An enqueue that is
   dropped in some area states and kept in others while ``enq_full`` is high
   is therefore reported as an error. The runs never overrun a ring while
