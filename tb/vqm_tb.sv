@@ -2975,9 +2975,8 @@ module vqm_tb;
         cfg_lwm[g] = lwm;
     endfunction
 
-    // Geometry writes that empty the probe rings of a slot, once nothing of theirs is out.
-    // A fill's words reach the banks some cycles after its last read beat, and the
-    // ring is busy until they have.
+    // A fill's words reach the banks some cycles after its last read beat, and a
+    // geometry write is refused until they have, so it waits this long after it.
     localparam integer FILL_WRITES = 40;
 
     // Geometry writes that empty the probe rings of a slot, once nothing of theirs is out
