@@ -748,10 +748,11 @@ small bound module covers the one that needs a fault inside the slice.
   bound cycle by cycle, with a cut of the late-head rule as its bad input.
 
   Two of the top's sign-off mutants in this logic survive the bench, in the
-  CI dry run at 9d86d8e and again in ``make bench-top`` on this bench (27 of
-  30 caught, 15 of 20 in the control logic, the same eight survivors). In
-  mutant 103, ``~late_head`` is stuck at 1 in the spill's candidate term of
-  bank 3 of slice 1, and in mutant 110 the spill grant is inverted in the
+  CI dry run at 9d86d8e and again in the CI dry run at 9817982 on this
+  bench (27 of 30 caught, 15 of 20 in the control logic, the same eight
+  survivors, numbered 102 and 109 there). In the first, ``~late_head`` is
+  stuck at 1 in the spill's candidate term of bank 3 of slice 1, and in the
+  second the spill grant is inverted in the
   owed flag of bank 2 of slice 3. The latency phase runs on slice 0 alone,
   and the slice's spill asks for a reserved slot that a waiting head needs
   only when all its words left are in that bank, and the first survived
