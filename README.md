@@ -87,7 +87,7 @@ causes in `signoff/pending` and the run records.
 | Lockstep bank pattern, per slice | 1 enqueue and 1 dequeue a cycle | 1.000 / 1.000 | bench `lockstep` |
 | Bank grant | every cycle with a request | proved; spill and fill within 8 cycles with on-time dequeues, 12 with late ones, write within 14 | `make formal` |
 | Mutants caught | at least 85% (control 70%) | 27 of 30 (15 of 20) at the top; 27 of 30 (16 of 20) in the slice | signoff mutants: top at 9817982 (CI dry run on the RTL of 8ba658e with the bench's new cases; 27 of 30 and 15 of 20 also at a4fd8b2 before them), slice at 62b4817 before the last RTL merges |
-| Line and branch coverage | at least 90% | top 99.4% / 99.5%, slice 99.6% / 99.8% | `make bench-coverage`, CI dry run at 4ee8e3d |
+| Line and branch coverage | at least 90% | top 99.4% / 99.5%, slice 99.6% / 99.8% | `make bench-coverage`, CI dry run at 9817982 (RTL of 8ba658e) |
 | Slice cells | about 42,900 (corrected estimate; the limits plan 48,000, ceiling 72,000 logic) | 46,842 synthesized at 8ba658e (46,667 at c06499a, 46,596 at 5007ca0, 42,857 at the first freeze) | runs 25, 19, 18, 11 |
 | Top cells of its own | about 21,100 (corrected estimate; the limits plan 30,000, ceiling 45,000 logic) | 23,758 synthesized with the late changes (21,072 at the first freeze) | run 17 (`t16`), run 11 |
 | Slice die area | at most 19,000 um2 | 19,547 um2, routed at 54% (114.912 x 170.1 um, RTL of 5007ca0); 19,609 um2 for c06499a's floorplan (one row pair more, not routed) | runs 20, 21 |
