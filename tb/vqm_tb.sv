@@ -1648,10 +1648,8 @@ module vqm_tb;
         drain_all();
     endtask
 
-    // TEST: LOCKSTEP BANK PATTERN
-    task automatic test_lockstep();
-        real enq_rate;
-        real deq_rate;
+    // Every ring of every slice with four words, spill and fill off
+    task automatic four_words_every_ring();
         set_engine(0, 0);
         for (int s = 0; s < 4; s++)
             config_slice(s, 0, RINGS_PER_SLICE - 1, RING_SPAN, RING_HALF, 1024, 0);
@@ -1660,6 +1658,13 @@ module vqm_tb;
                 for (int s = 0; s < 4; s++)
                     queue_enq(s, r);
         wait_fifos_empty();
+    endtask
+
+    // TEST: LOCKSTEP BANK PATTERN
+    task automatic test_lockstep();
+        real enq_rate;
+        real deq_rate;
+        four_words_every_ring();
         step(40);
         for (int s = 0; s < 4; s++) begin
             enq_next[s] = 0;
@@ -2083,14 +2088,7 @@ module vqm_tb;
         int edge_index;
 
         begin_case("core_reset_in_traffic");
-        set_engine(0, 0);
-        for (int s = 0; s < 4; s++)
-            config_slice(s, 0, RINGS_PER_SLICE - 1, RING_SPAN, RING_HALF, 1024, 0);
-        for (int k = 0; k < 4; k++)
-            for (int r = 0; r < RINGS_PER_SLICE; r++)
-                for (int s = 0; s < 4; s++)
-                    queue_enq(s, r);
-        wait_fifos_empty();
+        four_words_every_ring();
         step(VIS_DELAY + 8);
         for (int s = 0; s < 4; s++)
             lockstep[s] = 1;
