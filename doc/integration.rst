@@ -1263,7 +1263,8 @@ Known limits
 * At full load slice 0 takes 0.900 enqueues and dequeues a cycle while
   spill and fill stream to it, against 1.0 (bench ``full_load`` at
   9d86d8e), because its dequeue port is held not ready in 322 of 3,222
-  cycles. Slices 1 to 3 reach 1.000.
+  cycles. Slices 1 to 3 reach 1.000 with rings picked in round robin and
+  0.992 to 0.996 with rings picked at random.
 * Sign-off's DRC and LVS ran within these bounds. DRC ran its deck on a
   sample of windows (292 of 1,458 at the top, 44 of 216 in
   the slice), so the rest of the die was not checked. On those windows the

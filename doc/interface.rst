@@ -579,9 +579,9 @@ that samples ``core_rst_n`` low as edge 0, the slices and the engine take the
 reset at edge 4, and ``enq_ready`` and ``deq_ready`` are low after edge 3, so
 the last enqueue or dequeue transfer before the reset is at edge 3.
 ``deq_rsp_valid`` is low after edge 4, and a dequeue not answered by then
-gets no response. The words held in the slices are cleared. Up to edge 4 the
-readies and the dequeue response may still show the cycles before the reset
-(at power-up, any value). The core side stays in reset until the AXI4 drain
+gets no response. The words held in the slices are cleared. Until edge 3 the
+readies, and until edge 4 the dequeue response, may still show the cycles
+before the reset (at power-up, any value). The core side stays in reset until the AXI4 drain
 has finished and ``core_rst_n`` has been high for 3 cycles. The first cycle in which
 ``enq_ready`` or ``deq_ready`` is high again is a normal cycle: an access in
 it is served.

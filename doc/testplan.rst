@@ -364,7 +364,8 @@ On the RTL of commit 5865557, and again on the RTL of f51b2ab with the
 engine's reservations, the ``full_load`` run gives 0.889 enqueues and
 dequeues a cycle and 2.900 bank accesses, against 1.0, 1.0 and 3.0. The
 counts below are the same on both. Slices 1
-to 3 reach 1.000. The fabric probe of the run counts, for slice 0 in its
+to 3 reach 1.000 with rings picked in round robin and 0.992 to 0.996 with
+rings picked at random. The fabric probe of the run counts, for slice 0 in its
 window, each cycle without an enqueue or a dequeue by what the fabric saw
 when it chose:
 
