@@ -17,6 +17,19 @@ vqm_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 vqm_results = $(VQM_ROOT)/build/$(1)/results/asap7/$(1)/$(2)
 
+# Sequential libraries whose clock gates pass the clock under any case analysis (flow/scripts/icg_libs.sh),
+# which the levels' configurations name in place of the platform's for every OpenROAD session. They are
+# written here, before any target runs, whenever the platform is on the machine.
+VQM_LIB_DIR  := $(VQM_ROOT)/build/liberty
+VQM_SEQ_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,\
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+ifneq ($(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM),)
+VQM_LIB_ERROR := $(shell sh $(VQM_ROOT)/flow/scripts/icg_libs.sh $(VQM_LIB_DIR) $(VQM_SEQ_LIBS) 2>&1 >/dev/null || echo failed)
+ifneq ($(VQM_LIB_ERROR),)
+$(error Sequential libraries with timed clock gates: $(VQM_LIB_ERROR))
+endif
+endif
+
 # The synthesis record of the RTL commit (flow/scripts/rtl_commit.tcl) follows the netlist into a new variant
 vqm_copy_rtl_commit = rm -f $(2)/rtl_commit.txt; if [ -f $(1)/rtl_commit.txt ]; then cp $(1)/rtl_commit.txt $(2)/; fi
 
@@ -24,7 +37,7 @@ VQM_LEVELS := vqm_slice vqm_top
 
 .PHONY: $(addprefix synth-,$(VQM_LEVELS)) $(addprefix floorplan-,$(VQM_LEVELS)) $(addprefix place-,$(VQM_LEVELS))
 .PHONY: $(addprefix cts-,$(VQM_LEVELS)) $(addprefix grt-,$(VQM_LEVELS)) $(addprefix route-,$(VQM_LEVELS)) $(addprefix route-resume-,$(VQM_LEVELS))
-.PHONY: $(addprefix final-,$(VQM_LEVELS)) $(addprefix names-,$(VQM_LEVELS)) $(addprefix gds-,$(VQM_LEVELS)) $(addprefix image-,$(VQM_LEVELS)) views-vqm_slice grid-drop-vqm_top grid-drop-vqm_slice grid-drop-selftest ci-place early floorplan-check
+.PHONY: $(addprefix final-,$(VQM_LEVELS)) $(addprefix names-,$(VQM_LEVELS)) $(addprefix gds-,$(VQM_LEVELS)) $(addprefix image-,$(VQM_LEVELS)) views-vqm_slice grid-drop-vqm_top grid-drop-vqm_slice grid-drop-selftest icg-libs-selftest ci-place early floorplan-check
 
 $(addprefix synth-,$(VQM_LEVELS)): synth-%:
 	$(call vqm_orfs,$*,$(FLOW_VARIANT)) synth
@@ -192,6 +205,19 @@ grid-drop-selftest:
 	    $(MAKE) --no-print-directory grid-drop-vqm_slice FLOW_VARIANT=$(FLOW_VARIANT)-m6)
 	$(call vqm_must_fail,grid_limit_0.01,$(VQM_ROOT)/build/vqm_slice/grid_drop_limit.log,FLW-0988,\
 	    $(MAKE) --no-print-directory grid-drop-vqm_slice VQM_GRID_LIMIT_PCT=0.01)
+
+# The timed clock-gate libraries' script refuses a library whose gates do not carry the ten conditions
+VQM_ICG_CASE = $(VQM_ROOT)/build/icg-libs-selftest
+icg-libs-selftest:
+	rm -rf $(VQM_ICG_CASE) && mkdir -p $(VQM_ICG_CASE)/bad
+	sed -f $(VQM_ROOT)/tests/cases/icg_condition_gone.sed $(firstword $(VQM_SEQ_LIBS)) \
+	    > $(VQM_ICG_CASE)/bad/$(notdir $(firstword $(VQM_SEQ_LIBS)))
+	! cmp -s $(firstword $(VQM_SEQ_LIBS)) $(VQM_ICG_CASE)/bad/$(notdir $(firstword $(VQM_SEQ_LIBS)))
+	! sh $(VQM_ROOT)/flow/scripts/icg_libs.sh $(VQM_ICG_CASE)/out $(VQM_ICG_CASE)/bad/$(notdir $(firstword $(VQM_SEQ_LIBS))) \
+	    2> $(VQM_ICG_CASE)/bad.log
+	grep -q '^0 conditioned clock-gate arcs, expected 10' $(VQM_ICG_CASE)/bad.log
+	test ! -e $(VQM_ICG_CASE)/out/$(notdir $(firstword $(VQM_SEQ_LIBS)))
+	@echo "icg-libs-selftest: a library without the clock gates' conditions is refused"
 
 # CI: SLICE THROUGH GLOBAL PLACEMENT
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an

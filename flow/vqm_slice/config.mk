@@ -34,8 +34,11 @@ export POST_SYNTH_TCL      = $(VQM_ROOT)/flow/scripts/gate_scan_enable.tcl
 # CORNERS
 # The macro has a typical view only, so it stands in both lists.
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The sequential libraries are the copies whose clock gates pass the clock under any case analysis
+# (flow/scripts/icg_libs.sh, written by flow/flow.mk), so that the scan shift mode times gated registers.
+vqm_timed_gates = $(foreach lib,$(1),$(if $(filter asap7sc7p5t_SEQ_%VT_SS_nldm_220123.lib asap7sc7p5t_SEQ_%VT_FF_nldm_220123.lib,$(notdir $(lib))),$(VQM_ROOT)/build/liberty/$(notdir $(lib)),$(lib)))
+export SLOW_LIB_FILES = $(call vqm_timed_gates,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(call vqm_timed_gates,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # 54% starting utilization, as the outline requires. Run 11's first route at 54% left 38,285 markers after

@@ -43,8 +43,11 @@ export VQM_SYNTH_MAP_MEMORIES = vqm_engine_spill* vqm_engine_fill* vqm_engine_re
 # CORNERS
 # The memories have a typical view only, so it stands in both lists; the slice has a view per corner.
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VQM_MACRO_LIBS) $(VQM_SLICE_VIEWS)/vqm_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VQM_MACRO_LIBS) $(VQM_SLICE_VIEWS)/vqm_slice_fast.lib
+# The sequential libraries are the copies whose clock gates pass the clock under any case analysis
+# (flow/scripts/icg_libs.sh, written by flow/flow.mk), so that the scan shift mode times gated registers.
+vqm_timed_gates = $(foreach lib,$(1),$(if $(filter asap7sc7p5t_SEQ_%VT_SS_nldm_220123.lib asap7sc7p5t_SEQ_%VT_FF_nldm_220123.lib,$(notdir $(lib))),$(VQM_ROOT)/build/liberty/$(notdir $(lib)),$(lib)))
+export SLOW_LIB_FILES = $(call vqm_timed_gates,$(WC_NLDM_LIB_FILES)) $(VQM_MACRO_LIBS) $(VQM_SLICE_VIEWS)/vqm_slice_slow.lib
+export FAST_LIB_FILES = $(call vqm_timed_gates,$(BC_NLDM_LIB_FILES)) $(VQM_MACRO_LIBS) $(VQM_SLICE_VIEWS)/vqm_slice_fast.lib
 
 # FLOORPLAN
 export FLOORPLAN_MARGIN      = 1.08
