@@ -140,8 +140,10 @@ VQM_TOP_ECO_MARGINS := SLEW_MARGIN=20 SETUP_SLACK_MARGIN=20
 VQM_TOP_SETUP_FILE = $(CURDIR)/build/vqm_top/results/asap7/vqm_top/ecoss/setup_slack.txt
 # In the shift mode the AXI4-Lite registers' D pins missed hold by up to 134 ps at SS and 88 ps at FF
 # (run 14): their inputs count from the mean of all registers there, not of ctl_clk's, and the functional
-# repair never saw them. A third session in the shift mode at the fast corner puts HB4 cells (about 40 ps
-# at FF, held at 120 ps at SS) on them, within the functional slow corner's setup slack.
+# repair never saw them. A third session in the shift mode at both corners (the mode has no generated
+# clock, so two corners time alike) puts HB4 cells (about 40 ps at FF, held at 120 ps at SS) on them,
+# within the functional slow corner's setup slack. The flow's timing reaches those registers in the shift
+# mode only through the clock gates of build/liberty (flow/scripts/icg_libs.sh).
 VQM_TOP_SHIFT_HOLD := VQM_ECO_MODE_SDC=$(CURDIR)/constraints/vqm_top.shift.sdc VQM_HOLD_PIN_CELL=HB4xp67_ASAP7_75t_R \
     VQM_HOLD_PIN_SLOW_DELAY=120 VQM_HOLD_PIN_ROUNDS=4
 VQM_ECO_STAGES := route final names gds
@@ -171,7 +173,7 @@ build-top:
 	    VQM_ECO_STEPS="sliceskew design setup hold holdpins setupdump" $(VQM_TOP_ECO_MARGINS)
 	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=ecoss VQM_ECO_VARIANT=ecoff VQM_ECO_CORNERS=fast \
 	    VQM_ECO_STEPS="holdpins" VQM_HOLD_PIN_SETUP_FILE=$(VQM_TOP_SETUP_FILE)
-	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=ecoff VQM_ECO_VARIANT=eco VQM_ECO_CORNERS=fast \
+	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=ecoff VQM_ECO_VARIANT=eco \
 	    VQM_ECO_STEPS="holdpins" VQM_HOLD_PIN_SETUP_FILE=$(VQM_TOP_SETUP_FILE) $(VQM_TOP_SHIFT_HOLD)
 	$(foreach stage,$(VQM_ECO_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_top FLOW_VARIANT=eco &&) true
 

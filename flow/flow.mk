@@ -99,15 +99,33 @@ VQM_ECO_CORNERS ?=
 VQM_ECO_TNS_END_PERCENT ?= 100
 .PHONY: $(addprefix eco-,$(VQM_LEVELS)) $(addprefix grt-eco-,$(VQM_LEVELS))
 
+# The routed round's edits in several modes or corners can share one route: 'make eco-edit-LEVEL' makes
+# the edits of one session without routing (6_0_edit.odb), and a later eco-edit- or eco- round with
+# VQM_ECO_FROM_STAGE=6_0_edit and FLOW_VARIANT set to that variant goes on from them.
+VQM_ECO_FROM_STAGE ?=
+VQM_ECO_ROUTED_ENV = VQM_ECO_FROM=$(FLOW_VARIANT) VQM_ECO_STEPS='$(VQM_ECO_STEPS)' VQM_ECO_SPEF_DIR=$(VQM_ECO_SPEF_DIR) \
+	VQM_ECO_HOLD_SKIP='$(VQM_ECO_HOLD_SKIP)' VQM_ECO_HOLD_SKIP_TO='$(VQM_ECO_HOLD_SKIP_TO)' \
+	VQM_ECO_FROM_STAGE='$(VQM_ECO_FROM_STAGE)' VQM_ECO_MODE_SDC='$(VQM_ECO_MODE_SDC)' \
+	VQM_HOLD_PIN_SETUP_FILE='$(VQM_HOLD_PIN_SETUP_FILE)' VQM_HOLD_PIN_CELL='$(VQM_HOLD_PIN_CELL)' \
+	VQM_HOLD_PIN_ROUNDS='$(VQM_HOLD_PIN_ROUNDS)' VQM_HOLD_PIN_SLOW_DELAY='$(VQM_HOLD_PIN_SLOW_DELAY)'
+.PHONY: $(addprefix eco-edit-,$(VQM_LEVELS))
+
 $(addprefix eco-,$(VQM_LEVELS)): eco-%:
 	mkdir -p $(call vqm_results,$*,$(VQM_ECO_VARIANT))
 	cp $(call vqm_results,$*,$(FLOW_VARIANT))/1_2_yosys.v $(call vqm_results,$*,$(VQM_ECO_VARIANT))/
 	$(call vqm_copy_rtl_commit,$(call vqm_results,$*,$(FLOW_VARIANT)),$(call vqm_results,$*,$(VQM_ECO_VARIANT)))
-	VQM_ECO_FROM=$(FLOW_VARIANT) VQM_ECO_STEPS='$(VQM_ECO_STEPS)' VQM_ECO_SPEF_DIR=$(VQM_ECO_SPEF_DIR) \
-	VQM_ECO_HOLD_SKIP='$(VQM_ECO_HOLD_SKIP)' VQM_ECO_HOLD_SKIP_TO='$(VQM_ECO_HOLD_SKIP_TO)' \
+	$(VQM_ECO_ROUTED_ENV) \
 	$(call vqm_orfs,$*,$(VQM_ECO_VARIANT)) run RUN_SCRIPT=$(VQM_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    TNS_END_PERCENT=$(VQM_ECO_TNS_END_PERCENT) $(if $(VQM_ECO_CORNERS),CORNERS='$(VQM_ECO_CORNERS)')
 	$(call vqm_orfs,$*,$(VQM_ECO_VARIANT)) do-6_report do-gds
+
+$(addprefix eco-edit-,$(VQM_LEVELS)): eco-edit-%:
+	mkdir -p $(call vqm_results,$*,$(VQM_ECO_VARIANT))
+	cp $(call vqm_results,$*,$(FLOW_VARIANT))/1_2_yosys.v $(call vqm_results,$*,$(VQM_ECO_VARIANT))/
+	$(call vqm_copy_rtl_commit,$(call vqm_results,$*,$(FLOW_VARIANT)),$(call vqm_results,$*,$(VQM_ECO_VARIANT)))
+	$(VQM_ECO_ROUTED_ENV) VQM_ECO_ROUTE=0 \
+	$(call vqm_orfs,$*,$(VQM_ECO_VARIANT)) run RUN_SCRIPT=$(VQM_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_edit \
+	    TNS_END_PERCENT=$(VQM_ECO_TNS_END_PERCENT) $(if $(VQM_ECO_CORNERS),CORNERS='$(VQM_ECO_CORNERS)')
 
 # ECO AT GLOBAL ROUTE
 # The same repairs on the global-routed database of FLOW_VARIANT into VQM_ECO_VARIANT, with the global-route

@@ -5,13 +5,19 @@
 #   VQM_ECO_STAGE=route  on the routed database (6_final.odb) with extracted parasitics; routes the
 #                        touched nets around the kept wires of the others (flow/scripts/eco_route.tcl)
 #                        and writes this variant's 6_1_fill.odb.
+# A routed ECO's route runs pin access and a first pass over the whole level, so edits in several modes or
+# corners share one route: VQM_ECO_ROUTE=0 stops after the placement and writes 6_0_edit.odb with the
+# names of the new and resized cells (6_0_edit.cells), and a session with VQM_ECO_FROM_STAGE=6_0_edit
+# goes on from there and counts those cells as its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(VQM_ROOT)/flow/scripts/hold_repair.tcl
 set vqm_eco_stage [expr {[info exists ::env(VQM_ECO_STAGE)] ? $::env(VQM_ECO_STAGE) : "route"}]
 # VQM_ECO_MODE_SDC names another mode's SDC (absolute path) for a session in that mode, as for the scan shift
 # mode's hold; the variant keeps the functional SDC that it came with.
 set vqm_eco_sdc $::env(VQM_SDC)
-set vqm_eco_load_sdc ../$::env(VQM_ECO_FROM)/5_1_grt.sdc
+set vqm_eco_from_stage [expr {[env_var_exists_and_non_empty VQM_ECO_FROM_STAGE] ? $::env(VQM_ECO_FROM_STAGE) :
+    ($vqm_eco_stage eq "grt" ? "5_1_grt" : "6_final")}]
+set vqm_eco_load_sdc ../$::env(VQM_ECO_FROM)/$vqm_eco_from_stage.sdc
 if {[env_var_exists_and_non_empty VQM_ECO_MODE_SDC]} {
     set vqm_eco_sdc $::env(VQM_ECO_MODE_SDC)
     if {![file exists $vqm_eco_sdc]} {
@@ -26,7 +32,8 @@ if {$vqm_eco_stage eq "grt"} {
         utl::error FLW 976 "No global route in ../$::env(VQM_ECO_FROM)/5_1_grt.odb"
     }
 } elseif {$vqm_eco_stage eq "route"} {
-    load_design ../$::env(VQM_ECO_FROM)/6_final.odb ../$::env(VQM_ECO_FROM)/6_final.sdc
+    # in another mode's SDC when one is named, since the functional one holds clocks that it does not
+    load_design ../$::env(VQM_ECO_FROM)/$vqm_eco_from_stage.odb $vqm_eco_load_sdc
 } else {
     utl::error FLW 977 "Unknown ECO stage $vqm_eco_stage"
 }
@@ -107,6 +114,21 @@ set locked [vqm_eco_lock $block]
 # slow-corner slack less VQM_HOLD_PIN_SLOW_DELAY (ps, an HB1's delay at SS with some margin) for every cell
 # put on it here still leaves VQM_HOLD_PIN_SETUP_ROOM: a one-corner fast session without it put 12 cells
 # on pins that then missed setup at SS by 73.1 ps (run 13).
+proc vqm_eco_read_cells {file} {
+    if {![file exists $file]} {
+        utl::error FLW 943 "No list of edited cells at $file"
+    }
+    set names {}
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*(#.*)?$} $line]} {
+            lappend names [string trim $line]
+        }
+    }
+    close $channel
+    return $names
+}
+
 proc vqm_read_setup_file {file} {
     set slacks {}
     set channel [open $file r]
@@ -209,6 +231,81 @@ proc vqm_hold_pins {} {
         utl::warn FLW 973 "Hold endpoint $name left: setup slack [format %.1f $setup] ps"
     }
     puts "ECO: $added delay cells on hold endpoints' own pins, [dict size $refused] endpoints left for setup"
+}
+
+# SLEW BY DRIVE STRENGTH
+# On a routed level repair_design finds the slew misses of the extracted wires but mends none of them, since
+# it times the nets that it would change without their wires (EST-0027). The driver of each pin over its
+# slew limit is swapped for the next stronger cell of the same function and threshold voltage, up to
+# three times while the pin still misses.
+proc vqm_slew_upsize {} {
+    set swapped 0
+    for {set round 0} {$round < 3} {incr round} {
+        set expected [sta::max_slew_violation_count]
+        if {$expected == 0} {
+            break
+        }
+        set report ""
+        tee -variable report {report_check_types -max_slew -violators -format end}
+        set pins {}
+        foreach line [split $report \n] {
+            if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+                lappend pins $pin
+            }
+        }
+        if {[llength $pins] != $expected} {
+            utl::error FLW 948 "Slew report gave [llength $pins] pins where the timer counts $expected"
+        }
+        set changed 0
+        foreach name $pins {
+            set pin [get_pins $name]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            if {![regexp {^(.*)x(\d+)(p\d+)?(_ASAP7_75t_[A-Z]+)$} $master -> stem whole fraction vt]} {
+                continue
+            }
+            set strength [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+            set best ""
+            set best_strength 1e9
+            set own [lindex [get_lib_cells */$master] 0]
+            foreach cell [get_lib_cells */${stem}x*$vt] {
+                if {![sta::equiv_cells $own $cell]} {
+                    continue
+                }
+                set cell_name [get_name $cell]
+                if {![regexp {x(\d+)(p\d+)?(_ASAP7_75t_[A-Z]+)$} $cell_name -> w f v] || $v ne $vt} {
+                    continue
+                }
+                set barred 0
+                foreach pattern $::env(DONT_USE_CELLS) {
+                    if {[string match $pattern $cell_name]} {
+                        set barred 1
+                    }
+                }
+                if {$barred} {
+                    continue
+                }
+                set s [expr {$w + ($f eq "" ? 0 : "0.[string range $f 1 end]")}]
+                if {$s > $strength && $s < $best_strength} {
+                    set best $cell_name
+                    set best_strength $s
+                }
+            }
+            if {$best ne ""} {
+                replace_cell $inst $best
+                puts "ECO: [get_full_name $inst] $master -> $best for the slew at $name"
+                incr changed
+            }
+        }
+        incr swapped $changed
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "ECO: $swapped drivers swapped for slew, [sta::max_slew_violation_count] slew misses left"
 }
 
 # USEFUL SKEW AT LATE-CAPTURE REGISTERS
@@ -331,6 +428,46 @@ detailed_placement
 # legalization runs inside the incremental global route, as in the stock flow's repair after global route.
 if {$vqm_eco_stage eq "route"} {
     global_route -start_incremental
+    # Cells that an earlier edit-only session added or resized count as this session's: they leave the
+    # list of cells as they were, and their pins are connected again so that the incremental global
+    # route takes their nets.
+    set vqm_eco_carried {}
+    if {$vqm_eco_from_stage eq "6_0_edit"} {
+        set vqm_eco_carried [vqm_eco_read_cells $::env(RESULTS_DIR)/../$::env(VQM_ECO_FROM)/6_0_edit.cells]
+        foreach name $vqm_eco_carried {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                utl::error FLW 944 "Cell $name of the earlier edit is not in the database"
+            }
+            dict unset before $name
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                if {[llength [$net getGuides]] > 0} {
+                    $iterm disconnect
+                    $iterm connect $net
+                    continue
+                }
+                # A net that the earlier session made has no global route and is unknown to this session's
+                # incremental global route, which takes only nets made or changed after its start: it is
+                # made again under its own name.
+                set net_name [$net getName]
+                set sig_type [$net getSigType]
+                set iterms [$net getITerms]
+                set bterms [$net getBTerms]
+                foreach other $iterms { $other disconnect }
+                foreach bterm $bterms { $bterm disconnect }
+                odb::dbNet_destroy $net
+                set net [odb::dbNet_create $block $net_name]
+                $net setSigType $sig_type
+                foreach other $iterms { $other connect $net }
+                foreach bterm $bterms { $bterm connect $net }
+            }
+        }
+        utl::info FLW 945 "[llength $vqm_eco_carried] cells of the earlier edit carried into this session"
+    }
 }
 foreach step $::env(VQM_ECO_STEPS) {
     switch $step {
@@ -339,6 +476,7 @@ foreach step $::env(VQM_ECO_STEPS) {
         holdpins { vqm_hold_pins }
         setupdump {}
         sliceskew { vqm_slice_skew }
+        slewsize { vqm_slew_upsize }
         skew { vqm_useful_skew }
         setup { repair_timing_helper -setup }
         default { utl::error FLW 970 "Unknown ECO step $step" }
@@ -374,10 +512,35 @@ if {$vqm_eco_stage eq "grt"} {
     exit
 }
 
+if {[env_var_equals VQM_ECO_ROUTE 0]} {
+    if {$vqm_eco_stage ne "route"} {
+        utl::error FLW 946 "VQM_ECO_ROUTE=0 serves the routed stage only"
+    }
+    set cells [open $::env(RESULTS_DIR)/6_0_edit.cells w]
+    puts $cells "# New and resized cells of the edit-only ECO sessions that lead to this database (eco.tcl)"
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            puts $cells $name
+            incr count
+        }
+    }
+    close $cells
+    puts "ECO: $count new or resized cells written to 6_0_edit.cells; the route follows in a later session"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    if {"setupdump" in $::env(VQM_ECO_STEPS)} {
+        vqm_setup_dump
+    }
+    write_db $::env(RESULTS_DIR)/6_0_edit.odb
+    file copy -force $::env(RESULTS_DIR)/../$::env(VQM_ECO_FROM)/$vqm_eco_from_stage.sdc $::env(RESULTS_DIR)/6_0_edit.sdc
+    exit
+}
 source $::env(VQM_ROOT)/flow/scripts/eco_route.tcl
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/../$::env(VQM_ECO_FROM)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/../$::env(VQM_ECO_FROM)/$vqm_eco_from_stage.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -11,10 +11,16 @@ proc vqm_eco_lock {block} {
     return $locked
 }
 
-# Resized cells may have grown, so they are legalized with the new ones.
-proc vqm_eco_legalize {before locked} {
+# Resized cells may have grown, so they are legalized with the new ones (and with those of an earlier
+# edit-only session, which are not in the list of cells as they were), and with the cells named in unlock.
+proc vqm_eco_legalize {before locked {unlock {}}} {
+    set free [dict create]
+    foreach name $unlock {
+        dict set free $name 1
+    }
     foreach inst $locked {
-        if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [[$inst getMaster] getName]
+            || [dict exists $free [$inst getName]]} {
             $inst setPlacementStatus PLACED
         }
     }

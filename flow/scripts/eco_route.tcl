@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $added cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
+# Each touched net with two or more pins needs a global route for the detailed router to follow; a net
+# that the incremental global route did not take would be left open.
+set unguided {}
+dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided] > 0} {
+    utl::error FLW 947 "[llength $unguided] touched nets have no global route, such as [lrange $unguided 0 4]"
+}
 
 # DETAILED ROUTE AND ANTENNAS
 # The router takes the wires read from the database as initial routing and leaves them in place in its

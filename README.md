@@ -150,8 +150,9 @@ line `ci: N passed, N failed`.
 | `make signoff` | Both levels from the RTL to GDS (each through its repair at global route), the slice's views between them, `signoff run` on each level with `--record`, then `make project-checks` |
 | `make project-checks` | Power ratios, clock gating, SLVT, idle memories and outline (`check-targets`), scan shift through every chain, four-state runs and flat timing, on the final views |
 | `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `names-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before |
-| `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, useful skew at late-capture registers, design, setup, hold) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps), in another mode's SDC if asked (`VQM_ECO_MODE_SDC`); `make signoff` repairs both levels this way before their detailed routes, the top in three sessions (functional SS, functional FF, shift FF) |
-| `make eco-vqm_slice` | The same round on the routed database; its detailed route keeps the other nets' wires, but runs pin access and its first pass over the whole level (run 16) |
+| `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, useful skew at late-capture registers, design, setup, hold) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps), in another mode's SDC if asked (`VQM_ECO_MODE_SDC`); `make signoff` repairs both levels this way before their detailed routes, the top in three sessions (functional SS, functional FF, shift at SS and FF) |
+| `make eco-vqm_slice`, `eco-vqm_top` | The same round on the routed database with sign-off's parasitics if named (`VQM_ECO_SPEF_DIR`), plus `slewsize` (each driver over its slew limit one drive strength up, since `repair_design` mends no routed net); its detailed route keeps the other nets' wires, but runs pin access and its first pass over the whole level (run 16) |
+| `make eco-edit-vqm_slice`, `eco-edit-vqm_top` | The edits of one such session (one mode's SDC, one or both corners) without the route, into `6_0_edit.odb` with the list of new and resized cells; a later `eco-edit-` or `eco-` round with `VQM_ECO_FROM_STAGE=6_0_edit` goes on from it, so that edits in several modes share one route |
 | `make trial-routed-eco-vqm_top` | A fixed edit (20 cells one size up, 5 delay cells) on a copy of a routed level, routed by the routed ECO's own route, under `build/trials/routed_eco/` |
 | `make trial-macro-access` | The descriptor table's macro alone in each orientation through pin access and a short route, under `build/trials/macro_access/` |
 | `make route-resume-vqm_slice`, `route-resume-vqm_top` | The second part of a detailed route cut short for time (a `route-LEVEL` run with `-droute_end_iter N` in `DETAILED_ROUTE_ARGS`, `SKIP_ANTENNA_REPAIR_POST_DRT=1` and `POST_DETAIL_ROUTE_TCL=flow/scripts/save_route.tcl`): the cut database is kept as `5_2_route_cut.odb`, the router runs again on it with `DETAILED_ROUTE_ARGS`, then antenna repair and fill as in the stock step (`flow/scripts/route_resume.tcl`) |
@@ -163,6 +164,7 @@ line `ci: N passed, N failed`.
 | `make formal` | SBY proofs of the bank arbiter and write buffer |
 | `make gate-check` | The bench's twelve runs with a checker in every slice that holds the registered ring-state gate enables against their strobes (`make gate-check-selftest` shows it failing on a cut enable) |
 | `make upset-check` | A slice bench that clears one copy's segment gate enable at a spill accept and requires the pointer alarm, and the same bench with one enable register for both copies, which must stay silent |
+| `make icg-libs-selftest` | The script that writes the flow's sequential libraries with unconditioned clock-gate arcs (`flow/scripts/icg_libs.sh`, run by every make under `build/liberty`, so that the shift mode's case analysis does not stop the clock at the gates in the flow's timing) must refuse a library without those conditions |
 | `make grid-drop-vqm_top` | Static drop on the top floorplan with bumps |
 | `make grid-drop-vqm_slice` | Static drop on the slice floorplan at full load, or on its tree database with `VQM_GRID_STAGE=4_cts` (the clock tree at its own power, the other cells sharing the rest), failing over `VQM_GRID_LIMIT_PCT` (0.3) or on an unconnected instance; `make grid-drop-selftest` shows it fail on two bad bank grids and a tight limit |
 | `make image-vqm_slice` | Layout picture of a saved stage |
