@@ -60,18 +60,23 @@ $(addprefix grt-,$(VQM_LEVELS)): grt-%:
 # A route cut short for time keeps its markers and still gives a database (run 11):
 #   make route-vqm_slice DETAILED_ROUTE_ARGS="-verbose 1 -droute_end_iter 0" SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 #       POST_DETAIL_ROUTE_TCL=$(VQM_ROOT)/flow/scripts/save_route.tcl
+# VQM_ROUTE_SNAPSHOTS=1 (the default) keeps the router's database after each pass (flow/scripts/route_snapshots.tcl).
+VQM_ROUTE_SNAPSHOTS ?= 1
 $(addprefix route-,$(VQM_LEVELS)): route-%:
 	if [ ! $(call vqm_results,$*,$(FLOW_VARIANT))/5_1_grt.odb -nt $(call vqm_results,$*,$(FLOW_VARIANT))/4_cts.odb ]; then \
 	    $(call vqm_orfs,$*,$(FLOW_VARIANT)) do-5_1_grt; \
 	fi
-	$(call vqm_orfs,$*,$(FLOW_VARIANT)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call vqm_orfs,$*,$(FLOW_VARIANT)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    $(if $(filter 1,$(VQM_ROUTE_SNAPSHOTS)),PRE_DETAIL_ROUTE_TCL=$(VQM_ROOT)/flow/scripts/route_snapshots.tcl)
 
 # Detailed route resumed on a route cut short for time (route-LEVEL with DETAILED_ROUTE_ARGS ending in
 # -droute_end_iter N, SKIP_ANTENNA_REPAIR_POST_DRT=1 and POST_DETAIL_ROUTE_TCL=flow/scripts/save_route.tcl),
 # then filler cells. The cut database is kept as 5_2_route_cut.odb; DETAILED_ROUTE_ARGS gives this part's
-# passes (flow/scripts/route_resume.tcl).
+# passes (flow/scripts/route_resume.tcl). VQM_ROUTE_RESUME_FROM names another database to go on from, such as
+# a snapshot of a route stopped with its session (drt_snapshots/drt_iterN.odb).
+VQM_ROUTE_RESUME_FROM ?= $(call vqm_results,$*,$(FLOW_VARIANT))/5_2_route.odb
 $(addprefix route-resume-,$(VQM_LEVELS)): route-resume-%:
-	cp $(call vqm_results,$*,$(FLOW_VARIANT))/5_2_route.odb $(call vqm_results,$*,$(FLOW_VARIANT))/5_2_route_cut.odb
+	cp $(VQM_ROUTE_RESUME_FROM) $(call vqm_results,$*,$(FLOW_VARIANT))/5_2_route_cut.odb
 	$(call vqm_orfs,$*,$(FLOW_VARIANT)) run RUN_SCRIPT=$(VQM_ROOT)/flow/scripts/route_resume.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_resume
 	$(call vqm_orfs,$*,$(FLOW_VARIANT)) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -107,7 +112,11 @@ VQM_ECO_ROUTED_ENV = VQM_ECO_FROM=$(FLOW_VARIANT) VQM_ECO_STEPS='$(VQM_ECO_STEPS
 	VQM_ECO_HOLD_SKIP='$(VQM_ECO_HOLD_SKIP)' VQM_ECO_HOLD_SKIP_TO='$(VQM_ECO_HOLD_SKIP_TO)' \
 	VQM_ECO_FROM_STAGE='$(VQM_ECO_FROM_STAGE)' VQM_ECO_MODE_SDC='$(VQM_ECO_MODE_SDC)' \
 	VQM_HOLD_PIN_SETUP_FILE='$(VQM_HOLD_PIN_SETUP_FILE)' VQM_HOLD_PIN_CELL='$(VQM_HOLD_PIN_CELL)' \
-	VQM_HOLD_PIN_ROUNDS='$(VQM_HOLD_PIN_ROUNDS)' VQM_HOLD_PIN_SLOW_DELAY='$(VQM_HOLD_PIN_SLOW_DELAY)'
+	VQM_HOLD_PIN_ROUNDS='$(VQM_HOLD_PIN_ROUNDS)' VQM_HOLD_PIN_SLOW_DELAY='$(VQM_HOLD_PIN_SLOW_DELAY)' \
+	VQM_ECO_SPLIT_REG='$(VQM_ECO_SPLIT_REG)' VQM_ECO_SPLIT_PORTS='$(VQM_ECO_SPLIT_PORTS)'
+# Step splitreg (flow/scripts/eco.tcl): the merged register and the output ports that each get their own
+VQM_ECO_SPLIT_REG ?=
+VQM_ECO_SPLIT_PORTS ?=
 .PHONY: $(addprefix eco-edit-,$(VQM_LEVELS))
 
 $(addprefix eco-,$(VQM_LEVELS)): eco-%:
@@ -137,6 +146,10 @@ VQM_ECO_MODE_SDC ?=
 VQM_HOLD_PIN_CELL ?=
 VQM_HOLD_PIN_ROUNDS ?=
 VQM_HOLD_PIN_SLOW_DELAY ?=
+# Step spread (flow/scripts/eco.tcl): boxes 'x0 y0 x1 y1 ...' (um) where the detailed route kept its markers
+VQM_ECO_SPREAD ?=
+VQM_ECO_SPREAD_PAD ?=
+VQM_ECO_SPREAD_MARGIN ?=
 $(addprefix grt-eco-,$(VQM_LEVELS)): grt-eco-%:
 	mkdir -p $(call vqm_results,$*,$(VQM_ECO_VARIANT))
 	cd $(call vqm_results,$*,$(FLOW_VARIANT)) && cp 1_2_yosys.v clock_period.txt $(call vqm_results,$*,$(VQM_ECO_VARIANT))/
@@ -145,7 +158,8 @@ $(addprefix grt-eco-,$(VQM_LEVELS)): grt-eco-%:
 	VQM_ECO_HOLD_SKIP='$(VQM_ECO_HOLD_SKIP)' VQM_ECO_HOLD_SKIP_TO='$(VQM_ECO_HOLD_SKIP_TO)' \
 	VQM_HOLD_PIN_SETUP_FILE='$(VQM_HOLD_PIN_SETUP_FILE)' VQM_ECO_MODE_SDC='$(VQM_ECO_MODE_SDC)' \
 	VQM_HOLD_PIN_CELL='$(VQM_HOLD_PIN_CELL)' VQM_HOLD_PIN_ROUNDS='$(VQM_HOLD_PIN_ROUNDS)' \
-	VQM_HOLD_PIN_SLOW_DELAY='$(VQM_HOLD_PIN_SLOW_DELAY)' \
+	VQM_HOLD_PIN_SLOW_DELAY='$(VQM_HOLD_PIN_SLOW_DELAY)' VQM_ECO_SPREAD='$(VQM_ECO_SPREAD)' \
+	VQM_ECO_SPREAD_PAD='$(VQM_ECO_SPREAD_PAD)' VQM_ECO_SPREAD_MARGIN='$(VQM_ECO_SPREAD_MARGIN)' \
 	$(call vqm_orfs,$*,$(VQM_ECO_VARIANT)) run RUN_SCRIPT=$(VQM_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_1_eco \
 	    TNS_END_PERCENT=$(VQM_ECO_TNS_END_PERCENT) $(if $(VQM_ECO_CORNERS),CORNERS='$(VQM_ECO_CORNERS)')
 

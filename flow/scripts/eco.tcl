@@ -308,6 +308,215 @@ proc vqm_slew_upsize {} {
     puts "ECO: $swapped drivers swapped for slew, [sta::max_slew_violation_count] slew misses left"
 }
 
+# REGISTERS THAT SYNTHESIS MERGED
+# The RTL loads one value into every bit of a register that has no reset (the AXI4 manager's m_axi_wstrb:
+# all ones, or all zeros while draining), and synthesis kept one flip-flop for the sixteen. From matching
+# start states the two designs then differ until the first load, so sign-off's rtl check finds no partner
+# for the other fifteen RTL registers and the outputs they drive differ (run 27). Each output port of
+# VQM_ECO_SPLIT_PORTS gets a register of its own again, named as synthesis names the kept one with the
+# port's index: a copy of the flip-flop VQM_ECO_SPLIT_REG (clock, scan enable and scan input shared) and of
+# the two cells behind it, the inverter from QN and the gate that forms D and holds the register's own
+# value, whose feedback pin takes the copy's own output. The port's output buffer is moved from the
+# shared net to the copy. The copies join the kept register's scan chain right after it, each shifting
+# from the one before (clock and scan enable shared), so that the chain keeps every register.
+proc vqm_split_register {} {
+    global block
+    # named as in the Verilog netlist; the database escapes the brackets
+    set wanted [string map {\\ ""} $::env(VQM_ECO_SPLIT_REG)]
+    set reg "NULL"
+    foreach inst [$block getInsts] {
+        if {[string map {\\ ""} [$inst getName]] eq $wanted} {
+            set reg $inst
+        }
+    }
+    if {$reg eq "NULL"} {
+        utl::error FLW 952 "No register $wanted"
+    }
+    set reg_name [$reg getName]
+    if {![regexp {^(.*\\\[)([0-9]+)(\\\].*)$} $reg_name -> head kept tail]} {
+        utl::error FLW 953 "Register name $reg_name holds no bit index"
+    }
+    set pins [dict create]
+    foreach iterm [$reg getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    foreach pin {CLK D SE SI QN} {
+        if {![dict exists $pins $pin]} {
+            utl::error FLW 954 "Register $reg_name has no net on $pin"
+        }
+    }
+    # the inverter from QN and its output, the register's true value
+    set inverters {}
+    foreach iterm [[dict get $pins QN] getITerms] {
+        if {[string match INV* [[[$iterm getInst] getMaster] getName]]} {
+            lappend inverters [$iterm getInst]
+        }
+    }
+    if {[llength $inverters] != 1} {
+        utl::error FLW 955 "QN of $reg_name feeds [llength $inverters] inverters, not one"
+    }
+    set inverter [lindex $inverters 0]
+    set q [[$inverter findITerm Y] getNet]
+    # the gate that forms D, one of whose inputs is that value
+    set gate ""
+    foreach iterm [[dict get $pins D] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        utl::error FLW 956 "No driver of D at $reg_name"
+    }
+    set feedback {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $q} {
+            lappend feedback [[$iterm getMTerm] getName]
+        }
+    }
+    if {[llength $feedback] != 1} {
+        utl::error FLW 957 "The gate at D of $reg_name reads its value on [llength $feedback] pins, not one"
+    }
+    # the nets that carry the value, through buffers, to the ports
+    set carriers [list $q]
+    for {set i 0} {$i < [llength $carriers]} {incr i} {
+        foreach iterm [[lindex $carriers $i] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend carriers [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    # the scan stage after the kept register, which the last copy feeds instead
+    set next_stages {}
+    foreach iterm [[dict get $pins QN] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend next_stages $iterm
+        }
+    }
+    set shift_from [dict get $pins QN]
+    set placed [$reg getLocation]
+    set count 0
+    foreach port $::env(VQM_ECO_SPLIT_PORTS) {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || ![regexp {\[([0-9]+)\]$} $port -> bit]} {
+            utl::error FLW 958 "No output port $port with a bit index"
+        }
+        if {$bit == $kept} {
+            continue
+        }
+        # the port's output buffer, whose input is one of the carriers
+        set buffer ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "" || [lsearch -exact $carriers [[$buffer findITerm A] getNet]] < 0} {
+            utl::error FLW 959 "Port $port is not driven through buffers from $reg_name"
+        }
+        set name $head$bit$tail
+        if {[$block findInst $name] ne "NULL"} {
+            utl::error FLW 960 "A cell $name exists already"
+        }
+        set copy [odb::dbInst_create $block [$reg getMaster] $name]
+        set copy_inv [odb::dbInst_create $block [$inverter getMaster] "[file dirname $reg_name]/eco_split_inv_$bit"]
+        set copy_gate [odb::dbInst_create $block [$gate getMaster] "[file dirname $reg_name]/eco_split_d_$bit"]
+        foreach inst [list $copy $copy_inv $copy_gate] {
+            $inst setLocation {*}$placed
+            $inst setPlacementStatus PLACED
+        }
+        set qn_k [odb::dbNet_create $block "[file dirname $reg_name]/eco_split_qn_$bit"]
+        set q_k [odb::dbNet_create $block "[file dirname $reg_name]/eco_split_q_$bit"]
+        set d_k [odb::dbNet_create $block "[file dirname $reg_name]/eco_split_dn_$bit"]
+        foreach pin {CLK SE} {
+            [$copy findITerm $pin] connect [dict get $pins $pin]
+        }
+        [$copy findITerm SI] connect $shift_from
+        set shift_from $qn_k
+        [$copy findITerm QN] connect $qn_k
+        [$copy findITerm D] connect $d_k
+        [$copy_inv findITerm A] connect $qn_k
+        [$copy_inv findITerm Y] connect $q_k
+        foreach iterm [$gate getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+                continue
+            }
+            if {$pin eq [lindex $feedback 0]} {
+                [$copy_gate findITerm $pin] connect $q_k
+            } elseif {[$iterm isOutputSignal]} {
+                [$copy_gate findITerm $pin] connect $d_k
+            } else {
+                [$copy_gate findITerm $pin] connect [$iterm getNet]
+            }
+        }
+        set a [$buffer findITerm A]
+        $a disconnect
+        $a connect $q_k
+        incr count
+    }
+    foreach iterm $next_stages {
+        $iterm disconnect
+        $iterm connect $shift_from
+    }
+    global_connect
+    puts "ECO: $count registers split from $reg_name, each with its inverter and D gate, chained after it ([llength $next_stages] scan stage moved after the last)"
+}
+
+# ROOM FOR THE ROUTER WHERE ITS MARKERS STAY
+# A detailed route that keeps its markers in one small region gets room there before it runs again. In the
+# slice of run 27 the router left 134 of its 138 markers after ten passes within 4.6 x 2.9 um, where clock
+# tree synthesis had put 32 BUFx12 tree buffers beside 14 clock gates and their registers, and the last
+# passes spent their time on that one region. The cells that touch a box of VQM_ECO_SPREAD (x0 y0 x1 y1,
+# um, several boxes one after another) take VQM_ECO_SPREAD_PAD sites of padding on each side, and every cell
+# within VQM_ECO_SPREAD_MARGIN um of a box is legalized with them, so that the padded cells move apart into
+# the space around the box. Only global-routed databases: the moved cells' nets are routed again by the
+# incremental global route.
+set vqm_eco_unlock {}
+proc vqm_spread {} {
+    global block vqm_eco_unlock vqm_eco_stage
+    if {$vqm_eco_stage ne "grt"} {
+        utl::error FLW 949 "Step spread serves the global-routed stage only"
+    }
+    set boxes $::env(VQM_ECO_SPREAD)
+    if {[llength $boxes] == 0 || [llength $boxes] % 4 != 0} {
+        utl::error FLW 950 "VQM_ECO_SPREAD must hold x0 y0 x1 y1 (um) for each box, not '$boxes'"
+    }
+    set pad [expr {[env_var_exists_and_non_empty VQM_ECO_SPREAD_PAD] ? $::env(VQM_ECO_SPREAD_PAD) : 2}]
+    set margin [expr {[env_var_exists_and_non_empty VQM_ECO_SPREAD_MARGIN] ? $::env(VQM_ECO_SPREAD_MARGIN) : 2.0}]
+    set dbu [$block getDbUnitsPerMicron]
+    set padded {}
+    foreach {x0 y0 x1 y1} $boxes {
+        set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+        set m [expr {round($margin * $dbu)}]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isFiller] || [$inst getPlacementStatus] ne "LOCKED"
+                || [string match TAPCELL* [$master getName]]} {
+                continue
+            }
+            set b [$inst getBBox]
+            lassign $box bx0 by0 bx1 by1
+            if {[$b xMax] > $bx0 - $m && [$b xMin] < $bx1 + $m && [$b yMax] > $by0 - $m && [$b yMin] < $by1 + $m} {
+                lappend vqm_eco_unlock [$inst getName]
+                if {[$b xMax] > $bx0 && [$b xMin] < $bx1 && [$b yMax] > $by0 && [$b yMin] < $by1} {
+                    lappend padded $inst
+                }
+            }
+        }
+    }
+    if {[llength $padded] == 0} {
+        utl::error FLW 951 "No cell touches the boxes of VQM_ECO_SPREAD ($boxes)"
+    }
+    # the placer's own command (set_placement_padding -instances takes timer instances, these are database ones)
+    foreach inst $padded {
+        dpl::set_padding_inst $inst $pad $pad
+    }
+    puts "ECO: [llength $padded] cells padded by $pad sites, [llength [lsort -unique $vqm_eco_unlock]] cells legalized around them"
+}
+
 # USEFUL SKEW AT LATE-CAPTURE REGISTERS
 # A register that misses setup while the paths it launches have room, and whose D pin has hold slack to
 # spare, is clocked later by tree buffers at its own clock pin. In the slice the enq_ring pins reach 160
@@ -477,6 +686,8 @@ foreach step $::env(VQM_ECO_STEPS) {
         setupdump {}
         sliceskew { vqm_slice_skew }
         slewsize { vqm_slew_upsize }
+        spread { vqm_spread }
+        splitreg { vqm_split_register }
         skew { vqm_useful_skew }
         setup { repair_timing_helper -setup }
         default { utl::error FLW 970 "Unknown ECO step $step" }
@@ -485,7 +696,7 @@ foreach step $::env(VQM_ECO_STEPS) {
 if {$vqm_eco_stage eq "grt"} {
     global_route -start_incremental
 }
-vqm_eco_legalize $before $locked
+vqm_eco_legalize $before $locked $vqm_eco_unlock
 if {$vqm_eco_stage eq "grt"} {
     # VQM_ECO_ALLOW_CONGESTION reads the repair's timing on a placement that does not route globally
     # without overflow (run 19); such a database is not for detailed routing.

@@ -149,13 +149,13 @@ line `ci: N passed, N failed`.
 |---|---|
 | `make signoff` | Both levels from the RTL to GDS (each through its repair at global route), the slice's views between them, `signoff run` on each level with `--record`, then `make project-checks` |
 | `make project-checks` | Power ratios, clock gating, SLVT, idle memories and outline (`check-targets`), scan shift through every chain, four-state runs and flat timing, on the final views |
-| `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `names-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before |
-| `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, useful skew at late-capture registers, design, setup, hold) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps), in another mode's SDC if asked (`VQM_ECO_MODE_SDC`); `make signoff` repairs both levels this way before their detailed routes, the top in three sessions (functional SS, functional FF, shift at SS and FF) |
-| `make eco-vqm_slice`, `eco-vqm_top` | The same round on the routed database with sign-off's parasitics if named (`VQM_ECO_SPEF_DIR`), plus `slewsize` (each driver over its slew limit one drive strength up, since `repair_design` mends no routed net); its detailed route keeps the other nets' wires, but runs pin access and its first pass over the whole level (run 16) |
+| `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `names-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before; `route-` keeps the router's database after each pass that leaves markers (`drt_snapshots/drt_iterN.odb`, `flow/scripts/route_snapshots.tcl`; `VQM_ROUTE_SNAPSHOTS=0` turns it off) |
+| `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, useful skew at late-capture registers, design, setup, hold, and `spread`: padding on the cells of the boxes `VQM_ECO_SPREAD` where a detailed route kept its markers, legalized with the cells around them) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps), in another mode's SDC if asked (`VQM_ECO_MODE_SDC`); `make signoff` repairs both levels this way before their detailed routes, the top in three sessions (functional SS, functional FF, shift at SS and FF) |
+| `make eco-vqm_slice`, `eco-vqm_top` | The same round on the routed database with sign-off's parasitics if named (`VQM_ECO_SPEF_DIR`), plus `slewsize` (each driver over its slew limit one drive strength up, since `repair_design` mends no routed net) and `splitreg` (a register that synthesis merged, `VQM_ECO_SPLIT_REG`, copied once for each output port of `VQM_ECO_SPLIT_PORTS` with its inverter and D gate, the copies chained for scan after it); its detailed route keeps the other nets' wires, but runs pin access and its first pass over the whole level (run 16) |
 | `make eco-edit-vqm_slice`, `eco-edit-vqm_top` | The edits of one such session (one mode's SDC, one or both corners) without the route, into `6_0_edit.odb` with the list of new and resized cells; a later `eco-edit-` or `eco-` round with `VQM_ECO_FROM_STAGE=6_0_edit` goes on from it, so that edits in several modes share one route |
 | `make trial-routed-eco-vqm_top` | A fixed edit (20 cells one size up, 5 delay cells) on a copy of a routed level, routed by the routed ECO's own route, under `build/trials/routed_eco/` |
 | `make trial-macro-access` | The descriptor table's macro alone in each orientation through pin access and a short route, under `build/trials/macro_access/` |
-| `make route-resume-vqm_slice`, `route-resume-vqm_top` | The second part of a detailed route cut short for time (a `route-LEVEL` run with `-droute_end_iter N` in `DETAILED_ROUTE_ARGS`, `SKIP_ANTENNA_REPAIR_POST_DRT=1` and `POST_DETAIL_ROUTE_TCL=flow/scripts/save_route.tcl`): the cut database is kept as `5_2_route_cut.odb`, the router runs again on it with `DETAILED_ROUTE_ARGS`, then antenna repair and fill as in the stock step (`flow/scripts/route_resume.tcl`) |
+| `make route-resume-vqm_slice`, `route-resume-vqm_top` | The second part of a detailed route cut short for time (a `route-LEVEL` run with `-droute_end_iter N` in `DETAILED_ROUTE_ARGS`, `SKIP_ANTENNA_REPAIR_POST_DRT=1` and `POST_DETAIL_ROUTE_TCL=flow/scripts/save_route.tcl`, or a pass's snapshot named in `VQM_ROUTE_RESUME_FROM`): the cut database is kept as `5_2_route_cut.odb`, the router runs again on it with `DETAILED_ROUTE_ARGS`, then antenna repair and fill as in the stock step (`flow/scripts/route_resume.tcl`) |
 | `make views-vqm_slice` | Abstract and one Liberty view per corner of the slice, each corner in its own session |
 | `make bump-sources` | The top's sign-off feed points at its bumps, written into `signoff/vqm_top.toml` |
 | `make power-report` | The power runs of `check-power`, their figures by level and group written to `doc/power_figures.inc` (name the views' runs in `VQM_POWER_VIEWS`) |
