@@ -19,7 +19,7 @@ HANDOFF_CORNERS   := slow typical fast
 HANDOFF_MODES     := func shift
 
 HANDOFF_SLICE_RESULTS = $(VQM_HANDOFF_ROOT)/build/vqm_slice/results/asap7/vqm_slice/eco
-HANDOFF_TOP_RESULTS   = $(VQM_HANDOFF_ROOT)/build/vqm_top/results/asap7/vqm_top/eco
+HANDOFF_TOP_RESULTS   = $(VQM_HANDOFF_ROOT)/build/vqm_top/results/asap7/vqm_top/r1
 HANDOFF_SLICE_VIEWS   = $(VQM_HANDOFF_ROOT)/build/vqm_slice/views
 HANDOFF_LOGS          = $(HANDOFF_WORK)/logs
 HANDOFF_OPENROAD      = timeout 3600 openroad -threads $(HANDOFF_THREADS) -exit -no_init -no_splash

@@ -7,7 +7,7 @@ PYTHON3 ?= python3
 
 # the variant that make signoff builds at each level
 VQM_SLICE_FINAL_VARIANT ?= eco
-VQM_TOP_FINAL_VARIANT   ?= eco
+VQM_TOP_FINAL_VARIANT   ?= r1
 vqm_final = $(VQM_SIM_ROOT)/build/$(1)/results/asap7/$(1)/$(VQM_$(2)_FINAL_VARIANT)/$(3)
 VQM_SLICE_FINAL_V    ?= $(call vqm_final,vqm_slice,SLICE,6_final.v)
 VQM_TOP_FINAL_V      ?= $(call vqm_final,vqm_top,TOP,6_final.v)

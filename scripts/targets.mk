@@ -7,7 +7,7 @@ VQM_TARGETS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 VQM_TARGETS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 VQM_SLICE_FINAL_VARIANT ?= eco
-VQM_TOP_FINAL_VARIANT   ?= eco
+VQM_TOP_FINAL_VARIANT   ?= r1
 VQM_SLICE_FINAL   ?= $(VQM_TARGETS_ROOT)/build/vqm_slice/results/asap7/vqm_slice/$(VQM_SLICE_FINAL_VARIANT)/6_final
 VQM_TOP_FINAL     ?= $(VQM_TARGETS_ROOT)/build/vqm_top/results/asap7/vqm_top/$(VQM_TOP_FINAL_VARIANT)/6_final
 VQM_SLICE_DB      ?= $(VQM_SLICE_FINAL).odb

@@ -148,6 +148,7 @@ line `ci: N passed, N failed`.
 | Target | What it does |
 |---|---|
 | `make signoff` | Both levels from the RTL to GDS (each through its repair at global route), the slice's views between them, `signoff run` on each level with `--record`, then `make project-checks` |
+| `make build-top-routed-eco` | The routed top's repair round, the last step of `make build-top`: sign-off's parasitics of the routed top, edit sessions for hold at SS, at FF and in the shift mode, the merged write-strobe registers split (`splitreg`), then slew upsizing and one detailed route into variant `r1`, which `make signoff-top`, the project checks and the hand-off take |
 | `make project-checks` | Power ratios, clock gating, SLVT, idle memories and outline (`check-targets`), scan shift through every chain, four-state runs and flat timing, on the final views |
 | `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `names-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before; `route-` keeps the router's database after each pass that leaves markers (`drt_snapshots/drt_iterN.odb`, `flow/scripts/route_snapshots.tcl`; `VQM_ROUTE_SNAPSHOTS=0` turns it off) |
 | `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, useful skew at late-capture registers, design, setup, hold, and `spread`: padding on the cells of the boxes `VQM_ECO_SPREAD` where a detailed route kept its markers, legalized with the cells around them) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps), in another mode's SDC if asked (`VQM_ECO_MODE_SDC`); `make signoff` repairs both levels this way before their detailed routes, the top in three sessions (functional SS, functional FF, shift at SS and FF) |
