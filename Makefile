@@ -157,13 +157,22 @@ VQM_ECO_STAGES := route final names gds
 # on a repaired database -52.8 ps.
 VQM_SLICE_ECO_MARGINS := SLEW_MARGIN=20 SETUP_SLACK_MARGIN=25
 
+# The detailed route of the repaired slice (run 25's g54eco) kept 134 of its 138 markers after ten passes
+# in one 4.6 x 2.9 um region of clock tree buffers and clock gates (run 27), so a second session at global
+# route gives the cells there room (step spread) before the route. The box holds for this placement only,
+# which repeats at the thread counts below (those of runs 25 to 28).
+VQM_SLICE_SPREAD := 41.0 65.8 47.0 70.2
+
 build-slice:
-	rm -rf $(foreach v,base eco,$(addprefix build/vqm_slice/,$(addsuffix /asap7/vqm_slice/$(v),results logs reports objects)))
-	$(foreach stage,$(VQM_GRT_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_slice FLOW_VARIANT=base &&) true
+	rm -rf $(foreach v,base eco0 eco,$(addprefix build/vqm_slice/,$(addsuffix /asap7/vqm_slice/$(v),results logs reports objects)))
+	$(foreach stage,$(VQM_GRT_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_slice FLOW_VARIANT=base NUM_CORES=8 &&) true
 	$(MAKE) --no-print-directory grid-drop-vqm_slice FLOW_VARIANT=base
-	$(MAKE) --no-print-directory grt-eco-vqm_slice FLOW_VARIANT=base VQM_ECO_VARIANT=eco \
+	$(MAKE) --no-print-directory grt-eco-vqm_slice FLOW_VARIANT=base VQM_ECO_VARIANT=eco0 NUM_CORES=11 \
 	    VQM_ECO_STEPS="design skew setup hold holdpins" $(VQM_SLICE_ECO_MARGINS)
-	$(foreach stage,$(VQM_ECO_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_slice FLOW_VARIANT=eco &&) true
+	$(MAKE) --no-print-directory grt-eco-vqm_slice FLOW_VARIANT=eco0 VQM_ECO_VARIANT=eco NUM_CORES=8 \
+	    VQM_ECO_STEPS="spread" VQM_ECO_SPREAD='$(VQM_SLICE_SPREAD)'
+	$(MAKE) --no-print-directory route-vqm_slice FLOW_VARIANT=eco NUM_CORES=12
+	$(foreach stage,$(filter-out route,$(VQM_ECO_STAGES)),$(MAKE) --no-print-directory $(stage)-vqm_slice FLOW_VARIANT=eco &&) true
 	$(MAKE) --no-print-directory views-vqm_slice FLOW_VARIANT=eco
 
 build-top:
