@@ -637,3 +637,25 @@ empty until one is run.
      - 0 (router)
      - 528.8 x 263.5
      - :doc:`run26_route_in_parts`
+   * - 27
+     - vqm_slice
+     - ``g54eco`` (run 25) in one detailed route of ten passes on 14 threads; the session ended in the eleventh, without a database
+     - 46,842 synth; 2,002 cells added
+     - -88.0 (repair at global route)
+     - -2.8 ns
+     - +4.5
+     - 0
+     - 32,413 after the first pass, 138 after the tenth, 134 of them in one 4.6 x 2.9 um region of clock tree buffers and clock gates
+     - 112.8 x 168.5
+     - :doc:`run27_slice_hotspot_top_edits`
+   * - 27
+     - vqm_top
+     - run 26's routed top: routed repair edits in three sessions (functional SS, functional FF, shift at SS and FF; 134 cells) and slew upsizing (6 drivers); sign-off's ``rtl`` check on run 26's top; the route of the edits was stopped by the session's end
+     - 134 cells added by the edits
+     - -52.5 (flow, sign-off parasitics of run 26)
+     -
+     - -5.5 functional at FF, -1.3 shift (flow, edits unrouted)
+     - 0
+     - 741 after the ECO route's first pass
+     - 528.8 x 263.5
+     - :doc:`run27_slice_hotspot_top_edits`
