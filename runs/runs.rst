@@ -659,3 +659,25 @@ empty until one is run.
      - 741 after the ECO route's first pass
      - 528.8 x 263.5
      - :doc:`run27_slice_hotspot_top_edits`
+   * - 28
+     - vqm_slice
+     - ``g54sp``: ``g54eco`` with the cells of run 27's marker region padded and legalized at global route, detailed route on 12 threads with a snapshot after each pass; stopped at the session's end in pass 5
+     - 46,842 synth; 2,002 cells added
+     - -88.0 (global route, estimate)
+     - -2.8 ns
+     - +4.3
+     - 0
+     - 33,242, 8,806, 7,889, 1,759 and 814 after passes 0 to 4 (701 in the column of gated clock trees at x = 40 to 50 um)
+     - 112.8 x 168.5
+     - :doc:`run28_slice_spread_top_split`
+   * - 28
+     - vqm_top
+     - run 27's edits with the write-strobe registers split (``splitreg``, 45 cells) and slew upsizing; sign-off's ``rtl`` check passes on the edits; their route on 3 threads stopped after two passes and a DRT-1231 restart
+     - 179 cells added by the edits
+     - -52.5 (flow, sign-off parasitics of run 26)
+     -
+     - +2.6 at SS (flow, edits unrouted)
+     - 0
+     - 969 and 675 after the ECO route's first two passes
+     - 528.8 x 263.5
+     - :doc:`run28_slice_spread_top_split`

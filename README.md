@@ -12,77 +12,53 @@ register port.
 
 ![Routed top level, with the four slices along the north edge and the descriptor table at the west edge (run 20, the RTL of 5007ca0)](runs/images/top-run20-final.png)
 
-**Status: not signed off.** The RTL was changed after the first full pass
-and frozen again at commit 5007ca0 (design specification, RTL freeze):
-descriptors per ring follow from the shared table (32 slots, 6-bit counts),
-two spill and two fill requests are kept out in the engine with their
-staging segments and read IDs reserved at pick time, every AXI4 and
-AXI4-Lite input is registered at the pin, the ring-state gate enables come
-from registers of their own copy, and a dequeue goes first at every bank
-grant. A design review of the changed specification (cases V1 to V10,
-`doc/design_review.rst`) found ten faults, each fixed or stated. The
-testbench passes its runs at both levels, but the full-load goals are still
-missed (enqueues and dequeues 0.900 a cycle on slice 0, 2.888 bank accesses
-a cycle, at 9d86d8e): slice 0's dequeue port is held not ready in some
-cycles of the window while spill and fill stream.
+**Status: not signed off.** The RTL is that of commit 8ba658e (design
+specification, RTL freeze), which mended two faults at the slices' fabric
+ports: a dequeue that had to exchange the areas was answered empty while a
+spill request of its ring passed the ring pipeline and was refused, and at
+a core reset the fabric readies were still high at the edge that cleared
+the slices' input registers. The testbench passes its runs at both levels;
+the full-load goals are missed (targets below). No layout of 8ba658e has
+been through a whole sign-off run, and neither level of it is routed to
+the end:
 
-Two faults at the fabric ports were mended at commit 8ba658e, the last
-change to `rtl/` (design specification, RTL freeze). A dequeue that had to
-exchange the areas was answered empty while a spill request of its ring
-passed the ring pipeline and was then refused, and at a core reset the
-fabric readies were still high at the edge that cleared the slices' input
-registers. Run 25 took the slice of 8ba658e through global route and one
-round of repair there: -184.2 ps on the flow's grid with M5 pairs every 2.7
-um, and -88.0 ps from the same netlist on the grid before (estimates). The
-finer grid doubles the placer's routability inflation. Run 26 started the
-slice's detailed route on the 5.4 um grid in two parts, since it is longer
-than a machine session (`make route-resume-vqm_slice` takes up a route cut
-short for time); the first part was stopped in its fourth pass at the
-session's end (7,686 markers after three) without a database, so no slice
-of 8ba658e is routed. The top of 8ba658e is routed to no markers on that
-slice's views from global route (run 26, 2 h 39 min on 4 threads), with a
-synthesis that keeps the spill and fill engines' array words apart; its
-timing there is an estimate on the slice's global-route parasitics, and
-neither level of 8ba658e has had a whole sign-off run. The routed databases
-and hand-off views below are therefore of older RTL, and sign-off's `rtl`
-check fails on them.
+- Slice: laid out on the grid with M5 pairs every 5.4 um, repaired once at
+  global route (-88.0 ps setup, +4.5 ps hold at SS, estimates; run 25). Its
+  first complete detailed route (ten passes, 6 h) kept 134 of its 138
+  markers in one 4.6 x 2.9 um region of clock tree buffers and clock gates
+  and was lost with its session (run 27). `make build-slice` now gives the
+  router room there (step `spread`) before the route, which keeps the
+  router's database after each pass. That route (run 28) left more markers
+  than run 27's after each pass (814 against 584 after pass 4), most of them
+  in the column of gated clock trees around the box, so the cause is the
+  trees' buffers in that column and wants a change at the tree step; it was
+  stopped at the session's end in pass 5, and its snapshot is kept for
+  `make route-resume-vqm_slice VQM_ROUTE_RESUME_FROM=...`.
+- Top: routed to no markers on the slice's views from global route (run 26;
+  sign-off's timing groups there: setup -43.6 ps at SS on the slices'
+  `enq_ring` inputs, hold -39.2 ps functional and -108.0 ps shift, estimates).
+  Its routed repair round (`make build-top-routed-eco`, variant `r1`: hold
+  pins at SS, at FF and in the shift mode, the write-strobe registers that
+  synthesis merged split again, slew upsizing) is made; on its edits
+  sign-off's `rtl` check passes (run 28), where it found 15 outputs
+  different before the split. The detailed route of those edits (3 threads)
+  was stopped after two passes over the whole top (675
+  markers) and one restart on a pin the router could not reach (run 28), so
+  no routed top of them exists yet.
+- The routed databases and hand-off views of the picture are of older RTL
+  (run 20, commit 5007ca0), whose whole sign-off runs fail on setup (slice
+  -99.2 ps, top -56.6 ps at SS), hold, slew, port-register skew, the slice's
+  static drop (0.483% against 0.3%, on the same 5.4 um grid) and die areas;
+  its hand-off models of the top miss flat timing on 42 fabric outputs
+  (`doc/integration.rst`, Known limits).
 
-Both levels of the RTL of 5007ca0 are routed at the outlines that the
-limits hold (run 20): the slice at 54% starting utilization (114.912 x
-170.1 um, 19,547 um2) to one marker, and the top at 2:1 on it (530.928 x
-265.68 um, 141,057 um2) to none. Their whole sign-off runs fail. The slice
-misses setup by 99.2 ps at SS on the `enq_ring` pins into the ring-state
-gate-enable registers, its static drop (0.483% on VDD against 0.3%), its
-port-register skew and slew, and keeps one M3 short; its hold is within 3
-ps and its clock slew at TT is met. The top misses setup by 56.6 ps on the
-same class seen through the slice's model, hold by up to 13.3 ps
-(functional) and 32.0 ps (shift), and has supply shorts where its grid,
-drawn on the floorplan abstract, enters the slices' die margin. One RTL
-change followed for timing, with no change in behavior (commit c06499a,
-design specification, RTL freeze): the `enq_ring` pins' veto of a geometry
-write is applied at the last gate, and the skid buffer's entries take a
-dequeue-ring register of their own. Its slice read -69.6 ps after one
-round of repair at global route (run 19), but that placement did not route
-globally without overflow, so the routed slice is older than the RTL and
-sign-off's `rtl` check fails on it. With no layer adjustment on M5 and `core_clk`
-and `scan_en` in the middle of the south edge, c06499a's slice now routes
-globally with no overflow, and one round of repair there leaves -17.3 ps
-on 22 endpoints with hold +4.7 ps (run 21, estimate). Its detailed route
-left 33,585, 8,961, 8,342, 1,549, 690, 397, 289, 264 and 233 markers after
-its first nine passes (30,708 to 6 for the routed slice of 5007ca0), so it
-converges more slowly, and it was stopped there after 6 h 15 min without a
-database (run 22). The
-top, laid out again on that slice's views with the abstract that obstructs
-the whole outline, keeps every supply shape out of the slices (127 shapes
-inside them in run 20) and reads -97.1 ps at SS after its repair at global
-route (run 22, estimate); it is not yet routed. The hand-off views
-come from run 20's databases (RTL of 5007ca0, `make handoff` and `make
-check-handoff`): the slice's timing models agree with flat timing within 5
-ps at SS, TT and FF, while the top's miss on 42 fabric outputs whose paths
-leave a slice (up to +123.1 ps clock to output at SS) and on the hold of
-`scan_in[0]` (-101.2 ps at FF), so they are not for sign-off
-(`doc/integration.rst`, Known limits). The misses are listed with their
-causes in `signoff/pending` and the run records.
+`make signoff` rebuilds both levels and runs every check, but takes longer
+than a machine session (the slice's detailed route alone is about 6 h). The
+misses are listed with their causes in `signoff/pending` and the run
+records. Flow scripts of earlier layouts that the current one does not use
+stay in `flow/trials/`, outside the build and CI: `swap_slice_master.tcl`
+(commit 4df0bc8) and `rebuild_top_db.tcl` (141291c) on run 20's top, and
+`regrid.tcl` (3423aea) on run 20's slice.
 
 ## Targets
 
@@ -104,6 +80,7 @@ causes in `signoff/pending` and the run records.
 | Placed WNS at SS, slice | better than about -47 ps | -21.7 (TNS -449.8) current RTL; -10.8 at ffc3454 | runs 9, 5 |
 | Placed WNS at SS, top | better than about -47 ps | +5.6 (run 6 floorplan); -32.2 on the upright-memory floorplan | runs 6, 10 |
 | Global-route WNS / hold, 8ba658e | | -184.2 / +3.0 ps after one round of repair at global route on the 2.7 um M5 grid, -88.0 / +4.5 ps from the same netlist on the 5.4 um grid (estimates, not detailed-routed) | run 25 |
+| Slice of 8ba658e, detailed route | no marker | run 27: 138 markers after ten passes (134 in one region of clock tree buffers and clock gates), lost with the session; run 28, with that region spread: 33,242, 8,806, 7,889, 1,759 and 814 after passes 0 to 4 (run 27: 32,413 to 584), 701 of them in the column x = 40 to 50 um, y = 60 to 90 um where the gated clock trees stand; stopped in pass 5, its snapshot kept | runs 27, 28 |
 | Routed top of 8ba658e, sign-off timing groups | setup and hold at least 0 | setup -43.6 ps at SS (8 endpoints into the slices' `enq_ring`), functional hold -39.2 ps at SS, shift hold -108.0 ps at SS (73 endpoints, AXI4-Lite write data pins), 6 slew pins over 320 ps, port-register skew met; the slice timed by its views from global route (estimate) | run 26 |
 | Global-route WNS / hold, c06499a | | slice -17.3 / +4.7 ps after one round of its repair at global route in `make build-slice`'s order, no overflow (-18.8 ps on 22 endpoints, TNS -0.2 ns, read again from the saved database; estimate); -69.6 / +2.6 ps in run 19 on a global route with 411 overflowing cells | runs 20, 19 |
 | Global-route WNS / hold, frozen RTL | | slice -52.8 / +3.8 ps after two rounds of its repair at global route, the second with useful skew at 947 late-capture registers (458 endpoints, TNS -5.9 ns); one round in `make build-slice`'s order with the skew gives -96.5 ps and a second -67.4 ps, without the skew -107.8 ps, and -135.1 ps also without the input buffers at their pins; top -75.6 / +5.4 ps at SS on the slice's views with placement parasitics (-95.8 ps on views with the global routes' parasitics), hold -16.8 ps at FF before its fast session (estimates) | run 18 |
@@ -111,7 +88,7 @@ causes in `signoff/pending` and the run records.
 | Routed top, sign-off WNS / hold | at least 0 | setup -56.6 ps at SS (26 endpoints, on the slice's nominal models); functional hold -8.2 / -13.3 ps at SS / FF, shift hold -28.6 / -32.0 ps at SS / FF; 0 route markers, but supply shorts where the top's grid enters the slices' die margin (routing, LVS and one DRC marker) | run 20, whole `signoff run` |
 | Routed slice, sign-off WNS / hold | at least 0 | setup -99.2 ps at SS (1,095 endpoints, TNS -30.5 ns); hold -3.0 ps at FF (8 endpoints), met at TT and SS; one M3 short left by the router; DRC clean on the windows that sign-off checks; 57 pins over the 320 ps slew limit; `rtl` fails, since the slice is of 5007ca0 and the RTL of c06499a | run 20, whole `signoff run` |
 | Flat timing, both levels | at least 0 | func setup -128.1 ps at SS (TNS -126.1 ns), hold -31.7 ps (SS) and -31.8 ps (FF) on spill data from a slice into the top; shift hold -31.7 ps | run 20 (slice `s18d`, top `t20`), `make flat-timing` |
-| Static IR drop, slice | at most 0.3% | 0.483% VDD, 0.357% VSS (estimate, typical-only memory models); with the flow's new grid (M5 pairs every 2.7 um) 0.196% / 0.204% on run 20's routed slice rebuilt under the same placement, an OpenROAD analysis at sign-off's powers, not sign-off | run 20, signoff `ir`; run 24 |
+| Static IR drop, slice | at most 0.3% | 0.483% VDD, 0.357% VSS on the grid with M5 pairs every 5.4 um, which the flow uses (estimate, typical-only memory models); M5 pairs every 2.7 um read 0.196% / 0.204% on run 20's routed slice rebuilt under the same placement (an OpenROAD analysis at sign-off's powers, not sign-off), but cost 96 ps of setup at global route on 8ba658e | run 20, signoff `ir`; runs 24, 25 |
 | Clock slew at typical | at most 60 ps | slice 54.4 ps (met), top met | run 20, signoff `clocks` |
 | Static IR drop, top | at most 2.1% | 2.191% VDD, 2.183% VSS at `u_slice_0` (estimate, typical-only memory models; met in run 15 on the larger die) | run 20, signoff `--only ir` after `make bump-sources` |
 | Idle and one-slice power | 15% and 40% of full load | 10.7% and 29.4% of 109.4 mW standard-cell power on run 20's final netlists with extracted parasitics (memories left out, estimate; 9.6% and 28.2% on run 18's global-route netlists) | run 20, `make power-report`, `doc/power.rst` |
@@ -216,7 +193,12 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   as long as run 14's slice at 48%, so `make signoff` can't finish within 6
   hours. c06499a's slice (run 22) still had 233 markers after nine passes
   and 6 h 15 min on 12 threads, where `s18d` had 6. From the seventh pass on the router works on one tile at a time. The markers are M2 end-of-line keep-out, M2 and M3 recheck, M3
-  spacing and M2 shorts between cells' pins, as in run 14.
+  spacing and M2 shorts between cells' pins, as in run 14. The slice of
+  8ba658e kept 134 of its 138 markers after ten passes (6 h on 14 threads)
+  in one 4.6 x 2.9 um region where the clock tree put 32 BUFx12 buffers
+  beside 14 clock gates (run 27); `make build-slice` now spreads the cells
+  there before the route, and the route keeps a snapshot after each pass,
+  so that it can run over two sessions.
 - Slice clock tree: the builder balances the clock gates' own insertion with
   chains of BUFx12 delay cells ahead of the register and gate trees (14 ahead
   of the free registers in run 18, about 350 ps, for three gates in series),
@@ -259,23 +241,20 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   channels), -56.6 ps at SS on top inputs into a slice's `enq_ring` (the
   slice's own class), functional hold -13.3 ps at FF and shift hold -32.0 ps
   at FF, with three supply shorts where its grid enters the slices' die
-  margin (the views now obstruct the slice's whole outline) and a sign-off
-  `rtl` failure on `m_axi_wstrb` and the fill engine's request registers.
-  Synthesis folded each two-entry request array into one word, which the
-  check does not pair with the RTL's two words; listed as moved registers,
-  they errored because the check's random runs leave the fill engine idle.
-  The top's synthesis now maps the spill and fill engines' small arrays to
-  a register per word ahead of the stock script (`VQM_SYNTH_MAP_MEMORIES`);
-  on that netlist `make module-equiv` pairs all 480 of the fill engine's
-  registers by name, none through a folded word, and proves 555 of 555
-  points. No top synthesized this way has been through sign-off's `rtl`
-  check yet. `make module-equiv` stands
-  in, and proves the synthesized fill engine and AXI4 manager equal to the
-  RTL (the spill engine, flattened into the top, is not covered). With 10.8 um channels the tree step stopped on
-  two clock-wire buffers placed inside a slice (run 17).
+  margin (the views now obstruct the slice's whole outline). The top of
+  8ba658e (run 26) keeps the engines' array words apart in synthesis, and
+  its routed repair splits the sixteen `m_axi_wstrb` registers that
+  synthesis merged into one (`splitreg`), after which sign-off's `rtl`
+  check passes (run 28, on the edits before their route). Functional hold
+  at FF is left on `b_resp_q[0]`, `b_resp_q[1]` (from `m_axi_bresp`) and the
+  spill buffer's `ren_in`, whose setup slack at SS (25 to 35 ps) is less than
+  an HB1 costs there; a `BUFx2` costs as much (24 to 39 ps at SS, 13 to 19
+  ps at FF, from the libraries). With 10.8 um channels the tree step stopped
+  on two clock-wire buffers placed inside a slice (run 17).
 - Routed ECO: the route keeps the other nets' wires, but pin access and the
-  first pass still cover the whole level (run 16), so an ECO costs about a
-  first pass.
+  first three passes still cover the whole level (run 16; on the top about
+  1 h a pass on 3 threads, run 28), so an ECO costs about three passes, and
+  a pin without an access point (DRT-1231) starts it again.
 - The descriptor table stands upright at the west edge, not in the south
   strip, because the router finds no access point for any of its 92 signal
   pins in a turned orientation, with or without the via-in-pin layers
