@@ -187,11 +187,12 @@ build-top:
 	$(foreach stage,$(VQM_ECO_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_top FLOW_VARIANT=eco &&) true
 	$(MAKE) --no-print-directory build-top-routed-eco
 
-# The routed top's repair round (r1), with sign-off's own parasitics of the routed database: hold pins at
-# SS (the functional mode's setup slacks written for the sessions after it), at FF, and in the shift mode at
-# both corners, then the write-strobe registers that synthesis merged split again (sign-off's rtl check
-# pairs every RTL register only then), and the slew misses upsized; one detailed route for all of these
-# edits, then the final report and GDS. Variants r1ss, r1ff, r1sh, r1sp hold the edits; r1 is signed off.
+# The routed top's repair round (r1), with sign-off's own parasitics of the routed database: first the
+# write-strobe registers that synthesis merged split again (sign-off's rtl check pairs every RTL register
+# only then), so that the hold sessions after it see the copies' scan inputs; then hold pins at SS (the
+# functional mode's setup slacks written for the sessions after it), at FF, and in the shift mode at both
+# corners, and the slew misses upsized; one detailed route for all of these edits, then the final report
+# and GDS. Variants r1sp, r1ss, r1ff, r1sh hold the edits; r1 is signed off.
 VQM_TOP_RC = $(CURDIR)/build/signoff/top-eco-rc
 VQM_TOP_R1 = VQM_ECO_SPEF_DIR=$(VQM_TOP_RC)/parasitics VQM_ECO_FROM_STAGE=6_0_edit
 VQM_TOP_R1_SETUP = VQM_HOLD_PIN_SETUP_FILE=$(CURDIR)/build/vqm_top/results/asap7/vqm_top/r1ss/setup_slack.txt
@@ -199,18 +200,18 @@ VQM_TOP_SPLIT = VQM_ECO_SPLIT_REG='u_axi_manager/m_axi_wstrb[14]$$$$_DFFE_PP_' \
     VQM_ECO_SPLIT_PORTS='$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,m_axi_wstrb[$(bit)])'
 .PHONY: build-top-routed-eco
 build-top-routed-eco:
-	rm -rf $(foreach v,r1ss r1ff r1sh r1sp r1,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects)))
+	rm -rf $(foreach v,r1sp r1ss r1ff r1sh r1,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects)))
 	$(SIGNOFF) run signoff/vqm_top.toml --only parasitics -D variant=eco -D slice_variant=eco --out $(VQM_TOP_RC)
 	test -s $(VQM_TOP_RC)/parasitics/SS.spef && test -s $(VQM_TOP_RC)/parasitics/FF.spef
-	$(MAKE) --no-print-directory eco-edit-vqm_top FLOW_VARIANT=eco VQM_ECO_VARIANT=r1ss VQM_ECO_CORNERS=slow \
-	    VQM_ECO_STEPS="holdpins setupdump" VQM_ECO_SPEF_DIR=$(VQM_TOP_RC)/parasitics
+	$(MAKE) --no-print-directory eco-edit-vqm_top FLOW_VARIANT=eco VQM_ECO_VARIANT=r1sp VQM_ECO_CORNERS=slow \
+	    VQM_ECO_STEPS="splitreg" VQM_ECO_SPEF_DIR=$(VQM_TOP_RC)/parasitics $(VQM_TOP_SPLIT)
+	$(MAKE) --no-print-directory eco-edit-vqm_top FLOW_VARIANT=r1sp VQM_ECO_VARIANT=r1ss VQM_ECO_CORNERS=slow \
+	    VQM_ECO_STEPS="holdpins setupdump" $(VQM_TOP_R1)
 	$(MAKE) --no-print-directory eco-edit-vqm_top FLOW_VARIANT=r1ss VQM_ECO_VARIANT=r1ff VQM_ECO_CORNERS=fast \
 	    VQM_ECO_STEPS="holdpins" $(VQM_TOP_R1) $(VQM_TOP_R1_SETUP)
 	$(MAKE) --no-print-directory eco-edit-vqm_top FLOW_VARIANT=r1ff VQM_ECO_VARIANT=r1sh \
 	    VQM_ECO_STEPS="holdpins" $(VQM_TOP_R1) $(VQM_TOP_R1_SETUP) $(VQM_TOP_SHIFT_HOLD)
-	$(MAKE) --no-print-directory eco-edit-vqm_top FLOW_VARIANT=r1sh VQM_ECO_VARIANT=r1sp VQM_ECO_CORNERS=slow \
-	    VQM_ECO_STEPS="splitreg" $(VQM_TOP_R1) $(VQM_TOP_SPLIT)
-	$(MAKE) --no-print-directory eco-vqm_top FLOW_VARIANT=r1sp VQM_ECO_VARIANT=r1 VQM_ECO_CORNERS=slow \
+	$(MAKE) --no-print-directory eco-vqm_top FLOW_VARIANT=r1sh VQM_ECO_VARIANT=r1 VQM_ECO_CORNERS=slow \
 	    VQM_ECO_STEPS="slewsize" $(VQM_TOP_R1)
 
 signoff-slice:

@@ -114,7 +114,7 @@ VQM_ECO_ROUTED_ENV = VQM_ECO_FROM=$(FLOW_VARIANT) VQM_ECO_STEPS='$(VQM_ECO_STEPS
 	VQM_HOLD_PIN_SETUP_FILE='$(VQM_HOLD_PIN_SETUP_FILE)' VQM_HOLD_PIN_CELL='$(VQM_HOLD_PIN_CELL)' \
 	VQM_HOLD_PIN_ROUNDS='$(VQM_HOLD_PIN_ROUNDS)' VQM_HOLD_PIN_SLOW_DELAY='$(VQM_HOLD_PIN_SLOW_DELAY)' \
 	VQM_ECO_SPLIT_REG='$(VQM_ECO_SPLIT_REG)' VQM_ECO_SPLIT_PORTS='$(VQM_ECO_SPLIT_PORTS)'
-# Step splitreg (flow/scripts/eco.tcl): the merged register and the output ports that each get their own
+# Step splitreg (flow/scripts/split_register.tcl): the merged register and the output ports that each get their own
 VQM_ECO_SPLIT_REG ?=
 VQM_ECO_SPLIT_PORTS ?=
 .PHONY: $(addprefix eco-edit-,$(VQM_LEVELS))

@@ -67,6 +67,61 @@ scan-shift-selftest: sim-cells
 	    $(vqm_scan_shift) --top scan_case --netlist $(VQM_SCAN_CASES)/scan_shift_small_cut.v \
 	    --extra-cycles 64 --work $(VQM_SELFTEST)/scan_cut)
 
+# REGISTER SPLIT
+# The flow's step splitreg (flow/scripts/split_register.tcl) on two small netlists of the kept write-strobe
+# register: as synthesis writes it, and as the repair steps can leave it (a buffer on the feedback, a
+# two-level loop, hold delay cells on D and on the scan path). Each split netlist must give every port its
+# own flip-flop (scripts/split_register_check.tcl), match the netlist before the split at every cycle of a
+# random functional run, and keep every flip-flop on its scan chain (scripts/scan_shift.py). A port not
+# driven from the register must be refused; the netlist not split must fail the flip-flop check, and a copy
+# that does not hold its value and a scan stage that skips the copies the comparison and the scan trace.
+VQM_SPLIT_DIR = $(VQM_SIM_DIR)/split
+VQM_SPLIT_PORTS = m_axi_wstrb[0] m_axi_wstrb[1] m_axi_wstrb[2] m_axi_wstrb[3]
+# $(call vqm_split,case,register,ports,folder): the split of tests/cases/CASE.v into $(VQM_SPLIT_DIR)/FOLDER
+vqm_split = mkdir -p $(VQM_SPLIT_DIR)/$(4) && VQM_ROOT=$(VQM_SIM_ROOT) VQM_SPLIT_CASE=$(VQM_SCAN_CASES)/$(1).v \
+    VQM_SPLIT_OUT=$(VQM_SPLIT_DIR)/$(4) VQM_ECO_SPLIT_REG='$(2)' VQM_ECO_SPLIT_PORTS='$(3)' \
+    timeout 300 openroad -exit -no_init $(VQM_SIM_ROOT)/scripts/split_register_check.tcl
+# $(call vqm_split_sim,folder,after netlist): the comparison, passing only on its PASS line
+vqm_split_sim = sed 's/^module split_case /module split_case_before /' $(1)/before.v > $(1)/before_renamed.v && \
+    timeout 600 verilator --binary --timing -j $(VQM_SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    --top-module split_register_tb -Mdir $(1)/obj -o sim $(VQM_SIM_CELLS)/asap7_liberty.v $(1)/before_renamed.v \
+    $(2) $(VQM_SCAN_CASES)/split_register_tb.v > $(1)/sim_build.log 2>&1 && \
+    timeout 60 $(1)/obj/sim > $(1)/sim.log 2>&1 && cat $(1)/sim.log && grep -q '^PASS split_register' $(1)/sim.log
+vqm_split_scan = $(vqm_scan_shift) --top split_case --netlist $(2) --extra-cycles 64 --work $(1)/scan
+
+.PHONY: split-check
+split-check: sim-cells
+	rm -rf $(VQM_SPLIT_DIR)
+	$(call vqm_split,split_reg_plain,u_axi_manager/m_axi_wstrb[1]$$_DFFE_PP_,$(VQM_SPLIT_PORTS),split_reg_plain) \
+	    > $(VQM_SPLIT_DIR)/plain.log 2>&1 || { tail -5 $(VQM_SPLIT_DIR)/plain.log; exit 1; }
+	grep '^ECO:\|^split-check:' $(VQM_SPLIT_DIR)/plain.log
+	$(call vqm_split_sim,$(VQM_SPLIT_DIR)/split_reg_plain,$(VQM_SPLIT_DIR)/split_reg_plain/after.v)
+	$(call vqm_split_scan,$(VQM_SPLIT_DIR)/split_reg_plain,$(VQM_SPLIT_DIR)/split_reg_plain/after.v)
+	$(call vqm_split,split_reg_repaired,u_axi_manager/m_axi_wstrb[2]$$_DFFE_PP_,$(VQM_SPLIT_PORTS),split_reg_repaired) \
+	    > $(VQM_SPLIT_DIR)/repaired.log 2>&1 || { tail -5 $(VQM_SPLIT_DIR)/repaired.log; exit 1; }
+	grep '^ECO:\|^split-check:' $(VQM_SPLIT_DIR)/repaired.log
+	$(call vqm_split_sim,$(VQM_SPLIT_DIR)/split_reg_repaired,$(VQM_SPLIT_DIR)/split_reg_repaired/after.v)
+	$(call vqm_split_scan,$(VQM_SPLIT_DIR)/split_reg_repaired,$(VQM_SPLIT_DIR)/split_reg_repaired/after.v)
+	@# bad inputs
+	$(call vqm_must_fail,split_port_elsewhere,$(VQM_SPLIT_DIR)/port_elsewhere.log,not driven through buffers and inverters,\
+	    ($(call vqm_split,split_reg_plain,u_axi_manager/m_axi_wstrb[1]$$_DFFE_PP_,m_axi_wstrb[0] scan_out[0],port_elsewhere)))
+	$(call vqm_must_fail,split_not_done,$(VQM_SPLIT_DIR)/not_done.log,not u_axi_manager/m_axi_wstrb\[0\],\
+	    (export VQM_SPLIT_CHECK_ONLY=1; $(call vqm_split,split_reg_plain,u_axi_manager/m_axi_wstrb[1]$$_DFFE_PP_,$(VQM_SPLIT_PORTS),not_done)))
+	mkdir -p $(VQM_SPLIT_DIR)/bad_d $(VQM_SPLIT_DIR)/bad_scan
+	sed -f $(VQM_SCAN_CASES)/split_copy_d_from_value.sed $(VQM_SPLIT_DIR)/split_reg_repaired/after.v \
+	    > $(VQM_SPLIT_DIR)/bad_d/after.v
+	! cmp -s $(VQM_SPLIT_DIR)/split_reg_repaired/after.v $(VQM_SPLIT_DIR)/bad_d/after.v
+	cp $(VQM_SPLIT_DIR)/split_reg_repaired/before.v $(VQM_SPLIT_DIR)/bad_d/
+	$(call vqm_must_fail,split_copy_d_from_value,$(VQM_SPLIT_DIR)/bad_d.log,^FAIL split_register,\
+	    ($(call vqm_split_sim,$(VQM_SPLIT_DIR)/bad_d,$(VQM_SPLIT_DIR)/bad_d/after.v)))
+	sed -f $(VQM_SCAN_CASES)/split_scan_from_kept.sed $(VQM_SPLIT_DIR)/split_reg_repaired/after.v \
+	    > $(VQM_SPLIT_DIR)/bad_scan/after.v
+	! cmp -s $(VQM_SPLIT_DIR)/split_reg_repaired/after.v $(VQM_SPLIT_DIR)/bad_scan/after.v
+	$(call vqm_must_fail,split_scan_from_kept,$(VQM_SPLIT_DIR)/bad_scan.log,reaches flop,\
+	    $(call vqm_split_scan,$(VQM_SPLIT_DIR)/bad_scan,$(VQM_SPLIT_DIR)/bad_scan/after.v))
+	@echo "split-check: both cases split, match their netlists before the split and keep their scan chains;" \
+	    "a port elsewhere, a netlist not split, a copy that does not hold and a chain past the copies fail"
+
 # FOUR-STATE SIMULATION
 vqm_sim4 = $(PYTHON3) $(VQM_SIM_ROOT)/scripts/sim4.py --timeout 1200
 
