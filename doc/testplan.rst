@@ -182,7 +182,9 @@ Runs
    * - ``errors``
      - Enqueues to a full ring (exactly 16 of 20 stored), ring numbers out of
        range (``RINGS_PER_SLICE`` and 31 when a slice has fewer than 32 rings,
-       then 32, 47 and 63), bad strobes, unmapped addresses, geometry write while busy,
+       then 32, 47 and 63), bad strobes, unmapped addresses (holes in both
+       blocks, and from 0x2000 up the addresses that lose only bit 13, 14 or
+       15 to a mapped register), geometry write while busy,
        write and read error responses, single and double descriptor errors
        through ``TEST_INJECT``, pointer faults on each of the four targets.
      -

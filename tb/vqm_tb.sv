@@ -1493,8 +1493,10 @@ module vqm_tb;
 
     logic [1:0] resp_scratch;
     bit done_scratch;
-    logic [15:0] unmapped [9] = '{16'h0008, 16'h000C, 16'h0014, 16'h002C, 16'h0034, 16'h0050, 16'h0FFC,
-                                  16'h1018, 16'h2000};
+    // Unmapped addresses: holes in the global and ring blocks, and addresses from 0x2000 up that would reach
+    // VERSION, PARAMS or ring 0's STATUS (read-only) if their bit 13, 14 or 15 were lost
+    logic [15:0] unmapped [14] = '{16'h0008, 16'h000C, 16'h0014, 16'h002C, 16'h0034, 16'h0050, 16'h0FFC,
+                                   16'h1018, 16'h2000, 16'h3014, 16'h4000, 16'h8000, 16'h8004, 16'h9014};
 
     // TEST: DEQUEUE LATENCY
     task automatic test_latency();
