@@ -37,14 +37,20 @@ the end:
 - Top: routed to no markers on the slice's views from global route (run 26;
   sign-off's timing groups there: setup -43.6 ps at SS on the slices'
   `enq_ring` inputs, hold -39.2 ps functional and -108.0 ps shift, estimates).
-  Its routed repair round (`make build-top-routed-eco`, variant `r1`: hold
-  pins at SS, at FF and in the shift mode, the write-strobe registers that
-  synthesis merged split again, slew upsizing) is made; on its edits
-  sign-off's `rtl` check passes (run 28), where it found 15 outputs
-  different before the split. The detailed route of those edits (3 threads)
-  was stopped after two passes over the whole top (675
-  markers) and one restart on a pin the router could not reach (run 28), so
-  no routed top of them exists yet.
+  Its routed repair round (`make build-top-routed-eco`, variant `r1`) was
+  run by hand on it in run 28: hold pins at SS, at FF and in the shift mode,
+  then the write-strobe registers that synthesis merged split again, slew
+  upsizing; on those edits sign-off's `rtl` check passes, where it found 15
+  outputs different before the split. The detailed route of those edits (3
+  threads) was stopped after two passes over the whole top (675 markers)
+  and one restart on a pin the router could not reach (run 28), so no routed
+  top of them exists yet. From a clean checkout that round stopped in its
+  split session (FLW-0957: the split took the cell at the register's D for
+  the gate that holds its value, and a hold delay cell can stand there). The
+  split now copies every cell of the register's loop and of each port's path
+  and runs first in the round, before the hold sessions (`make split-check`
+  tests it on small netlists); no top has been through the round in that
+  form yet.
 - The routed databases and hand-off views of the picture are of older RTL
   (run 20, commit 5007ca0), whose whole sign-off runs fail on setup (slice
   -99.2 ps, top -56.6 ps at SS), hold, slew, port-register skew, the slice's
@@ -148,7 +154,7 @@ line `ci: N passed, N failed`.
 | `make grid-drop-vqm_slice` | Static drop on the slice floorplan at full load, or on its tree database with `VQM_GRID_STAGE=4_cts` (the clock tree at its own power, the other cells sharing the rest), failing over `VQM_GRID_LIMIT_PCT` (0.3) or on an unconnected instance; `make grid-drop-selftest` shows it fail on two bad bank grids and a tight limit |
 | `make image-vqm_slice` | Layout picture of a saved stage |
 | `make handoff`, `make check-handoff` | The hand-off views of both levels from the final databases into `build/handoff/` with a manifest (name the runs in `HANDOFF_RUN`), and each Liberty model checked against flat timing of the same database at its corner (`make check-handoff-selftest` shows the check failing on bad models) |
-| `make split-check` | The flow's `splitreg` step on two small netlists of the merged write-strobe register (`tests/cases/split_reg_plain.v` as synthesis writes it, `split_reg_repaired.v` with a buffer on its feedback, a two-level loop and hold delay cells on D and on the scan path): every port must get a flip-flop of its own named for its bit, the split netlist must match the one before it at every cycle of a random functional run, and every flip-flop must stay on the scan chain; a port not driven from the register, a copy that does not hold its value and a scan stage that skips the copies must fail |
+| `make split-check` | The flow's `splitreg` step on two small netlists of the merged write-strobe register (`tests/cases/split_reg_plain.v` as synthesis writes it, `split_reg_repaired.v` with a buffer on its feedback, a two-level loop and hold delay cells on D and on the scan path): every port must get a flip-flop of its own named for its bit, the split netlist must match the one before it at every cycle of a random functional run, and every flip-flop must stay on the scan chain; a port not driven from the register, the netlist not split, a copy that does not hold its value and a scan stage that skips the copies must fail |
 | `make share-check` | A slice bench that fills one ring's share of 32 segments and needs the 33rd spill refused, and the same bench without the share check, which must fail |
 | `make engine-check` | Engine benches that hold AWREADY and the read data back until the staging segments and read IDs run out; each copy without one of its reservations must fail its assertion |
 | `make formal-cases` | Two arbiter mutants, each of which must fail the late-head proof |
@@ -247,7 +253,8 @@ The misses with their figures stand in `signoff/pending`. The main ones:
   8ba658e (run 26) keeps the engines' array words apart in synthesis, and
   its routed repair splits the sixteen `m_axi_wstrb` registers that
   synthesis merged into one (`splitreg`), after which sign-off's `rtl`
-  check passes (run 28, on the edits before their route). Functional hold
+  check passed (run 28, on the edits before their route, with the split
+  of that time). Functional hold
   at FF is left on `b_resp_q[0]`, `b_resp_q[1]` (from `m_axi_bresp`) and the
   spill buffer's `ren_in`, whose setup slack at SS (25 to 35 ps) is less than
   an HB1 costs there; a `BUFx2` costs as much (24 to 39 ps at SS, 13 to 19
