@@ -44,13 +44,11 @@ the end:
   outputs different before the split. The detailed route of those edits (3
   threads) was stopped after two passes over the whole top (675 markers)
   and one restart on a pin the router could not reach (run 28), so no routed
-  top of them exists yet. From a clean checkout that round stopped in its
-  split session (FLW-0957: the split took the cell at the register's D for
-  the gate that holds its value, and a hold delay cell can stand there). The
-  split now copies every cell of the register's loop and of each port's path
-  and runs first in the round, before the hold sessions (`make split-check`
-  tests it on small netlists); no top has been through the round in that
-  form yet.
+  top of them exists yet. The round's split session now copies every cell
+  of the register's loop and of each port's path, the delay cells and
+  buffers of earlier repairs among them, and runs first, before the hold
+  sessions (`make split-check` tests it on small netlists); no top has been
+  through the round in that form.
 - The routed databases and hand-off views of the picture are of older RTL
   (run 20, commit 5007ca0), whose whole sign-off runs fail on setup (slice
   -99.2 ps, top -56.6 ps at SS), hold, slew, port-register skew, the slice's
