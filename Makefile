@@ -220,12 +220,16 @@ signoff-slice:
 signoff-top:
 	$(SIGNOFF) run signoff/vqm_top.toml -D variant=r1 -D slice_variant=eco --record --out build/signoff/top
 
+# Each level is signed off (and recorded) as soon as it is built, so that a top that fails to build still
+# leaves the slice's sign-off; the exit status is 1 if any part failed.
 signoff:
-	$(MAKE) --no-print-directory build-slice
-	$(MAKE) --no-print-directory build-top
 	status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	if $(MAKE) --no-print-directory build-slice; then \
+	    $(MAKE) --no-print-directory signoff-slice || status=1; \
+	else status=1; fi; \
+	if $(MAKE) --no-print-directory build-top; then \
+	    $(MAKE) --no-print-directory signoff-top || status=1; \
+	else status=1; fi; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 

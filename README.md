@@ -129,7 +129,7 @@ line `ci: N passed, N failed`.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Both levels from the RTL to GDS (each through its repair at global route), the slice's views between them, `signoff run` on each level with `--record`, then `make project-checks` |
+| `make signoff` | Both levels from the RTL to GDS (each through its repair at global route), the slice's views between them, `signoff run` on each level with `--record` as soon as that level is built (a top that fails to build still leaves the slice's record), then `make project-checks`; exits non-zero if any part failed |
 | `make build-top-routed-eco` | The routed top's repair round, the last step of `make build-top`: sign-off's parasitics of the routed top, the merged write-strobe registers split (`splitreg`), edit sessions for hold at SS, at FF and in the shift mode, then slew upsizing and one detailed route into variant `r1`, which `make signoff-top`, the project checks and the hand-off take |
 | `make project-checks` | Power ratios, clock gating, SLVT, idle memories and outline (`check-targets`), scan shift through every chain, four-state runs and flat timing, on the final views |
 | `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `names-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before; `route-` keeps the router's database after each pass that leaves markers (`drt_snapshots/drt_iterN.odb`, `flow/scripts/route_snapshots.tcl`; `VQM_ROUTE_SNAPSHOTS=0` turns it off) |
