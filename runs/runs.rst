@@ -681,3 +681,14 @@ empty until one is run.
      - 969 and 675 after the ECO route's first two passes
      - 528.8 x 263.5
      - :doc:`run28_slice_spread_top_split`
+   * - 29
+     - vqm_top
+     - ``sp1``: a top of 8ba658e built to its repair at global route on slice views of the CI placement, then the write strobes split at global route by the new step (every cell of the loop and port path; scan stage moved past the copies); the old step on the same database left the copies off the scan chain
+     - 60 cells added by the split
+     - -290.1 (global route, slice views of a global placement; not comparable)
+     -
+     - +9.1 at SS (global route)
+     - 0
+     -
+     - 528.8 x 263.5
+     - :doc:`run29_split_fresh_top`
