@@ -33,8 +33,21 @@ global-route ECO (this commit's ``flow/flow.mk`` passes them):
    028615c's step, and the same into ``sp1`` on this commit's
    ``flow/scripts/split_register.tcl``.
 
-The top's routed repair round was not run: it needs a routed top, whose
-detailed route takes several hours here.
+Then, on that top (variant ``eco``, the split not in it):
+
+5. ``make route-vqm_top FLOW_VARIANT=eco NUM_CORES=10`` (90 min, 0
+   markers), ``final-`` and ``names-vqm_top``;
+6. the edit sessions of ``make build-top-routed-eco`` in its new order,
+   split first (``r1sp``), then hold pins at SS with the setup dump
+   (``r1ss``), at FF (``r1ff``) and in the shift mode (``r1sh``), each
+   going on from the one before (``VQM_ECO_FROM_STAGE=6_0_edit``). The
+   parasitics came from the flow's OpenRCX extraction, not from sign-off,
+   since the slice under this top is only a placement;
+7. sign-off's ``rtl`` check on ``r1sh``'s edits, copied as ``6_final.odb``
+   of a variant of their own (as in run 28).
+
+The round's last session (slew upsizing and the ECO route into ``r1``) was
+not run.
 
 The kept register
 -----------------
@@ -71,9 +84,29 @@ Each copy has its own ``INVx1`` and ``AO21x1`` (A2 and B shared) and a copy
 of the port path's ``BUFx2``, which drives the port's output buffer. The
 chain, read back from the database, is ``w_beat[0]``, ``m_axi_wstrb[14]``,
 ``[0]`` to ``[13]``, ``[15]``, ``hold11415``, then the stage that followed
-the kept register before. Neither the split top's scan chains nor sign-off's
-``rtl`` check were run on ``sp1``: the first needs the slice's final
-netlist, the second a routed top.
+the kept register before. The split top's scan chains were not traced. That
+needs the slice's final netlist, and this slice is only a placement.
+
+The routed round in its new order
+---------------------------------
+
+On the routed top, the split session gives the same split as at global
+route (60 cells, 1 scan stage moved). The three hold sessions carry those
+cells and go on::
+
+    r1sp  ECO: 15 registers split from u_axi_manager/m_axi_wstrb\[14\]$_DFFE_PP_ with 60 cells (...) (scan stages moved after the last: 1)
+    r1ss  ECO: 1 delay cells on hold endpoints' own pins, 0 endpoints left for setup     worst slack min +4.9 (SS)
+    r1ff  ECO: 13 delay cells on hold endpoints' own pins, 0 endpoints left for setup    worst slack min +0.2 (FF)
+    r1sh  ECO: 5 delay cells on hold endpoints' own pins, 4 endpoints left for setup     worst slack min -4.1 (shift)
+
+The four shift-mode endpoints left for setup are ``b_resp_q[0]``,
+``m_axi_wvalid``, ``b_q`` and ``u_reset.core_rst_pin_q`` (functional setup
+slack -54.1 to -14.7 ps at SS, on this top's views). Sign-off's ``rtl``
+check on the edits::
+
+    PASS  rtl          7 of 7 items passed, 301 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: not a full proof: 30 of 16939 compare points rest on 20000 random cycles (...)
 
 The error that was reported
 ---------------------------
@@ -105,7 +138,8 @@ it. The check is seen failing as it must on four bad inputs:
 
 ``make build-top-routed-eco`` now runs the split first, on the routed
 database, before the three hold sessions. The hold sessions then see the
-copies' scan inputs. No top has been through the round in that order.
+copies' scan inputs. The edit sessions ran in that order on the routed top
+above. The round's ECO route has not been run on them.
 
 That CI run (``.ci/run`` on a clean clone of 377281d, empty HOME) passed
 15 steps and failed none, in 53 min.

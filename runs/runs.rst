@@ -692,3 +692,14 @@ empty until one is run.
      -
      - 528.8 x 263.5
      - :doc:`run29_split_fresh_top`
+   * - 29
+     - vqm_top
+     - the same top routed (10 threads, 90 min), then the routed round's edit sessions in the new order (split, hold at SS, FF and shift; OpenRCX parasitics); sign-off's ``rtl`` check passes on the edits; the round's ECO route not run
+     - 80 cells added by the edits
+     -
+     -
+     - +4.9 at SS, +0.2 at FF, -4.1 shift (flow, edits unrouted; 4 shift endpoints left for setup)
+     - 0
+     - 0 after the route
+     - 528.8 x 263.5
+     - :doc:`run29_split_fresh_top`

@@ -47,10 +47,12 @@ the end:
   top of them exists yet. The round's split session now copies every cell
   of the register's loop and of each port's path, the delay cells and
   buffers of earlier repairs among them, and runs first, before the hold
-  sessions (`make split-check` tests it on small netlists; on a top of
-  8ba658e built afresh to global route it gave each copy its own loop and
-  chained the copies ahead of the shift-mode hold cell after the kept
-  register, run 29); no routed top has been through the round in that form.
+  sessions (`make split-check` tests it on small netlists). On a top of
+  8ba658e built afresh and routed on slice views of a placement (run 29),
+  it gave each copy its own loop and chained the copies ahead of the
+  shift-mode hold cell after the kept register. The hold sessions ran after
+  it, and sign-off's `rtl` check passes on those edits. The round's
+  last session (slew upsizing and the ECO route) was not run there.
 - The routed databases and hand-off views of the picture are of older RTL
   (run 20, commit 5007ca0), whose whole sign-off runs fail on setup (slice
   -99.2 ps, top -56.6 ps at SS), hold, slew, port-register skew, the slice's
