@@ -695,8 +695,8 @@ empty until one is run.
    * - 29
      - vqm_top
      - the same top routed (10 threads, 90 min), then the routed round's edit sessions in the new order (split, hold at SS, FF and shift; OpenRCX parasitics); sign-off's ``rtl`` check passes on the edits; the round's ECO route not run
-     - 80 cells added by the edits
-     -
+     - 79 cells added by the edits
+     - -284.1 (flow, OpenRCX; slice views of a placement, not comparable)
      -
      - +4.9 at SS, +0.2 at FF, -4.1 shift (flow, edits unrouted; 4 shift endpoints left for setup)
      - 0
