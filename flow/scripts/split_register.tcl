@@ -20,7 +20,7 @@
 #
 # Each copied cell is named <folder>/eco_split_<bit>_<n> and each copied net <folder>/eco_split_<bit>_n<n>,
 # <folder> being the kept register's. The cells are placed on the kept register; the caller legalizes.
-# Sourced by eco.tcl (step splitreg) and by tests/split_register_check.tcl, which needs only a database
+# Sourced by eco.tcl (step splitreg) and by scripts/split_register_check.tcl, which needs only a database
 # with the cells placed.
 
 # A cell is combinational when its master has no clock pin and is not a block.
