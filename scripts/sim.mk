@@ -68,18 +68,24 @@ scan-shift-selftest: sim-cells
 	    --extra-cycles 64 --work $(VQM_SELFTEST)/scan_cut)
 
 # REGISTER SPLIT
-# The flow's step splitreg (flow/scripts/split_register.tcl) on two small netlists of the kept write-strobe
-# register: as synthesis writes it, and as the repair steps can leave it (a buffer on the feedback, a
-# two-level loop, hold delay cells on D and on the scan path). Each split netlist must give every port its
-# own flip-flop (scripts/split_register_check.tcl), match the netlist before the split at every cycle of a
-# random functional run, and keep every flip-flop on its scan chain (scripts/scan_shift.py). A port not
-# driven from the register must be refused; the netlist not split must fail the flip-flop check, and a copy
-# that does not hold its value and a scan stage that skips the copies the comparison and the scan trace.
+# The flow's step splitreg (flow/scripts/split_register.tcl) on three small netlists of the kept write-strobe
+# register: as synthesis writes it (bit 1 kept), as the repair steps can leave it (bit 2 kept, a buffer on
+# the feedback, a two-level loop, hold delay cells on D and on the scan path), and with two registers kept
+# for two halves (bits 1 and 3). The step is told only the ports. Each split netlist must give every port
+# its own flip-flop (scripts/split_register_check.tcl), match the netlist before the split at every cycle
+# of a random functional run, and keep every flip-flop on its scan chain (scripts/scan_shift.py); split
+# again, it must stay as it is. A port driven from another register must be refused; the netlist not split
+# must fail the flip-flop check, and a copy that does not hold its value and a scan stage that skips the
+# copies the comparison and the scan trace.
 VQM_SPLIT_DIR = $(VQM_SIM_DIR)/split
 VQM_SPLIT_PORTS = m_axi_wstrb[0] m_axi_wstrb[1] m_axi_wstrb[2] m_axi_wstrb[3]
-# $(call vqm_split,case,register,ports,folder): the split of tests/cases/CASE.v into $(VQM_SPLIT_DIR)/FOLDER
-vqm_split = mkdir -p $(VQM_SPLIT_DIR)/$(4) && VQM_ROOT=$(VQM_SIM_ROOT) VQM_SPLIT_CASE=$(VQM_SCAN_CASES)/$(1).v \
-    VQM_SPLIT_OUT=$(VQM_SPLIT_DIR)/$(4) VQM_ECO_SPLIT_REG='$(2)' VQM_ECO_SPLIT_PORTS='$(3)' \
+# the flip-flop that each port must reach after the split, * standing for the port's index
+VQM_SPLIT_EXPECT = u_axi_manager/m_axi_wstrb[*]$$_DFFE_PP_
+# $(call vqm_split,netlist,ports,folder): the split into $(VQM_SPLIT_DIR)/FOLDER. VQM_ECO_SPLIT_REG is
+# taken out of the environment, so that a step still reading it fails here.
+vqm_split = mkdir -p $(VQM_SPLIT_DIR)/$(3) && env -u VQM_ECO_SPLIT_REG VQM_ROOT=$(VQM_SIM_ROOT) \
+    VQM_SPLIT_CASE=$(1) VQM_SPLIT_OUT=$(VQM_SPLIT_DIR)/$(3) VQM_ECO_SPLIT_PORTS='$(2)' \
+    VQM_SPLIT_EXPECT='$(VQM_SPLIT_EXPECT)' \
     timeout 300 openroad -exit -no_init $(VQM_SIM_ROOT)/scripts/split_register_check.tcl
 # $(call vqm_split_sim,folder,after netlist): the comparison, passing only on its PASS line
 vqm_split_sim = sed 's/^module split_case /module split_case_before /' $(1)/before.v > $(1)/before_renamed.v && \
@@ -88,25 +94,31 @@ vqm_split_sim = sed 's/^module split_case /module split_case_before /' $(1)/befo
     $(2) $(VQM_SCAN_CASES)/split_register_tb.v > $(1)/sim_build.log 2>&1 && \
     timeout 60 $(1)/obj/sim > $(1)/sim.log 2>&1 && cat $(1)/sim.log && grep -q '^PASS split_register' $(1)/sim.log
 vqm_split_scan = $(vqm_scan_shift) --top split_case --netlist $(2) --extra-cycles 64 --work $(1)/scan
+# $(call vqm_split_case,case): tests/cases/CASE.v split, compared and its scan chain traced
+define vqm_split_case
+	$(call vqm_split,$(VQM_SCAN_CASES)/$(1).v,$(VQM_SPLIT_PORTS),$(1)) > $(VQM_SPLIT_DIR)/$(1).log 2>&1 \
+	    || { tail -5 $(VQM_SPLIT_DIR)/$(1).log; exit 1; }
+	grep '^ECO:\|^split-check:' $(VQM_SPLIT_DIR)/$(1).log
+	$(call vqm_split_sim,$(VQM_SPLIT_DIR)/$(1),$(VQM_SPLIT_DIR)/$(1)/after.v)
+	$(call vqm_split_scan,$(VQM_SPLIT_DIR)/$(1),$(VQM_SPLIT_DIR)/$(1)/after.v)
+endef
 
 .PHONY: split-check
 split-check: sim-cells
 	rm -rf $(VQM_SPLIT_DIR)
-	$(call vqm_split,split_reg_plain,u_axi_manager/m_axi_wstrb[1]$$_DFFE_PP_,$(VQM_SPLIT_PORTS),split_reg_plain) \
-	    > $(VQM_SPLIT_DIR)/plain.log 2>&1 || { tail -5 $(VQM_SPLIT_DIR)/plain.log; exit 1; }
-	grep '^ECO:\|^split-check:' $(VQM_SPLIT_DIR)/plain.log
-	$(call vqm_split_sim,$(VQM_SPLIT_DIR)/split_reg_plain,$(VQM_SPLIT_DIR)/split_reg_plain/after.v)
-	$(call vqm_split_scan,$(VQM_SPLIT_DIR)/split_reg_plain,$(VQM_SPLIT_DIR)/split_reg_plain/after.v)
-	$(call vqm_split,split_reg_repaired,u_axi_manager/m_axi_wstrb[2]$$_DFFE_PP_,$(VQM_SPLIT_PORTS),split_reg_repaired) \
-	    > $(VQM_SPLIT_DIR)/repaired.log 2>&1 || { tail -5 $(VQM_SPLIT_DIR)/repaired.log; exit 1; }
-	grep '^ECO:\|^split-check:' $(VQM_SPLIT_DIR)/repaired.log
-	$(call vqm_split_sim,$(VQM_SPLIT_DIR)/split_reg_repaired,$(VQM_SPLIT_DIR)/split_reg_repaired/after.v)
-	$(call vqm_split_scan,$(VQM_SPLIT_DIR)/split_reg_repaired,$(VQM_SPLIT_DIR)/split_reg_repaired/after.v)
+	$(call vqm_split_case,split_reg_plain)
+	$(call vqm_split_case,split_reg_repaired)
+	$(call vqm_split_case,split_reg_two_kept)
+	@# a split netlist split again
+	$(call vqm_split,$(VQM_SPLIT_DIR)/split_reg_two_kept/after.v,$(VQM_SPLIT_PORTS),split_again) \
+	    > $(VQM_SPLIT_DIR)/split_again.log 2>&1 || { tail -5 $(VQM_SPLIT_DIR)/split_again.log; exit 1; }
+	grep '^ECO: no register split' $(VQM_SPLIT_DIR)/split_again.log
+	cmp $(VQM_SPLIT_DIR)/split_again/before.v $(VQM_SPLIT_DIR)/split_again/after.v
 	@# bad inputs
 	$(call vqm_must_fail,split_port_elsewhere,$(VQM_SPLIT_DIR)/port_elsewhere.log,not driven through buffers and inverters,\
-	    ($(call vqm_split,split_reg_plain,u_axi_manager/m_axi_wstrb[1]$$_DFFE_PP_,m_axi_wstrb[0] scan_out[0],port_elsewhere)))
+	    ($(call vqm_split,$(VQM_SCAN_CASES)/split_reg_plain.v,m_axi_wstrb[0] scan_out[0],port_elsewhere)))
 	$(call vqm_must_fail,split_not_done,$(VQM_SPLIT_DIR)/not_done.log,not u_axi_manager/m_axi_wstrb\[0\],\
-	    (export VQM_SPLIT_CHECK_ONLY=1; $(call vqm_split,split_reg_plain,u_axi_manager/m_axi_wstrb[1]$$_DFFE_PP_,$(VQM_SPLIT_PORTS),not_done)))
+	    (export VQM_SPLIT_CHECK_ONLY=1; $(call vqm_split,$(VQM_SCAN_CASES)/split_reg_plain.v,$(VQM_SPLIT_PORTS),not_done)))
 	mkdir -p $(VQM_SPLIT_DIR)/bad_d $(VQM_SPLIT_DIR)/bad_scan
 	sed -f $(VQM_SCAN_CASES)/split_copy_d_from_value.sed $(VQM_SPLIT_DIR)/split_reg_repaired/after.v \
 	    > $(VQM_SPLIT_DIR)/bad_d/after.v
@@ -119,8 +131,9 @@ split-check: sim-cells
 	! cmp -s $(VQM_SPLIT_DIR)/split_reg_repaired/after.v $(VQM_SPLIT_DIR)/bad_scan/after.v
 	$(call vqm_must_fail,split_scan_from_kept,$(VQM_SPLIT_DIR)/bad_scan.log,reaches flop,\
 	    $(call vqm_split_scan,$(VQM_SPLIT_DIR)/bad_scan,$(VQM_SPLIT_DIR)/bad_scan/after.v))
-	@echo "split-check: both cases split, match their netlists before the split and keep their scan chains;" \
-	    "a port elsewhere, a netlist not split, a copy that does not hold and a chain past the copies fail"
+	@echo "split-check: three cases split without naming the kept registers (bit 1, bit 2 after repairs, bits 1" \
+	    "and 3 for two halves), match their netlists before the split, keep their scan chains and need no second" \
+	    "split; a port elsewhere, a netlist not split, a copy that does not hold and a chain past the copies fail"
 
 # FOUR-STATE SIMULATION
 vqm_sim4 = $(PYTHON3) $(VQM_SIM_ROOT)/scripts/sim4.py --timeout 1200

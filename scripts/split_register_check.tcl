@@ -1,9 +1,10 @@
 # The flow's step splitreg (flow/scripts/split_register.tcl) on a small netlist of ASAP7 cells, outside the
 # flow: VQM_SPLIT_CASE names the netlist (module split_case), VQM_SPLIT_OUT the folder for the netlists
-# before and after the split, VQM_ECO_SPLIT_REG and VQM_ECO_SPLIT_PORTS the register and ports as in the
-# flow. After the split every port must reach, back through buffers and inverters only, a flip-flop of
-# its own named as synthesis names the kept one with the port's index. Run by make split-check, which
-# then simulates both netlists against each other and traces the scan chain of the split one.
+# before and after the split, VQM_ECO_SPLIT_PORTS the ports as in the flow. The step finds the kept
+# registers itself. After the split every port must reach, back through single-input cells only, a
+# flip-flop of its own named VQM_SPLIT_EXPECT with the port's index in place of its *. Run by make
+# split-check, which then simulates both netlists against each other and traces the scan chain of the
+# split one.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -27,26 +28,37 @@ if {![info exists ::env(VQM_SPLIT_CHECK_ONLY)] || $::env(VQM_SPLIT_CHECK_ONLY) n
 }
 write_verilog $::env(VQM_SPLIT_OUT)/after.v
 
-# Each port's flip-flop, back through single-input cells
-regexp {^(.*\[)([0-9]+)(\].*)$} [string map {\\ ""} $::env(VQM_ECO_SPLIT_REG)] -> head kept tail
+# EACH PORT'S FLIP-FLOP
+# Traced here on the database alone, so that a fault in the step's own trace procs cannot hide itself
 set seen {}
 foreach port $::env(VQM_ECO_SPLIT_PORTS) {
     regexp {\[([0-9]+)\]$} $port -> bit
+    set expected [string map [list * $bit] $::env(VQM_SPLIT_EXPECT)]
     set net [[$block findBTerm $port] getNet]
     for {set step 0} {$step < 16} {incr step} {
-        set driver [vqm_split_driver $net]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
         if {$driver eq ""} {
             utl::error FLW 962 "split-check: port $port has no driver"
         }
-        set input [vqm_split_single_input $driver]
-        if {$input eq ""} {
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
             break
         }
-        set net [$input getNet]
+        set net [[lindex $inputs 0] getNet]
     }
     set flop [string map {\\ ""} [$driver getName]]
-    if {$flop ne "$head$bit$tail"} {
-        utl::error FLW 963 "split-check: port $port reaches $flop, not $head$bit$tail"
+    if {$flop ne $expected} {
+        utl::error FLW 963 "split-check: port $port reaches $flop, not $expected"
     }
     if {$flop in $seen} {
         utl::error FLW 964 "split-check: port $port shares $flop with another port"

@@ -6,8 +6,13 @@
 # VQM_ECO_SPLIT_PORTS gets a register of its own again, named as synthesis names the kept one with the
 # port's index.
 #
-# A copy takes the kept flip-flop VQM_ECO_SPLIT_REG (clock and scan enable shared) with every cell of its
-# loop and of the port's path, whatever the earlier steps put there:
+# The kept flip-flops are found from the ports: each port is traced back through single-input cells to
+# the flip-flop that drives it, and all ports must reach flip-flops named alike but for the index.
+# Synthesis may keep any bit, or one flip-flop for each of several groups of ports. A port that reaches the
+# flip-flop of its own bit is left alone; each other flip-flop is split for the ports that reach it.
+#
+# A copy takes the kept flip-flop (clock and scan enable shared) with every cell of its loop and of the
+# port's path, whatever the earlier steps put there:
 #   loop:  the combinational cells that lie both in the fan-in of D and in the fan-out of the register's
 #          own QN, such as the inverter from QN, the gate that holds the value, a buffer that the repair
 #          put on the feedback net and a delay cell that a hold step put on D; the loop's other inputs
@@ -79,21 +84,72 @@ proc vqm_split_single_input {inst} {
 
 proc vqm_split_register {} {
     set block [ord::get_db_block]
-    # named as in the Verilog netlist; the database escapes the brackets
-    set wanted [string map {\\ ""} $::env(VQM_ECO_SPLIT_REG)]
-    set reg "NULL"
-    foreach inst [$block getInsts] {
-        if {[string map {\\ ""} [$inst getName]] eq $wanted} {
-            set reg $inst
+    set ports $::env(VQM_ECO_SPLIT_PORTS)
+    if {[llength $ports] == 0} {
+        utl::error FLW 952 "VQM_ECO_SPLIT_PORTS names no port"
+    }
+
+    # EACH PORT'S FLIP-FLOP
+    # Back from the port: its own driver, at most 12 single-input cells, then the flip-flop
+    set depth 12
+    set pattern {}
+    set flops [dict create]
+    set groups [dict create]
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || ![regexp {\[([0-9]+)\]$} $port -> bit]} {
+            utl::error FLW 958 "No output port $port with a bit index"
+        }
+        set flop ""
+        set net [$bterm getNet]
+        for {set level 0} {$level < $depth + 2 && $net ne "NULL"} {incr level} {
+            set cell [vqm_split_driver $net]
+            set input [expr {$cell eq "" ? "" : [vqm_split_single_input $cell]}]
+            if {$input eq ""} {
+                if {$cell ne "" && ![vqm_split_is_comb $cell] && [$cell findITerm D] ne "NULL"} {
+                    set flop $cell
+                }
+                break
+            }
+            set net [$input getNet]
+        }
+        if {$flop eq ""} {
+            utl::error FLW 959 "Port $port is not driven through buffers and inverters from a flip-flop"
+        }
+        set flop_name [$flop getName]
+        if {![regexp {^(.*\\\[)([0-9]+)(\\\].*)$} $flop_name -> head index tail]} {
+            utl::error FLW 953 "Register name $flop_name holds no bit index"
+        }
+        # the first port's register sets the name that all must share
+        if {$pattern eq ""} {
+            set pattern [list $head $tail]
+            set first_name $flop_name
+        } elseif {[list $head $tail] ne $pattern} {
+            utl::error FLW 959 "Port $port is not driven through buffers and inverters from a register named as\
+                $first_name but for the index: it reaches $flop_name"
+        }
+        if {$index != $bit} {
+            dict set flops $flop_name $flop
+            dict lappend groups $flop_name [list $port $bit]
         }
     }
-    if {$reg eq "NULL"} {
-        utl::error FLW 952 "No register $wanted"
+
+    # THE SPLITS
+    if {[dict size $groups] == 0} {
+        puts "ECO: no register split, each of the [llength $ports] ports reaches the register of its own bit"
+        return
     }
+    dict for {flop_name group} $groups {
+        vqm_split_flop [dict get $flops $flop_name] $group
+    }
+    global_connect
+}
+
+# One kept register for its list of ports, each as {port bit}
+proc vqm_split_flop {reg ports} {
+    set block [$reg getBlock]
     set reg_name [$reg getName]
-    if {![regexp {^(.*\\\[)([0-9]+)(\\\].*)$} $reg_name -> head kept tail]} {
-        utl::error FLW 953 "Register name $reg_name holds no bit index"
-    }
+    regexp {^(.*\\\[)[0-9]+(\\\].*)$} $reg_name -> head tail
     set folder [file dirname [string map {\\ ""} $reg_name]]
     set prefix [expr {$folder eq "." ? "" : "$folder/"}]
     set pins [dict create]
@@ -156,16 +212,10 @@ proc vqm_split_register {} {
 
     # THE PORTS' PATHS
     # For each port: its driver and the single-input cells between QN and that driver
-    set ports {}
-    foreach port $::env(VQM_ECO_SPLIT_PORTS) {
-        set bterm [$block findBTerm $port]
-        if {$bterm eq "NULL" || ![regexp {\[([0-9]+)\]$} $port -> bit]} {
-            utl::error FLW 958 "No output port $port with a bit index"
-        }
-        if {$bit == $kept} {
-            continue
-        }
-        set net [$bterm getNet]
+    set paths {}
+    foreach item $ports {
+        lassign $item port bit
+        set net [[$block findBTerm $port] getNet]
         set driver [expr {$net eq "NULL" ? "" : [vqm_split_driver $net]}]
         set input [expr {$driver eq "" ? "" : [vqm_split_single_input $driver]}]
         if {$input eq ""} {
@@ -182,7 +232,7 @@ proc vqm_split_register {} {
             set chain [linsert $chain 0 $cell]
             set net [$cell_input getNet]
         }
-        lappend ports [list $port $bit $input $chain]
+        lappend paths [list $port $bit $input $chain]
     }
 
     # THE SCAN STAGES AFTER THE KEPT REGISTER
@@ -215,7 +265,7 @@ proc vqm_split_register {} {
     set count 0
     set added 0
     set last_map {}
-    foreach item $ports {
+    foreach item $paths {
         lassign $item port bit input chain
         set name $head$bit$tail
         if {[$block findInst $name] ne "NULL"} {
@@ -294,7 +344,6 @@ proc vqm_split_register {} {
         $iterm connect $net
     }
     set moved [dict size $to_move]
-    global_connect
     puts "ECO: $count registers split from $reg_name with $added cells (the loop of [dict size $loop] cells and\
         the port's path each), chained after it (scan stages moved after the last: $moved)"
 }

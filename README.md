@@ -138,7 +138,7 @@ line `ci: N passed, N failed`.
 | `make project-checks` | Power ratios, clock gating, SLVT, idle memories and outline (`check-targets`), scan shift through every chain, four-state runs and flat timing, on the final views |
 | `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `names-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before; `route-` keeps the router's database after each pass that leaves markers (`drt_snapshots/drt_iterN.odb`, `flow/scripts/route_snapshots.tcl`; `VQM_ROUTE_SNAPSHOTS=0` turns it off) |
 | `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, useful skew at late-capture registers, design, setup, hold, and `spread`: padding on the cells of the boxes `VQM_ECO_SPREAD` where a detailed route kept its markers, legalized with the cells around them) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps), in another mode's SDC if asked (`VQM_ECO_MODE_SDC`); `make signoff` repairs both levels this way before their detailed routes, the top in three sessions (functional SS, functional FF, shift at SS and FF) |
-| `make eco-vqm_slice`, `eco-vqm_top` | The same round on the routed database with sign-off's parasitics if named (`VQM_ECO_SPEF_DIR`), plus `slewsize` (each driver over its slew limit one drive strength up, since `repair_design` mends no routed net) and `splitreg` (a register that synthesis merged, `VQM_ECO_SPLIT_REG`, copied once for each output port of `VQM_ECO_SPLIT_PORTS` with every cell of its hold loop and of the port's path, delay cells and buffers of earlier repairs among them, the copies chained for scan after it; `flow/scripts/split_register.tcl`, tested by `make split-check`); its detailed route keeps the other nets' wires, but runs pin access and its first pass over the whole level (run 16) |
+| `make eco-vqm_slice`, `eco-vqm_top` | The same round on the routed database with sign-off's parasitics if named (`VQM_ECO_SPEF_DIR`), plus `slewsize` (each driver over its slew limit one drive strength up, since `repair_design` mends no routed net) and `splitreg` (each output port of `VQM_ECO_SPLIT_PORTS` traced back to the flip-flop that drives it; a flip-flop that synthesis kept for several ports is copied once for each port other than its own bit, with every cell of its hold loop and of the port's path, delay cells and buffers of earlier repairs among them, the copies chained for scan after it; `flow/scripts/split_register.tcl`, tested by `make split-check`); its detailed route keeps the other nets' wires, but runs pin access and its first pass over the whole level (run 16) |
 | `make eco-edit-vqm_slice`, `eco-edit-vqm_top` | The edits of one such session (one mode's SDC, one or both corners) without the route, into `6_0_edit.odb` with the list of new and resized cells; a later `eco-edit-` or `eco-` round with `VQM_ECO_FROM_STAGE=6_0_edit` goes on from it, so that edits in several modes share one route |
 | `make trial-routed-eco-vqm_top` | A fixed edit (20 cells one size up, 5 delay cells) on a copy of a routed level, routed by the routed ECO's own route, under `build/trials/routed_eco/` |
 | `make trial-macro-access` | The descriptor table's macro alone in each orientation through pin access and a short route, under `build/trials/macro_access/` |
@@ -156,7 +156,7 @@ line `ci: N passed, N failed`.
 | `make grid-drop-vqm_slice` | Static drop on the slice floorplan at full load, or on its tree database with `VQM_GRID_STAGE=4_cts` (the clock tree at its own power, the other cells sharing the rest), failing over `VQM_GRID_LIMIT_PCT` (0.3) or on an unconnected instance; `make grid-drop-selftest` shows it fail on two bad bank grids and a tight limit |
 | `make image-vqm_slice` | Layout picture of a saved stage |
 | `make handoff`, `make check-handoff` | The hand-off views of both levels from the final databases into `build/handoff/` with a manifest (name the runs in `HANDOFF_RUN`), and each Liberty model checked against flat timing of the same database at its corner (`make check-handoff-selftest` shows the check failing on bad models) |
-| `make split-check` | The flow's `splitreg` step on two small netlists of the merged write-strobe register (`tests/cases/split_reg_plain.v` as synthesis writes it, `split_reg_repaired.v` with a buffer on its feedback, a two-level loop and hold delay cells on D and on the scan path): every port must get a flip-flop of its own named for its bit, the split netlist must match the one before it at every cycle of a random functional run, and every flip-flop must stay on the scan chain; a port not driven from the register, the netlist not split, a copy that does not hold its value and a scan stage that skips the copies must fail |
+| `make split-check` | The flow's `splitreg` step on three small netlists of the merged write-strobe register, without being told which bit synthesis kept (`tests/cases/split_reg_plain.v` as synthesis writes it with bit 1 kept, `split_reg_repaired.v` with bit 2 kept, a buffer on its feedback, a two-level loop and hold delay cells on D and on the scan path, `split_reg_two_kept.v` with one flip-flop kept for each half): every port must get a flip-flop of its own named for its bit, the split netlist must match the one before it at every cycle of a random functional run, every flip-flop must stay on the scan chain, and a second split must change nothing; a port not driven from a register of the bus, the netlist not split, a copy that does not hold its value and a scan stage that skips the copies must fail |
 | `make share-check` | A slice bench that fills one ring's share of 32 segments and needs the 33rd spill refused, and the same bench without the share check, which must fail |
 | `make engine-check` | Engine benches that hold AWREADY and the read data back until the staging segments and read IDs run out; each copy without one of its reservations must fail its assertion |
 | `make formal-cases` | Two arbiter mutants, each of which must fail the late-head proof |
