@@ -127,12 +127,34 @@ formal-cases:
 	done; echo "formal-cases: every arbiter mutant fails as it must"
 
 # FULL BUILD AND SIGN-OFF
-# Both levels from the RTL to GDS, the slice's views between them, then every sign-off check on each level.
 # Each level is globally routed in the base variant, repaired there (flow/flow.mk, grt-eco) into the eco
-# variant, and routed to GDS in eco; the top's repair runs at the slow corner alone (into ecoss), then
-# delay cells on the fast corner's hold endpoints within the slow corner's setup slack. --record adds the
-# figures to runs/signoff.csv; the top is judged even when the slice fails.
-VQM_GRT_STAGES := synth floorplan place cts grt
+# variant, and routed to GDS in eco. The top is laid out on the slice's views from the slice's repaired
+# global route (views-grt) while the slice's detailed route runs; the top's routed repair round and both
+# sign-off runs take the routed slice's views. The abstract is the same at both stages (pins and an
+# obstruction over the whole outline), which build-top-routed-eco checks. --record adds the figures to
+# runs/signoff.csv.
+#
+# Every step runs through scripts/step.sh, which skips it while the content of its inputs is unchanged
+# (the level's sources, the databases or views it reads, its command line), so that a make signoff stopped
+# with its machine session goes on from the step where it stopped, and a detailed route from its last
+# pass (route-or-resume-LEVEL in flow/flow.mk).
+VQM_TOP_ONLY_SCRIPTS := $(addprefix flow/scripts/,split_register.tcl floorplan_top.tcl floorplan_top_size.tcl \
+    layer_rc_top.tcl macros_top.tcl pdn_top.tcl pins_top.tcl post_grt.tcl bump_sources.tcl handoff_netlists.tcl \
+    handoff_sdc.tcl handoff_top_model.tcl flat_timing.tcl flat_timing_estimate.tcl power_report.tcl \
+    power_placed_views.tcl power_libraries.tcl estimate_power.tcl check_liberty_model.tcl save_layout_image.tcl \
+    report_layout.tcl check_cells.tcl)
+VQM_SLICE_SOURCES := rtl models flow/flow.mk flow/cells flow/vqm_slice constraints/vqm_slice.func.sdc \
+    constraints/vqm_slice.shift.sdc $(filter-out $(VQM_TOP_ONLY_SCRIPTS),$(wildcard flow/scripts/*))
+VQM_TOP_SOURCES := rtl models flow/flow.mk flow/cells flow/vqm_top flow/scripts constraints
+# $(call vqm_step,chain,number,name,sources,input files,command)
+vqm_step = scripts/step.sh $(1) $(2) $(3) '$(4)' $(5) -- $(6)
+vqm_judgement = scripts/step.sh --judgement $(1) $(2) $(3) '$(4)' $(5) -- $(6)
+# Make's -n runs a recipe line that names $$(MAKE), so the steps call it through VQM_MAKE and stay out of a dry run
+VQM_MAKE = $(MAKE) --no-print-directory
+vqm_db = build/$(1)/results/asap7/$(1)/$(2)/$(3)
+VQM_VIEW_FILES = $(addprefix $(1)/,vqm_slice.lef vqm_slice_slow.lib vqm_slice_typical.lib vqm_slice_fast.lib)
+VQM_GRT_VIEWS = $(CURDIR)/build/vqm_slice/views-grt
+
 # The top's routed wires read longer than the global route's estimate: 30 pins over the 320 ps slew limit
 # and 3 endpoints 10.4 ps short of setup at SS after routing, where the repair had met both (run 14). Its
 # repair at global route keeps 20% of the slew limit and 20 ps of setup in hand.
@@ -146,92 +168,158 @@ VQM_TOP_SETUP_FILE = $(CURDIR)/build/vqm_top/results/asap7/vqm_top/ecoss/setup_s
 # mode only through the clock gates of build/liberty (flow/scripts/icg_libs.sh).
 VQM_TOP_SHIFT_HOLD := VQM_ECO_MODE_SDC=$(CURDIR)/constraints/vqm_top.shift.sdc VQM_HOLD_PIN_CELL=HB4xp67_ASAP7_75t_R \
     VQM_HOLD_PIN_SLOW_DELAY=120 VQM_HOLD_PIN_ROUNDS=4
-VQM_ECO_STAGES := route final names gds
 
-.PHONY: signoff build-slice build-top signoff-slice signoff-top project-checks
+.PHONY: signoff build-slice build-slice-grt build-slice-route build-top build-top-layout signoff-slice signoff-top project-checks
 
+# SLICE
 # The slice's repair at global route keeps 20% of the slew limit and 25 ps of setup in hand: run 14's
 # routed setup came out 26.7 ps worse than its global-route estimate, and 104 pins over the slew limit.
 # Registers that miss setup with room on their own paths and hold are clocked later first (step skew). In
 # run 18 one round in this order gave -96.5 ps (-107.8 without the step), and a second round with the step
-# on a repaired database -52.8 ps.
+# on a repaired database -52.8 ps. The thread counts are pinned, since a placement repeats only at the same count.
 VQM_SLICE_ECO_MARGINS := SLEW_MARGIN=20 SETUP_SLACK_MARGIN=25
+vqm_slice_step = $(call vqm_step,slice,$(1),$(2),$(VQM_SLICE_SOURCES),$(3),$(4))
 
-# The detailed route of the repaired slice (run 25's g54eco) kept 134 of its 138 markers after ten passes
-# in one 4.6 x 2.9 um region of clock tree buffers and clock gates (run 27), so a second session at global
-# route gives the cells there room (step spread) before the route. The box holds for this placement only,
-# which repeats at the thread counts below (those of runs 25 to 28).
-VQM_SLICE_SPREAD := 41.0 65.8 47.0 70.2
+build-slice: build-slice-grt build-slice-route
 
-build-slice:
-	rm -rf $(foreach v,base eco0 eco,$(addprefix build/vqm_slice/,$(addsuffix /asap7/vqm_slice/$(v),results logs reports objects)))
-	$(foreach stage,$(VQM_GRT_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_slice FLOW_VARIANT=base NUM_CORES=8 &&) true
-	$(MAKE) --no-print-directory grid-drop-vqm_slice FLOW_VARIANT=base
-	$(MAKE) --no-print-directory grt-eco-vqm_slice FLOW_VARIANT=base VQM_ECO_VARIANT=eco0 NUM_CORES=11 \
-	    VQM_ECO_STEPS="design skew setup hold holdpins" $(VQM_SLICE_ECO_MARGINS)
-	$(MAKE) --no-print-directory grt-eco-vqm_slice FLOW_VARIANT=eco0 VQM_ECO_VARIANT=eco NUM_CORES=8 \
-	    VQM_ECO_STEPS="spread" VQM_ECO_SPREAD='$(VQM_SLICE_SPREAD)'
-	$(MAKE) --no-print-directory route-vqm_slice FLOW_VARIANT=eco NUM_CORES=12
-	$(foreach stage,$(filter-out route,$(VQM_ECO_STAGES)),$(MAKE) --no-print-directory $(stage)-vqm_slice FLOW_VARIANT=eco &&) true
-	$(MAKE) --no-print-directory views-vqm_slice FLOW_VARIANT=eco
+build-slice-grt:
+	$(call vqm_slice_step,01,synth,,rm -rf \
+	    $(foreach v,base eco,$(addprefix build/vqm_slice/,$(addsuffix /asap7/vqm_slice/$(v),results logs reports objects))) \
+	    && $(VQM_MAKE) synth-vqm_slice FLOW_VARIANT=base NUM_CORES=8)
+	$(call vqm_slice_step,02,floorplan,,$(VQM_MAKE) floorplan-vqm_slice FLOW_VARIANT=base NUM_CORES=8)
+	$(call vqm_slice_step,03,place,,$(VQM_MAKE) place-vqm_slice FLOW_VARIANT=base NUM_CORES=8)
+	$(call vqm_slice_step,04,cts,,$(VQM_MAKE) cts-vqm_slice FLOW_VARIANT=base NUM_CORES=8)
+	$(call vqm_slice_step,05,grt,,$(VQM_MAKE) grt-vqm_slice FLOW_VARIANT=base NUM_CORES=8)
+	$(call vqm_slice_step,06,grid-drop,,$(VQM_MAKE) grid-drop-vqm_slice FLOW_VARIANT=base)
+	$(call vqm_slice_step,07,grt-eco,,$(VQM_MAKE) grt-eco-vqm_slice FLOW_VARIANT=base VQM_ECO_VARIANT=eco \
+	    NUM_CORES=11 VQM_ECO_STEPS="design skew setup hold holdpins" $(VQM_SLICE_ECO_MARGINS))
+	$(call vqm_slice_step,08,views-grt,,$(VQM_MAKE) views-vqm_slice FLOW_VARIANT=eco VQM_VIEWS_FROM=5_1_grt \
+	    VQM_VIEWS_DIR=$(VQM_GRT_VIEWS) NUM_CORES=8)
 
-build-top:
-	rm -rf $(foreach v,base ecoss ecoff eco,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects)))
-	$(foreach stage,$(VQM_GRT_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_top FLOW_VARIANT=base &&) true
-	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=base VQM_ECO_VARIANT=ecoss VQM_ECO_CORNERS=slow \
-	    VQM_ECO_STEPS="sliceskew design setup hold holdpins setupdump" $(VQM_TOP_ECO_MARGINS)
-	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=ecoss VQM_ECO_VARIANT=ecoff VQM_ECO_CORNERS=fast \
-	    VQM_ECO_STEPS="holdpins" VQM_HOLD_PIN_SETUP_FILE=$(VQM_TOP_SETUP_FILE)
-	$(MAKE) --no-print-directory grt-eco-vqm_top FLOW_VARIANT=ecoff VQM_ECO_VARIANT=eco \
-	    VQM_ECO_STEPS="holdpins" VQM_HOLD_PIN_SETUP_FILE=$(VQM_TOP_SETUP_FILE) $(VQM_TOP_SHIFT_HOLD)
-	$(foreach stage,$(VQM_ECO_STAGES),$(MAKE) --no-print-directory $(stage)-vqm_top FLOW_VARIANT=eco &&) true
-	$(MAKE) --no-print-directory build-top-routed-eco
+# The detailed route runs beside the top's layout, on 10 of the machine's 15 cores.
+build-slice-route:
+	$(call vqm_slice_step,09,route,,$(VQM_MAKE) route-or-resume-vqm_slice FLOW_VARIANT=eco NUM_CORES=10)
+	$(call vqm_slice_step,10,final,,$(VQM_MAKE) final-vqm_slice FLOW_VARIANT=eco NUM_CORES=10)
+	$(call vqm_slice_step,11,names,,$(VQM_MAKE) names-vqm_slice FLOW_VARIANT=eco NUM_CORES=10)
+	$(call vqm_slice_step,12,gds,,$(VQM_MAKE) gds-vqm_slice FLOW_VARIANT=eco NUM_CORES=10)
+	$(call vqm_slice_step,13,views,,$(VQM_MAKE) views-vqm_slice FLOW_VARIANT=eco NUM_CORES=10)
 
-# The routed top's repair round (r1), with sign-off's own parasitics of the routed database: first the
-# write-strobe registers that synthesis merged split again (sign-off's rtl check pairs every RTL register
-# only then), so that the hold sessions after it see the copies' scan inputs; then hold pins at SS (the
-# functional mode's setup slacks written for the sessions after it), at FF, and in the shift mode at both
-# corners, and the slew misses upsized; one detailed route for all of these edits, then the final report
-# and GDS. Variants r1sp, r1ss, r1ff, r1sh hold the edits; r1 is signed off.
+# TOP
+# The top's repair at global route runs at the slow corner alone (into ecoss), then delay cells on the fast
+# corner's hold endpoints within the slow corner's setup slack (ecoff), then in the shift mode (eco). Its
+# layout runs on 4 threads beside the slice's route.
+vqm_top_step = $(call vqm_step,top,$(1),$(2),$(VQM_TOP_SOURCES),$(3),$(4))
+VQM_TOP_EARLY = VQM_SLICE_VIEWS=$(VQM_GRT_VIEWS) NUM_CORES=4
+
+build-top: build-top-layout build-top-routed-eco
+
+build-top-layout:
+	$(call vqm_top_step,01,synth,$(call VQM_VIEW_FILES,$(VQM_GRT_VIEWS)),rm -rf \
+	    $(foreach v,base ecoss ecoff eco,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects))) \
+	    && $(VQM_MAKE) synth-vqm_top FLOW_VARIANT=base $(VQM_TOP_EARLY))
+	$(call vqm_top_step,02,floorplan,,$(VQM_MAKE) floorplan-vqm_top FLOW_VARIANT=base $(VQM_TOP_EARLY))
+	$(call vqm_top_step,03,place,,$(VQM_MAKE) place-vqm_top FLOW_VARIANT=base $(VQM_TOP_EARLY))
+	$(call vqm_top_step,04,cts,,$(VQM_MAKE) cts-vqm_top FLOW_VARIANT=base $(VQM_TOP_EARLY))
+	$(call vqm_top_step,05,grt,,$(VQM_MAKE) grt-vqm_top FLOW_VARIANT=base $(VQM_TOP_EARLY))
+	$(call vqm_top_step,06,grt-eco-ss,,$(VQM_MAKE) grt-eco-vqm_top FLOW_VARIANT=base VQM_ECO_VARIANT=ecoss \
+	    VQM_ECO_CORNERS=slow VQM_ECO_STEPS="sliceskew design setup hold holdpins setupdump" $(VQM_TOP_ECO_MARGINS) \
+	    $(VQM_TOP_EARLY))
+	$(call vqm_top_step,07,grt-eco-ff,,$(VQM_MAKE) grt-eco-vqm_top FLOW_VARIANT=ecoss VQM_ECO_VARIANT=ecoff \
+	    VQM_ECO_CORNERS=fast VQM_ECO_STEPS="holdpins" VQM_HOLD_PIN_SETUP_FILE=$(VQM_TOP_SETUP_FILE) $(VQM_TOP_EARLY))
+	$(call vqm_top_step,08,grt-eco-shift,,$(VQM_MAKE) grt-eco-vqm_top FLOW_VARIANT=ecoff VQM_ECO_VARIANT=eco \
+	    VQM_ECO_STEPS="holdpins" VQM_HOLD_PIN_SETUP_FILE=$(VQM_TOP_SETUP_FILE) $(VQM_TOP_SHIFT_HOLD) $(VQM_TOP_EARLY))
+	$(call vqm_top_step,09,route,,$(VQM_MAKE) route-or-resume-vqm_top FLOW_VARIANT=eco $(VQM_TOP_EARLY))
+	$(call vqm_top_step,10,final,,$(VQM_MAKE) final-vqm_top FLOW_VARIANT=eco $(VQM_TOP_EARLY))
+	$(call vqm_top_step,11,names,,$(VQM_MAKE) names-vqm_top FLOW_VARIANT=eco $(VQM_TOP_EARLY))
+	$(call vqm_top_step,12,gds,,$(VQM_MAKE) gds-vqm_top FLOW_VARIANT=eco $(VQM_TOP_EARLY))
+
+# The routed top's repair round (r1), on the routed slice's views and with sign-off's own parasitics of the
+# routed database: first the write-strobe registers that synthesis merged split again (sign-off's rtl
+# check pairs every RTL register only then), so that the hold sessions after it see the copies' scan
+# inputs; then hold pins at SS (the functional mode's setup slacks written for the sessions after it), at
+# FF, and in the shift mode at both corners, and the slew misses upsized; one detailed route for all of
+# these edits, then the final report and GDS. Variants r1sp, r1ss, r1ff, r1sh hold the edits; r1 is
+# signed off.
 VQM_TOP_RC = $(CURDIR)/build/signoff/top-eco-rc
 VQM_TOP_R1 = VQM_ECO_SPEF_DIR=$(VQM_TOP_RC)/parasitics VQM_ECO_FROM_STAGE=6_0_edit
 VQM_TOP_R1_SETUP = VQM_HOLD_PIN_SETUP_FILE=$(CURDIR)/build/vqm_top/results/asap7/vqm_top/r1ss/setup_slack.txt
-VQM_TOP_SPLIT = VQM_ECO_SPLIT_REG='u_axi_manager/m_axi_wstrb[14]$$$$_DFFE_PP_' \
-    VQM_ECO_SPLIT_PORTS='$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,m_axi_wstrb[$(bit)])'
+VQM_TOP_SPLIT = VQM_ECO_SPLIT_PORTS='$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,m_axi_wstrb[$(bit)])'
+vqm_r1_step = $(call vqm_step,top-r1,$(1),$(2),$(VQM_TOP_SOURCES),$(3),$(4))
 .PHONY: build-top-routed-eco
 build-top-routed-eco:
-	rm -rf $(foreach v,r1sp r1ss r1ff r1sh r1,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects)))
-	$(SIGNOFF) run signoff/vqm_top.toml --only parasitics -D variant=eco -D slice_variant=eco --out $(VQM_TOP_RC)
-	test -s $(VQM_TOP_RC)/parasitics/SS.spef && test -s $(VQM_TOP_RC)/parasitics/FF.spef
-	$(MAKE) --no-print-directory eco-edit-vqm_top FLOW_VARIANT=eco VQM_ECO_VARIANT=r1sp VQM_ECO_CORNERS=slow \
-	    VQM_ECO_STEPS="splitreg" VQM_ECO_SPEF_DIR=$(VQM_TOP_RC)/parasitics $(VQM_TOP_SPLIT)
-	$(MAKE) --no-print-directory eco-edit-vqm_top FLOW_VARIANT=r1sp VQM_ECO_VARIANT=r1ss VQM_ECO_CORNERS=slow \
-	    VQM_ECO_STEPS="holdpins setupdump" $(VQM_TOP_R1)
-	$(MAKE) --no-print-directory eco-edit-vqm_top FLOW_VARIANT=r1ss VQM_ECO_VARIANT=r1ff VQM_ECO_CORNERS=fast \
-	    VQM_ECO_STEPS="holdpins" $(VQM_TOP_R1) $(VQM_TOP_R1_SETUP)
-	$(MAKE) --no-print-directory eco-edit-vqm_top FLOW_VARIANT=r1ff VQM_ECO_VARIANT=r1sh \
-	    VQM_ECO_STEPS="holdpins" $(VQM_TOP_R1) $(VQM_TOP_R1_SETUP) $(VQM_TOP_SHIFT_HOLD)
-	$(MAKE) --no-print-directory eco-vqm_top FLOW_VARIANT=r1sh VQM_ECO_VARIANT=r1 VQM_ECO_CORNERS=slow \
-	    VQM_ECO_STEPS="slewsize" $(VQM_TOP_R1)
+	cmp $(VQM_GRT_VIEWS)/vqm_slice.lef build/vqm_slice/views/vqm_slice.lef \
+	    || { echo "build-top-routed-eco: the routed slice's abstract differs from the one the top was laid out on"; exit 1; }
+	$(call vqm_r1_step,01,parasitics,$(call vqm_db,vqm_top,eco,6_final.odb) $(call VQM_VIEW_FILES,build/vqm_slice/views),rm -rf \
+	    $(foreach v,r1sp r1ss r1ff r1sh r1,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects))) \
+	    && $(SIGNOFF) run signoff/vqm_top.toml --only parasitics -D variant=eco -D slice_variant=eco --out $(VQM_TOP_RC) \
+	    && test -s $(VQM_TOP_RC)/parasitics/SS.spef && test -s $(VQM_TOP_RC)/parasitics/FF.spef)
+	$(call vqm_r1_step,02,split,,$(VQM_MAKE) eco-edit-vqm_top FLOW_VARIANT=eco VQM_ECO_VARIANT=r1sp \
+	    VQM_ECO_CORNERS=slow VQM_ECO_STEPS="splitreg" VQM_ECO_SPEF_DIR=$(VQM_TOP_RC)/parasitics $(VQM_TOP_SPLIT))
+	$(call vqm_r1_step,03,hold-ss,,$(VQM_MAKE) eco-edit-vqm_top FLOW_VARIANT=r1sp VQM_ECO_VARIANT=r1ss \
+	    VQM_ECO_CORNERS=slow VQM_ECO_STEPS="holdpins setupdump" $(VQM_TOP_R1))
+	$(call vqm_r1_step,04,hold-ff,,$(VQM_MAKE) eco-edit-vqm_top FLOW_VARIANT=r1ss VQM_ECO_VARIANT=r1ff \
+	    VQM_ECO_CORNERS=fast VQM_ECO_STEPS="holdpins" $(VQM_TOP_R1) $(VQM_TOP_R1_SETUP))
+	$(call vqm_r1_step,05,hold-shift,,$(VQM_MAKE) eco-edit-vqm_top FLOW_VARIANT=r1ff VQM_ECO_VARIANT=r1sh \
+	    VQM_ECO_STEPS="holdpins" $(VQM_TOP_R1) $(VQM_TOP_R1_SETUP) $(VQM_TOP_SHIFT_HOLD))
+	$(call vqm_r1_step,06,slew-route,,$(VQM_MAKE) eco-vqm_top FLOW_VARIANT=r1sh VQM_ECO_VARIANT=r1 \
+	    VQM_ECO_CORNERS=slow VQM_ECO_STEPS="slewsize" $(VQM_TOP_R1) NUM_CORES=12)
+
+# SIGN-OFF
+# A sign-off run is stamped whatever its verdict, and skipped while its databases, views and settings are
+# unchanged.
+VQM_SIGNOFF_SOURCES := $(VQM_TOP_SOURCES) signoff designs tb
+VQM_SLICE_FINAL = $(foreach f,6_final.odb 6_final.gds,$(call vqm_db,vqm_slice,eco,$(f)))
+VQM_TOP_FINAL = $(foreach f,6_final.odb 6_final.gds,$(call vqm_db,vqm_top,r1,$(f)))
 
 signoff-slice:
-	$(SIGNOFF) run signoff/vqm_slice.toml -D variant=eco --record --out build/signoff/slice
+	$(call vqm_judgement,signoff,01,slice,$(VQM_SIGNOFF_SOURCES),$(VQM_SLICE_FINAL) $(call VQM_VIEW_FILES,build/vqm_slice/views),\
+	    $(SIGNOFF) run signoff/vqm_slice.toml -D variant=eco --record --out build/signoff/slice)
 
 signoff-top:
-	$(SIGNOFF) run signoff/vqm_top.toml -D variant=r1 -D slice_variant=eco --record --out build/signoff/top
+	$(call vqm_judgement,signoff,02,top,$(VQM_SIGNOFF_SOURCES),$(VQM_SLICE_FINAL) $(VQM_TOP_FINAL) \
+	    $(call VQM_VIEW_FILES,build/vqm_slice/views),\
+	    $(SIGNOFF) run signoff/vqm_top.toml -D variant=r1 -D slice_variant=eco --record --out build/signoff/top)
 
-# Each level is signed off (and recorded) as soon as it is built, so that a top that fails to build still
-# leaves the slice's sign-off; the exit status is 1 if any part failed.
+# The slice's detailed route and its sign-off run in the background while the top is laid out; the exit
+# status is 1 if any part failed. The background part's output goes to build/logs/slice-route.log.
+VQM_RUN_LOGS = build/logs
 signoff:
+	mkdir -p $(VQM_RUN_LOGS)
+	rm -f $(VQM_RUN_LOGS)/slice-route.status $(VQM_RUN_LOGS)/signoff-slice.status
 	status=0; \
-	if $(MAKE) --no-print-directory build-slice; then \
-	    $(MAKE) --no-print-directory signoff-slice || status=1; \
-	else status=1; fi; \
-	if $(MAKE) --no-print-directory build-top; then \
-	    $(MAKE) --no-print-directory signoff-top || status=1; \
+	if $(MAKE) --no-print-directory build-slice-grt; then \
+	    ( $(MAKE) --no-print-directory build-slice-route; echo $$? > $(VQM_RUN_LOGS)/slice-route.status; \
+	      if [ "$$(cat $(VQM_RUN_LOGS)/slice-route.status)" = 0 ]; then \
+	          $(MAKE) --no-print-directory signoff-slice; echo $$? > $(VQM_RUN_LOGS)/signoff-slice.status; \
+	      fi ) > $(VQM_RUN_LOGS)/slice-route.log 2>&1 & \
+	    background=$$!; \
+	    $(MAKE) --no-print-directory build-top-layout || status=1; \
+	    wait $$background; \
+	    grep -h '^step \|^SIGNOFF\|^ *FAIL\|^ *PASS' $(VQM_RUN_LOGS)/slice-route.log; \
+	    if [ "$$(cat $(VQM_RUN_LOGS)/slice-route.status 2>/dev/null)" != 0 ]; then \
+	        echo "signoff: the slice's route part failed (build/logs/slice-route.log)"; tail -n 20 $(VQM_RUN_LOGS)/slice-route.log; status=1; \
+	    elif [ "$$(cat $(VQM_RUN_LOGS)/signoff-slice.status)" != 0 ]; then status=1; fi; \
+	    if [ $$status = 0 ] || [ -f $(call vqm_db,vqm_top,eco,6_final.odb) ]; then \
+	        if $(MAKE) --no-print-directory build-top-routed-eco; then \
+	            $(MAKE) --no-print-directory signoff-top || status=1; \
+	        else status=1; fi; \
+	    fi; \
 	else status=1; fi; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
+
+# The step stamps of make signoff (scripts/step_check.sh); a step.sh that does not hash the sources must fail
+STEP_CHECK = build/step-check
+.PHONY: step-check
+step-check:
+	mkdir -p $(STEP_CHECK)
+	scripts/step_check.sh scripts/step.sh $(STEP_CHECK)/good
+	sed -f tests/cases/step_ignores_sources.sed scripts/step.sh > $(STEP_CHECK)/step_bad.sh
+	! cmp -s scripts/step.sh $(STEP_CHECK)/step_bad.sh
+	chmod +x $(STEP_CHECK)/step_bad.sh
+	! scripts/step_check.sh $(STEP_CHECK)/step_bad.sh $(STEP_CHECK)/bad > $(STEP_CHECK)/bad.log
+	grep -q 'a changed source did not run the step again' $(STEP_CHECK)/bad.log
+	@echo "step-check: a step script that ignores its sources fails"
 
 # The project's own checks on the final views: power ratios, clock gating, SLVT, idle memories, outline,
 # scan shift through every chain, four-state runs and flat timing across the hierarchy

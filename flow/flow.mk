@@ -81,6 +81,22 @@ $(addprefix route-resume-,$(VQM_LEVELS)): route-resume-%:
 	    RUN_LOG_NAME_STEM=5_2_route_resume
 	$(call vqm_orfs,$*,$(FLOW_VARIANT)) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The route step of make signoff: when it goes on with the inputs of a route stopped with its machine session
+# (VQM_STEP_RESUMED=1 from scripts/step.sh), the router starts again from that route's newest snapshot,
+# else the route starts afresh. A resumed route's first three passes leave the wires as they were (the
+# router's incremental mode), so their snapshots are passed over.
+.PHONY: $(addprefix route-or-resume-,$(VQM_LEVELS))
+$(addprefix route-or-resume-,$(VQM_LEVELS)): route-or-resume-%:
+	snapshot=$$(ls -t $(call vqm_results,$*,$(FLOW_VARIANT))/drt_snapshots/drt_iter*.odb \
+	    $(call vqm_results,$*,$(FLOW_VARIANT))/drt_snapshots/resumed*/drt_iter*.odb 2>/dev/null \
+	    | grep -v '/resumed[0-9]*/drt_iter[012]\.odb$$' | head -n 1); \
+	if [ "$${VQM_STEP_RESUMED:-0}" = 1 ] && [ -n "$$snapshot" ]; then \
+	    echo "route-or-resume-$*: going on from $$snapshot"; \
+	    $(MAKE) --no-print-directory route-resume-$* VQM_ROUTE_RESUME_FROM=$$snapshot; \
+	else \
+	    $(MAKE) --no-print-directory route-$*; \
+	fi
+
 $(addprefix final-,$(VQM_LEVELS)): final-%:
 	$(call vqm_orfs,$*,$(FLOW_VARIANT)) do-final
 

@@ -35,6 +35,7 @@ step share-check  make --no-print-directory share-check
 step engine-check make --no-print-directory engine-check
 step upset-check  make --no-print-directory upset-check
 step split-check  make --no-print-directory split-check
+step step-check   make --no-print-directory step-check
 step coverage     make --no-print-directory bench-coverage
 
 for name in "${failures[@]}"; do

@@ -127,14 +127,16 @@ unconnected supplies, runs `signoff run --early` at both levels, checks the
 floorplan and scan targets, runs the four-state simulation of the RTL,
 holds the ring-state gate enables against their strobes in the bench's runs,
 runs the descriptor-share, engine-reservation and enable-upset benches and the
-register-split check of the flow's `splitreg` step, and
-measures the bench's line and branch coverage at both levels. It ends with a
+register-split check of the flow's `splitreg` step and the check of the
+step stamps that let `make signoff` go on after a stop, and measures the bench's line and branch coverage at both levels. It ends with a
 line `ci: N passed, N failed`.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Both levels from the RTL to GDS (each through its repair at global route), the slice's views between them, `signoff run` on each level with `--record` as soon as that level is built (a top that fails to build still leaves the slice's record), then `make project-checks`; exits non-zero if any part failed |
-| `make build-top-routed-eco` | The routed top's repair round, the last step of `make build-top`: sign-off's parasitics of the routed top, the merged write-strobe registers split (`splitreg`), edit sessions for hold at SS, at FF and in the shift mode, then slew upsizing and one detailed route into variant `r1`, which `make signoff-top`, the project checks and the hand-off take |
+| `make signoff` | Both levels from the RTL to GDS, each through its repair at global route. The top is laid out on the slice's views from its global route (`build/vqm_slice/views-grt`) while the slice's detailed route runs beside it; the top's routed repair round and both sign-off runs take the routed slice's views. `signoff run` on each level with `--record`, then `make project-checks`; exits non-zero if any part failed. Every step runs through `scripts/step.sh` and is skipped while the content of its inputs (sources, databases, views, command line, tool versions) is unchanged, so a run stopped with its machine session goes on from the step where it stopped, and a detailed route from its newest snapshot |
+| `make build-slice`, `make build-top` | One level's steps of `make signoff` (`build-slice-grt` and `build-slice-route`; `build-top-layout` on the slice's global-route views and `build-top-routed-eco`) |
+| `make build-top-routed-eco` | The routed top's repair round, the last step of `make build-top`, on the routed slice's views (it stops if their abstract differs from the one the top was laid out on): sign-off's parasitics of the routed top, the merged write-strobe registers split (`splitreg`), edit sessions for hold at SS, at FF and in the shift mode, then slew upsizing and one detailed route into variant `r1`, which `make signoff-top`, the project checks and the hand-off take |
+| `make step-check` | `scripts/step.sh` on a small repository: a step runs once, is skipped while its inputs are unchanged, runs again when a source, an input or its command changes, clears the later stamps of its chain, keeps a judgement's exit status and is told when it goes on after a stop; a copy that ignores its sources must fail |
 | `make project-checks` | Power ratios, clock gating, SLVT, idle memories and outline (`check-targets`), scan shift through every chain, four-state runs and flat timing, on the final views |
 | `make synth-vqm_slice`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`, `names-`, `gds-` | One flow stage of a level into `build/<level>/`, from the saved database of the stage before; `route-` keeps the router's database after each pass that leaves markers (`drt_snapshots/drt_iterN.odb`, `flow/scripts/route_snapshots.tcl`; `VQM_ROUTE_SNAPSHOTS=0` turns it off) |
 | `make grt-eco-vqm_slice`, `grt-eco-vqm_top` | A scripted repair round (slices' clock skew at the top, useful skew at late-capture registers, design, setup, hold, and `spread`: padding on the cells of the boxes `VQM_ECO_SPREAD` where a detailed route kept its markers, legalized with the cells around them) on the global-routed database into its own variant, one corner a session if asked (`setupdump` writes the slow session's setup slacks, within which a fast session's `holdpins` keeps), in another mode's SDC if asked (`VQM_ECO_MODE_SDC`); `make signoff` repairs both levels this way before their detailed routes, the top in three sessions (functional SS, functional FF, shift at SS and FF) |
