@@ -183,9 +183,8 @@ vqm_slice_step = $(call vqm_step,slice,$(1),$(2),$(VQM_SLICE_SOURCES),$(3),$(4))
 build-slice: build-slice-grt build-slice-route
 
 build-slice-grt:
-	$(call vqm_slice_step,01,synth,,rm -rf \
-	    $(foreach v,base eco,$(addprefix build/vqm_slice/,$(addsuffix /asap7/vqm_slice/$(v),results logs reports objects))) \
-	    && $(VQM_MAKE) synth-vqm_slice FLOW_VARIANT=base NUM_CORES=8)
+	$(call vqm_slice_step,01,synth,,$(VQM_MAKE) fresh-synth-vqm_slice FLOW_VARIANT=base NUM_CORES=8 \
+	    VQM_FRESH_VARIANTS='base eco')
 	$(call vqm_slice_step,02,floorplan,,$(VQM_MAKE) floorplan-vqm_slice FLOW_VARIANT=base NUM_CORES=8)
 	$(call vqm_slice_step,03,place,,$(VQM_MAKE) place-vqm_slice FLOW_VARIANT=base NUM_CORES=8)
 	$(call vqm_slice_step,04,cts,,$(VQM_MAKE) cts-vqm_slice FLOW_VARIANT=base NUM_CORES=8)
@@ -214,9 +213,8 @@ VQM_TOP_EARLY = VQM_SLICE_VIEWS=$(VQM_GRT_VIEWS) NUM_CORES=4
 build-top: build-top-layout build-top-routed-eco
 
 build-top-layout:
-	$(call vqm_top_step,01,synth,$(call VQM_VIEW_FILES,$(VQM_GRT_VIEWS)),rm -rf \
-	    $(foreach v,base ecoss ecoff eco,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects))) \
-	    && $(VQM_MAKE) synth-vqm_top FLOW_VARIANT=base $(VQM_TOP_EARLY))
+	$(call vqm_top_step,01,synth,$(call VQM_VIEW_FILES,$(VQM_GRT_VIEWS)),$(VQM_MAKE) fresh-synth-vqm_top \
+	    FLOW_VARIANT=base VQM_FRESH_VARIANTS='base ecoss ecoff eco' $(VQM_TOP_EARLY))
 	$(call vqm_top_step,02,floorplan,,$(VQM_MAKE) floorplan-vqm_top FLOW_VARIANT=base $(VQM_TOP_EARLY))
 	$(call vqm_top_step,03,place,,$(VQM_MAKE) place-vqm_top FLOW_VARIANT=base $(VQM_TOP_EARLY))
 	$(call vqm_top_step,04,cts,,$(VQM_MAKE) cts-vqm_top FLOW_VARIANT=base $(VQM_TOP_EARLY))
@@ -249,10 +247,8 @@ vqm_r1_step = $(call vqm_step,top-r1,$(1),$(2),$(VQM_TOP_SOURCES),$(3),$(4))
 build-top-routed-eco:
 	cmp $(VQM_GRT_VIEWS)/vqm_slice.lef build/vqm_slice/views/vqm_slice.lef \
 	    || { echo "build-top-routed-eco: the routed slice's abstract differs from the one the top was laid out on"; exit 1; }
-	$(call vqm_r1_step,01,parasitics,$(call vqm_db,vqm_top,eco,6_final.odb) $(call VQM_VIEW_FILES,build/vqm_slice/views),rm -rf \
-	    $(foreach v,r1sp r1ss r1ff r1sh r1,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects))) \
-	    && $(SIGNOFF) run signoff/vqm_top.toml --only parasitics -D variant=eco -D slice_variant=eco --out $(VQM_TOP_RC) \
-	    && test -s $(VQM_TOP_RC)/parasitics/SS.spef && test -s $(VQM_TOP_RC)/parasitics/FF.spef)
+	$(call vqm_r1_step,01,parasitics,$(call vqm_db,vqm_top,eco,6_final.odb) $(call VQM_VIEW_FILES,build/vqm_slice/views),\
+	    $(VQM_MAKE) top-eco-parasitics)
 	$(call vqm_r1_step,02,split,,$(VQM_MAKE) eco-edit-vqm_top FLOW_VARIANT=eco VQM_ECO_VARIANT=r1sp \
 	    VQM_ECO_CORNERS=slow VQM_ECO_STEPS="splitreg" VQM_ECO_SPEF_DIR=$(VQM_TOP_RC)/parasitics $(VQM_TOP_SPLIT))
 	$(call vqm_r1_step,03,hold-ss,,$(VQM_MAKE) eco-edit-vqm_top FLOW_VARIANT=r1sp VQM_ECO_VARIANT=r1ss \
@@ -263,6 +259,19 @@ build-top-routed-eco:
 	    VQM_ECO_STEPS="holdpins" $(VQM_TOP_R1) $(VQM_TOP_R1_SETUP) $(VQM_TOP_SHIFT_HOLD))
 	$(call vqm_r1_step,06,slew-route,,$(VQM_MAKE) eco-vqm_top FLOW_VARIANT=r1sh VQM_ECO_VARIANT=r1 \
 	    VQM_ECO_CORNERS=slow VQM_ECO_STEPS="slewsize" $(VQM_TOP_R1) NUM_CORES=12)
+
+# A step is one command, so a level's first step removes its variants itself, and the routed round's
+# first step is one target
+.PHONY: fresh-synth-vqm_slice fresh-synth-vqm_top top-eco-parasitics
+VQM_FRESH_VARIANTS ?=
+fresh-synth-vqm_slice fresh-synth-vqm_top: fresh-synth-%:
+	rm -rf $(foreach v,$(VQM_FRESH_VARIANTS),$(addprefix build/$*/,$(addsuffix /asap7/$*/$(v),results logs reports objects)))
+	$(MAKE) --no-print-directory synth-$*
+
+top-eco-parasitics:
+	rm -rf $(foreach v,r1sp r1ss r1ff r1sh r1,$(addprefix build/vqm_top/,$(addsuffix /asap7/vqm_top/$(v),results logs reports objects)))
+	$(SIGNOFF) run signoff/vqm_top.toml --only parasitics -D variant=eco -D slice_variant=eco --out $(VQM_TOP_RC)
+	test -s $(VQM_TOP_RC)/parasitics/SS.spef && test -s $(VQM_TOP_RC)/parasitics/FF.spef
 
 # SIGN-OFF
 # A sign-off run is stamped whatever its verdict, and skipped while its databases, views and settings are
